@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------
+// cbf_sram_64x256.sv  Tile buffer SRAM wrapper
+// ----------------------------------------------------------------
+module cbf_sram_64x256 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  // The macro has no write mask, so every write replaces a whole word.
+  fakeram7_64x256 ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
