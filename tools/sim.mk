@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# sim.mk  Simulator command line
+# ------------------------------------------------------------------
+
+SIM_EXE     ?= poppy
+SIM_THREADS ?= 4
+
+# Compile and run one testbench in four states:
+# $(call SIM_CMD,FILE_LIST,TOP,SEED), plusargs may follow.
+SIM_CMD = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+          --timescale 1ps/1ps -f $(1) --top $(2) --seed $(3)
