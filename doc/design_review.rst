@@ -1,0 +1,225 @@
+.. ----------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their fixes
+.. ----------------------------------------------------------------
+
+============================
+Torrevieja-CBF Design Review
+============================
+
+The plan was worked through with concrete cases, and the faults that a case
+could show are listed below. Each row gives the failing case, its severity, the
+fix now in the design or the reason for none, and the test or run that covers
+it. Severity follows the effect of a fault and how often operation meets it.
+High is a wrong or lost result or a missed target in ordinary use, power-on
+included. Medium is a fault confined to limits, errors, boundary cases or the
+floorplan. Low is a lost margin. The results of the named runs are given in the
+README's results table.
+
+The names in the last column are of four kinds. Bench runs of the top-level
+testbench are named by their plusargs (``+test=workload``). Model tests are
+functions of the reference model's self-test. Unit tests are the testbenches of
+single units (``cbf_gram_tb``). Sign-off checks are the checks of the sign-off
+command and the project's own floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - At K = 3 one slot's second lane pass at cycle 29 met another slot's first
+       pass, and at cycle 43 eight words wanted six write ports. At K = 4 the
+       slot offset of 54/4 cycles was not a whole cycle.
+     - high
+     - Cross-block pairs issue first and the second pass issues at step cycle
+       25. Slots start on a grid of 27, 18 or 13 cycles for K = 2, 3 or 4. At
+       K = 4 a second pass at 25 still meets another slot's first pass and its
+       cross writes overload the write ports, so it issues at 29. The
+       reservation tables are in *Torrevieja-CBF Specification*, section 5.
+     - Sequencer assertions in every simulation. ``cbf_jacobi_engine_tb`` at
+       K = 2, 3 and 4. The reservation tables.
+   * - R2
+     - V = I, a00 = a11, a01 = 512, so phi = 0 and theta = pi/4. The first
+       word of a lane skipped the phase CORDIC (gain 1) while the second carried
+       Kc, so after one correction by 1/Kc^2 row 0 of V has norm 0.607.
+     - high
+     - The first word is scaled by Kc beside the phase CORDIC, with its
+       rounding fixed in the model.
+     - Model tests ``test_unitary`` and ``test_unitary_catches_unequal_gain``.
+       ``cbf_rotation_lane_tb``. Every bench run compares bit for bit.
+   * - R3
+     - Back-to-back 512-group soundings. The Gram slots held the per-tone SNRs
+       until the deltas left, so the register file idled at every boundary,
+       which works out to 329 to 344 cycles per group at K = 3.
+     - high
+     - A Gram slot is freed when the sequencer loads it. Tone codes go to words
+       32 to 63 of the tile bank that carried their tile, and tiles hold 16
+       groups. The figure is taken over the whole run, boundaries included.
+     - ``+test=workload`` (cycles per group times K at most 972).
+   * - R4
+     - A NONSEQ write in the first hclk cycle after ``hresetn`` rose was lost
+       behind a release synchronizer. When ``rst_n`` fell, ``s_axis_tready``
+       and ``m_axis_tvalid`` stayed high until the next clk edge. After a
+       compute reset in mid-group the rest of the PHY's sounding started a
+       misaligned one.
+     - high
+     - ``hresetn`` is used as the AHB protocol defines it, released
+       synchronously to hclk. The stream handshakes are held low by the
+       synchronized compute reset from registers (R15). The rest of an
+       interrupted sounding is dropped up to its ``s_axis_tlast`` (R12).
+     - ``+test=reset_compute``, ``+test=reset_fabric``, ``+test=reset_both``,
+       with a beat and an AHB access in the first cycle after each reset.
+   * - R5
+     - H = 0 or H = 1000 I makes every a_pq zero. Vectoring (0, 0) gave twelve
+       equal decisions, about 99.9 degrees, and the lanes turned V away from
+       the identity. Separately, a_pq = -500 needs 180 degrees while twelve
+       iterations reach 99.9.
+     - high
+     - A skip bit for an exactly zero pivot passes its pairs unchanged. A
+       quadrant pre-rotation bit is sent with the direction bits. The feedback
+       unit follows the same rules.
+     - Model test ``test_zero_pivots``. ``+test=special`` (zero, diagonal and
+       negative real pivot). ``cbf_angle_unit_tb``.
+   * - R6
+     - Rows (45+3j)(1,1,0,0) and (3+2j)(1,1,0,0). The trace is 4094, so a
+       bound of 2047 gave e = 1, each 1023.5 rounded to 1024, the closed form
+       wrote a_qq = 2048, which wraps in 12 bits, and the strongest stream
+       sorted last.
+     - high
+     - The exponent keeps the scaled trace at or below 2040, and the
+       closed-form diagonals are clamped to 0 to 2047 in the RTL and the model.
+     - Model test ``test_exponent_case``. The case is in ``+test=special``.
+       ``cbf_gram_tb``.
+   * - R7
+     - An empty sounding had no record to carry its end. A ``s_axis_tlast``
+       after a long pause arrived after the last group had left in a full tile.
+       The overflow flag of a 513th group could arrive after the summary.
+     - medium
+     - An end record with the group count, flags and configuration travels
+       through the ring, the sequencer and the tile path. Zero groups give a
+       summary beat alone, and overflow is decided before the end record is
+       written.
+     - ``+test=limits`` (empty sounding, tlast inside a group, tlast after a
+       long pause). ``+test=overflow`` (512 and 513 groups). Model test
+       ``test_stream_rules``. ``cbf_gram_tb``.
+   * - R8
+     - Soundings A with codebook (2,4) and B with (7,9) back to back. One
+       shadow copy taken at B's start requantized A's remaining 230 groups. A
+       capture on a clk event during a write of 0x0F over 0x10 could read 0x1F.
+       A reset of one domain alone left a toggle crossing half cleared and
+       raised a spurious interrupt.
+     - medium
+     - hclk keeps a staging copy that moves into clk by request and
+       acknowledge. The configuration is captured at a sounding's first beat
+       and travels with its records. Either reset clears both ends of every
+       crossing.
+     - ``+test=codebooks``, ``+test=changes``, and the three reset runs,
+       which check for spurious interrupts. Unit tests of the crossings
+       (``make unit-infra``).
+   * - R9
+     - Gram pair A is 33.44 um wide but had 33 um, the tile SRAMs ended at
+       180.25 um in a 180 um core, and the MAC port had a 6 um gap. Cells east
+       of x = 59 um needed 74% density while the west band sat at 28%.
+     - medium
+     - Corrected coordinates, tile SRAMs in the north-east and south-east
+       corners with a 27 um east channel, the angle unit and sequencer moved
+       west beside the register file, the AHB block in the north-east, and
+       density measured per region.
+     - The floorplan check in CI (macro legality, orientation, pin sides).
+       The per-region utilization of the first placed run.
+   * - R10
+     - The kit's ``fakeram_256x128`` model ORs each write into the old word and
+       starts unknown, so ring wrap-around and any partial update gave wrong
+       data. Neither macro has a write mask.
+     - medium
+     - The project's own overwrite models of both macros are the macros'
+       simulation models in the sign-off configuration, and every write is a
+       whole word.
+     - ``+test=overflow`` (more than 512 records through the ring).
+       ``cbf_gram_tb`` (ring wrap with the reader stalled). Gate-level
+       simulation of every bench run in sign-off.
+   * - R11
+     - An ``ICGx1`` driving 24 scan-flop clock pins (about 14 fF) gives a clock
+       edge of 107 to 124 ps at TT by estimate, against the 60 ps ASAP7 limit.
+     - low
+     - One ``ICGx2`` per 12-bit half word, and every clock gate sized for its
+       load.
+     - The clocks check (clock slew) of the first full sign-off run.
+   * - R12
+     - The PHY is idle while ``rst_n`` is low at power-on. After release it
+       sends a 250-group sounding, and the rule to drop beats up to
+       ``s_axis_tlast`` after a compute reset swallowed all of it, with no
+       report and no flag. Any reset between soundings did the same.
+     - high
+     - The sounding-in-progress flag survives ``rst_n`` alone and is cleared
+       only while both resets are asserted. Beats are dropped after a reset only
+       when the flag is set.
+     - ``+test=reset_compute``, ``+test=reset_fabric``, ``+test=reset_both``.
+       ``cbf_gram_tb`` (the flag with the compute reset alone and with both).
+   * - R13
+     - Sounding A of 512 groups keeps its tone codes in words 32 to 63 of both
+       tile banks. Its deltas are read from one bank while the first tile of
+       sounding B is written into it, and each macro has one port, so a tile
+       word or a delta could be lost when both fall in one cycle.
+     - high
+     - Per-bank arbitration. The tile writer has priority and the feedback
+       access retries in the next cycle.
+     - ``cbf_feedback_tb``, which forces both accesses into one cycle for each
+       bank.
+   * - R14
+     - Firmware selects codebook (7,9) and it reaches clk. A compute reset
+       alone then returned the clk copy to the default while CONFIG still read
+       (7,9), and nothing sent it again, so the next sounding was quantized
+       with the wrong codebook. A CONFIG write while ``rst_n`` was low was
+       lost.
+     - high
+     - The staging copy is kept through ``rst_n`` and re-sent after either
+       reset once both ends are released. ``s_axis_tready`` stays low until it
+       arrives.
+     - ``+test=reset_compute`` (the next sounding uses the configuration last
+       written). Unit tests of the configuration crossing (``make
+       unit-infra``), with a re-send after each reset alone.
+   * - R15
+     - Only this block is reset, and ``rst_n`` falls just before a clk edge.
+       An asynchronous clear dropped ``m_axis_tvalid`` and ``s_axis_tready``
+       inside the partners' setup window, so a partner could go metastable or
+       count a beat that was not taken. Static timing and RTL simulation do not
+       show it.
+     - medium
+     - ``rst_n`` is synchronized for assertion and release, and the registered
+       reset drives the logic and the port gating. The minimum reset length
+       includes the synchronizer delay.
+     - ``+test=reset_compute`` and ``+test=reset_both`` at the minimum length
+       from random start points. The port-budget and clock-domain-crossing
+       checks of the sign-off run.
+   * - R16
+     - The MAC has taken 40 beats of a report when ``rst_n`` alone is
+       asserted. The fragment never got ``m_axis_tlast``, so the MAC joined it
+       to the next report as one packet and misplaced every angle.
+     - medium
+     - After every compute reset the first beat is a reset summary beat with
+       ``m_axis_tlast``, and the MAC discards the packet that ends with it.
+     - ``+test=reset_compute`` and ``+test=reset_both`` (reset summary beat
+       after a reset in mid-report).
+   * - R17
+     - With one CORDIC iteration per stage the cross block needs three phase
+       rotations before its real rotations (b_ps by phi2, b_qr by phi1, b_qs by
+       both), while one lane pass gives two. Two full passes end near cycle 69,
+       against a period of 54.
+     - low
+     - None in the design, because the fallback is not built and the baseline
+       of two iterations per stage is used. The rule for the fallback (an early
+       phase-only pass behind the phase vectoring, the other phase in the main
+       pass, both reserved in the table) is in *Torrevieja-CBF Specification*,
+       section 9.
+     - No run while the fallback is not built. If it is built, the sequencer
+       assertions with its schedule at K = 2, 3 and 4, and lane tests
+       bit-exact to the model's fallback arithmetic.
+
+One point was noted without a change. K is chosen by its cell-count rule
+(*Torrevieja-CBF Specification*, section 1) and not by throughput. The sum of the estimates (50,900 cells at K = 3, 46,000 at K = 2)
+would point to K = 2, which still meets the goal because the goal follows K.
