@@ -1,0 +1,192 @@
+// ----------------------------------------------------------------
+// cbf_report_stream.sv  Report beats to the MAC stream
+// ----------------------------------------------------------------
+module cbf_report_stream (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Report items
+  input  logic        item_valid,
+  output logic        item_ready,
+  input  logic [3:0]  item_type,
+  input  logic        item_wide,
+  input  logic        item_last,
+  input  logic [95:0] item_payload,
+
+  // MAC stream
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast,
+
+  // Events
+  output logic        event_done,
+  output logic        event_overflow,
+  output logic        event_partial,
+  output logic        event_reset_seen
+);
+
+  // Beat types
+  localparam logic [3:0]  BEAT_ANGLE   = 4'hA;
+  localparam logic [3:0]  BEAT_SUMMARY = 4'hB;
+  localparam logic [3:0]  BEAT_DELTA   = 4'hC;
+  localparam logic [63:0] RESET_BEAT   = {BEAT_SUMMARY, 15'd0, 1'b1, 44'd0};
+
+  // Queue of finished beats, {tlast, tdata}
+  logic [1:0][64:0] queue;
+  logic             queue_write;
+  logic             queue_read;
+  logic [1:0]       queue_count;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic             space;
+
+  logic [64:0]      beat;
+  logic             push;
+
+  // Second beat of a wide angle record
+  logic             second_pending;
+  logic [35:0]      second_bits;
+
+  // Delta groups waiting for a full beat
+  logic [1:0]       delta_count;
+  logic [31:0]      delta_bits;
+  logic [47:0]      delta_fields;
+
+  logic             reset_pending;
+  logic             accept;
+  logic             load;
+  logic             summary_taken;
+  logic             reset_beat;
+
+  // Beat packing
+  assign space      = queue_count != 2'd2;
+  assign item_ready = space && !second_pending;
+  assign accept     = item_valid && item_ready;
+
+  always_comb begin
+    delta_fields = {16'd0, delta_bits};
+    delta_fields[16 * delta_count +: 16] = item_payload[15:0];
+  end
+
+  always_comb begin
+    push = 1'b0;
+    beat = '0;
+    if (second_pending) begin
+      push = space;
+      beat = {1'b0, BEAT_ANGLE, 24'd0, second_bits};
+    end else if (accept) begin
+      case (item_type)
+        BEAT_ANGLE: begin
+          push = 1'b1;
+          beat = {1'b0, BEAT_ANGLE, item_payload[59:0]};
+        end
+        BEAT_SUMMARY: begin
+          push = 1'b1;
+          beat = {item_last, BEAT_SUMMARY, item_payload[59:0]};
+        end
+        BEAT_DELTA: begin
+          push = item_last || (delta_count == 2'd2);
+          beat = {item_last, BEAT_DELTA, 12'd0, delta_fields};
+        end
+        default: begin
+          push = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_pending <= 1'b0;
+      delta_count    <= 2'd0;
+      delta_bits     <= 32'd0;
+    end else begin
+      if (second_pending && space) begin
+        second_pending <= 1'b0;
+      end
+      if (accept && item_type == BEAT_ANGLE && item_wide) begin
+        second_pending <= 1'b1;
+        second_bits    <= item_payload[95:60];
+      end
+      if (accept && item_type == BEAT_DELTA) begin
+        if (push) begin
+          delta_count <= 2'd0;
+          delta_bits  <= 32'd0;
+        end else begin
+          delta_count <= delta_count + 2'd1;
+          delta_bits  <= delta_fields[31:0];
+        end
+      end
+    end
+  end
+
+  // Two-entry queue
+  assign queue_write = push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      queue_count   <= 2'd0;
+    end else begin
+      if (queue_write) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (queue_read) begin
+        read_pointer <= ~read_pointer;
+      end
+      queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write) begin
+      queue[write_pointer] <= beat;
+    end
+  end
+
+  // Output register, loaded whenever it is empty or its beat is taken. m_axis_tready arrives
+  // late in the cycle, so it only enables this register and moves the queue pointers.
+  assign load       = !m_axis_tvalid || m_axis_tready;
+  assign queue_read = load && !reset_pending && (queue_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_pending <= 1'b1;
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata  <= 64'd0;
+      m_axis_tlast  <= 1'b0;
+    end else if (reset_pending) begin
+      reset_pending <= 1'b0;
+      m_axis_tvalid <= 1'b1;
+      m_axis_tdata  <= RESET_BEAT;
+      m_axis_tlast  <= 1'b1;
+    end else if (load) begin
+      m_axis_tvalid <= queue_read;
+      if (queue_read) begin
+        m_axis_tdata <= queue[read_pointer][63:0];
+        m_axis_tlast <= queue[read_pointer][64];
+      end
+    end
+  end
+
+  // Events on accepted summary beats
+  assign summary_taken = m_axis_tvalid && m_axis_tready && (m_axis_tdata[63:60] == BEAT_SUMMARY);
+  assign reset_beat    = m_axis_tdata[44];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_done       <= 1'b0;
+      event_overflow   <= 1'b0;
+      event_partial    <= 1'b0;
+      event_reset_seen <= 1'b0;
+    end else begin
+      event_done       <= summary_taken && !reset_beat;
+      event_overflow   <= summary_taken && m_axis_tdata[42];
+      event_partial    <= summary_taken && m_axis_tdata[43];
+      event_reset_seen <= summary_taken && reset_beat;
+    end
+  end
+
+endmodule

@@ -1,0 +1,11 @@
+rtl/cbf_pkg.sv
+rtl/cbf_sram_64x256.sv
+rtl/cbf_feedback_cordic_stage.sv
+rtl/cbf_feedback_cordic.sv
+rtl/cbf_snr_converter.sv
+rtl/cbf_average_divider.sv
+rtl/cbf_tile_buffer.sv
+rtl/cbf_feedback_unit.sv
+rtl/cbf_report_stream.sv
+tests/models/fakeram7_64x256.sv
+tests/unit/cbf_feedback_tb.sv
