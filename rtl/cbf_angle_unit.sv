@@ -43,7 +43,7 @@ module cbf_angle_unit
   assign diagonal_valid = valid[ANGLE_DIAGONAL_LATENCY];
 
   input_spacing: assert property (
-    @(posedge clk) disable iff (rst) in_valid |-> !(|valid[INPUT_SPACING-1:1])
+    @(posedge clk) disable iff (rst !== 1'b0) in_valid |-> !(|valid[INPUT_SPACING-1:1])
   ) else $error("angle unit: inputs closer than %0d cycles", INPUT_SPACING);
 
   // ----------------------------------------------------------------
