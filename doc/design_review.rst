@@ -35,13 +35,15 @@ command and the project's own floorplan check.
        pass, and at cycle 43 eight words wanted six write ports. At K = 4 the
        slot offset of 54/4 cycles was not a whole cycle.
      - high
-     - Cross-block pairs issue first and the second pass issues at step cycle
-       25. Slots start on a grid of 27, 18 or 13 cycles for K = 2, 3 or 4. At
-       K = 4 a second pass at 25 still meets another slot's first pass and its
-       cross writes overload the write ports, so it issues at 29. The
-       reservation tables are in *Torrevieja-CBF Specification*, section 5.
+     - Slots start on a grid of 27, 18 or 13 cycles for K = 2, 3 or 4, and
+       cross-block pairs issue first. A fixed second pass at 25 still
+       double-books the lanes at K = 4, so the schedule is derived at
+       elaboration from the CORDIC latencies for the K in use. It issues the
+       second pass at 23, or 27 at K = 4, and the last write lands at 39, or
+       44 at K = 4. The reservation tables are in *Torrevieja-CBF
+       Specification*, section 5.
      - Sequencer assertions in every simulation. ``cbf_jacobi_engine_tb`` at
-       K = 2, 3 and 4. The reservation tables.
+       K = 2, 3 and 4. The reservation tables of ``make unit-engine-table``.
    * - R2
      - V = I, a00 = a11, a01 = 512, so phi = 0 and theta = pi/4. The first
        word of a lane skipped the phase CORDIC (gain 1) while the second carried
@@ -178,11 +180,14 @@ command and the project's own floorplan check.
        lost.
      - high
      - The staging copy is kept through ``rst_n`` and re-sent after either
-       reset once both ends are released. ``s_axis_tready`` stays low until it
-       arrives.
+       reset once both ends are released. Either reset alone marks the
+       compute copy invalid, a fabric reset included, and ``s_axis_tready``
+       stays low until the re-sent copy arrives. The configuration in use is
+       then the one that CONFIG reads.
      - ``+test=reset_compute`` (the next sounding uses the configuration last
        written). Unit tests of the configuration crossing (``make
-       unit-infra``), with a re-send after each reset alone.
+       unit-infra``), with a re-send after each reset alone, and the compute
+       copy invalid until the cleared copy lands after a fabric reset.
    * - R15
      - Only this block is reset, and ``rst_n`` falls just before a clk edge.
        An asynchronous clear dropped ``m_axis_tvalid`` and ``s_axis_tready``

@@ -49,10 +49,14 @@ in progress, so the PHY may go on sending. The report in progress is lost, and
 IRQ_STATUS bit 3 is set when the MAC accepts the reset summary beat. No done
 interrupt follows for the lost report.
 
-After a fabric reset alone CONFIG and IRQ_ENABLE are 0, while the compute domain
-keeps using the previous configuration until the re-sent value arrives.
-Firmware must write CONFIG and IRQ_ENABLE again and wait for STATUS bit 0 to be
-0 before the next sounding starts.
+After a fabric reset alone CONFIG and IRQ_ENABLE are 0. The PHY stream is held
+(``s_axis_tready`` low) from at most 5 clk cycles after ``hresetn`` falls until
+the cleared configuration has reached the compute domain, and nothing is
+dropped. A sounding in progress keeps its configuration, while a sounding that
+starts later uses the reset configuration until the next CONFIG write has
+arrived. Firmware must write CONFIG and IRQ_ENABLE again and wait for STATUS
+bit 0 to be 0 before the PHY starts a sounding that is to use that
+configuration.
 
 3 MAC
 =====

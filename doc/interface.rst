@@ -71,10 +71,11 @@ Bits                   Field
 
 ``s_axis_tready`` comes from a register. After an accepted beat it is low for at
 least three cycles, so the stream takes at most one beat every four clk cycles.
-It is low while the compute reset is active and until the configuration has
-arrived after it. It can also be low when the Gram ring is full or while the end
-record of a sounding is written, and the PHY holds its beat until it is
-accepted.
+It is low while either reset is active and until the configuration re-sent
+after the reset has arrived. For a fabric reset it falls within 5 clk cycles of
+``hresetn`` falling. It can also be low when the Gram ring is full or while the
+end record of a sounding waits to be written, and the PHY holds its beat until
+it is accepted.
 
 2.2 Soundings and groups
 ------------------------
@@ -269,6 +270,13 @@ handshake has completed. A sounding uses the configuration present in the
 compute domain at its first accepted beat, so firmware must wait for STATUS
 bit 0 to be 0 before the first beat of a sounding that is to use a new value.
 
+A reset of either domain marks the compute copy invalid, and ``s_axis_tready``
+stays low until the staging copy re-sent after the reset has arrived. After a fabric
+reset that copy holds the reset value 0. The configuration in use in the
+compute domain is therefore the value that CONFIG reads whenever STATUS bit 0
+is 0, after a reset of either domain as well. A sounding whose first beat was
+accepted before the reset keeps the configuration that it captured.
+
 5 Where requests meet
 =====================
 
@@ -282,16 +290,18 @@ is given below.
    * - Requests
      - Outcome
    * - A write and a read of the same Gram SRAM pair in one cycle
-     - The write is served first and the read waits one cycle. No record is
+     - The write is served. The read, a prefetch of the ring head, is issued
+       in the first cycle without a write to that pair. A read of one pair
+       and a write of the other are served in the same cycle. No record is
        lost or repeated.
    * - The tile writer and a feedback access (tile read, SNR write, delta read)
        on one tile bank in one cycle
      - The tile writer is served. The feedback access is not granted and
        retries in the next cycle.
-   * - Register-file ports and rotation lanes
-     - They never meet. The fixed schedule (*Torrevieja-CBF Specification*,
-       section 5) gives each demand its own cycle, and the sweep sequencer
-       asserts it.
+   * - Register-file ports, the angle unit and the rotation lanes
+     - They never meet. The schedule that the engine derives at elaboration
+       (*Torrevieja-CBF Specification*, section 5) gives each demand its own
+       cycle. The sweep sequencer and the angle unit assert it.
    * - A CONFIG write during a sounding
      - The sounding keeps the configuration that it captured. The write takes
        effect for the first sounding whose first beat is accepted after the
@@ -314,6 +324,11 @@ is given below.
    * - A PHY beat offered in the first clk cycle after a compute reset ends
      - It waits, because ``s_axis_tready`` stays low until the configuration
        has arrived. It is then accepted as rule 6 of section 2.2 says.
+   * - A PHY beat offered during a fabric reset, or after it before the
+       re-sent configuration has arrived
+     - It waits, because ``s_axis_tready`` is low. A sounding that it starts
+       uses the reset configuration (0) unless a later CONFIG write has
+       arrived in the compute domain by then.
    * - A CONFIG write while ``rst_n`` is low
      - It is accepted into CONFIG and is part of the copy sent after the reset.
 
@@ -336,7 +351,9 @@ transfer in progress at each interface is summarized below.
      - ``s_axis_tready`` is low from the first clk edge with the reset active
        until the configuration has arrived. The rest of an interrupted sounding
        is dropped up to its ``s_axis_tlast``.
-     - No effect. Soundings keep their captured configuration.
+     - ``s_axis_tready`` is low from at most 5 clk cycles after ``hresetn``
+       falls until the re-sent configuration has arrived. Nothing is dropped,
+       and a sounding in progress keeps its captured configuration.
      - As for the compute reset, except that nothing is dropped after it. The
        PHY must be reset as well.
    * - MAC stream
@@ -353,7 +370,7 @@ transfer in progress at each interface is summarized below.
    * - Configuration crossing
      - Both ends are cleared. The compute copy is invalid until the staging
        copy, re-sent after the reset, arrives.
-     - Both ends are cleared. The compute copy stays in use until the re-sent
+     - Both ends are cleared. The compute copy is invalid until the re-sent
        staging copy (value 0) arrives.
      - Both ends are cleared and the copy is re-sent.
    * - Event crossing

@@ -39,7 +39,7 @@ Unit                Function                                       Modules
 Gram unit           PHY beats to Gram records, stream rules        ``cbf_gram_unit``
 Gram buffer         Ring of 512 records in four SRAMs              ``cbf_gram_buffer``
 Sweep sequencer     Loads groups, runs 18 steps per group          ``cbf_sweep_sequencer``, ``cbf_jacobi_engine``
-Register file       K slots of 26 words, 8 read and 6 write ports  ``cbf_register_file``
+Register file       K slots of 26 words, 6 read and 6 write ports  ``cbf_register_file``
 Angle unit          Rotation angles and new pivot diagonals        ``cbf_angle_unit``
 Rotation lanes (2)  One complex pair per cycle each                ``cbf_rotation_lane``
 Tile buffer         Two SRAM banks, ping-pong, SNR words           ``cbf_tile_buffer``
@@ -213,6 +213,16 @@ theta follows, and the new diagonals come last. Each lane derives its own
 direction bits from theta one stage ahead of the real-CORDIC stage that uses
 them.
 
+The angle unit is iterative. Each pivot pair has one phase-vectoring stage and
+one real-vectoring stage of two iterations each, and each stage is used six
+times in a row for the 12 iterations. One scaler per pair does both gain
+corrections, of the modulus and of the radius. The phase bits leave 6 cycles
+after the input, theta 14 cycles after it and the new diagonals 16 cycles after
+it. Inputs must be at least 9 cycles apart, because the stages, the scaler and
+the registers that hold the diagonals are shared by consecutive inputs. An
+assertion in the angle unit checks the spacing. The slot grid spaces the inputs
+27, 18 or 13 cycles apart for K = 2, 3 or 4 (section 5.1).
+
 2.4 Rotation lane
 -----------------
 
@@ -324,6 +334,19 @@ Codebook  (b_psi, b_phi)   Record bits  Angle beats
 3         (7, 9)                    96             2
 ========  ===============  ===========  ============
 
+**Implementation.** The decomposition runs on one 16-bit CORDIC pipeline with
+two iterations per stage, 10 cycles from issue to result. A fixed program of 48
+operations (15 vectorings, 17 phase rotations and 16 pair rotations) issues in
+order, at most one operation a cycle, and an operation waits while one of its
+operands is still in the pipeline. A vectoring leaves its direction bits in one
+of four slots, from which the rotations behind it take them stage by stage. The
+fourth column of X (index 3) is left out of the program, the last-row step
+included. The reference model rotates it with the others, but no angle depends
+on it, so the codes are the same. The averages come from a sequential divider
+that gives one quotient bit a cycle, for one stream after another. The feedback
+unit bench (``make unit-feedback``) measured at most 99 cycles for a group over
+750 groups, with report backpressure excluded, against the limit above.
+
 3 Number formats
 ================
 
@@ -368,10 +391,16 @@ Slots        SRAMs           Address          Bits 127:0 in
 ===========  ==============  ===============  ===============
 
 A slot is freed when the sequencer pops its record, not when the group's report
-leaves. When all 512 slots are in use the Gram unit holds ``s_axis_tready``
-low. Each pair has one port. When a write and a read of the same pair fall in
-one cycle, the write is served first and the read waits one cycle. Reads are
-prefetches of the ring head, so the delay loses and repeats no record.
+leaves. When all 512 slots are in use, the Gram unit keeps one finished record
+in its output register and the sums of one more group, and then holds
+``s_axis_tready`` low before the next group.
+
+Each pair has one port. A write always goes ahead. The reader prefetches the
+record at the ring head into a head register, and it issues the next read only
+after the sequencer has popped that register. A read of the pair that is being
+written in the same cycle is not issued, and it goes out in the first cycle
+without a write to that pair. A read of one pair and a write of the other are
+served in the same cycle. The delay loses and repeats no record.
 
 A group record has bit 255 at 0 and the fields below.
 
@@ -474,174 +503,300 @@ the old word, is not used.
 5.1 Step schedule
 -----------------
 
-One step takes the cycles below, counted from its read of the pivot words
-(step cycle t = 0). A register-file read address presented in cycle t gives its
-data in t + 1. The angle unit takes the pivot words in cycle 1, and a lane
-returns a pair 14 cycles after it was issued and samples theta 6 cycles after
-issue.
+Every step of every slot follows one schedule, counted in step cycles from the
+read of its pivot words (t = 0). A register-file read address presented in
+cycle t gives its data in t + 1. The schedule is not written into the RTL as
+numbers. The package ``cbf_schedule_pkg`` derives it at elaboration from the
+slot grid and from the CORDIC latencies in ``cbf_pkg``, which are listed below.
 
-====================  =========================================================
-Step cycle            Work
-====================  =========================================================
-0                     Read the six pivot words a_pp, a_qq, a_pq, a_rr, a_ss,
-                      a_rs (6 read ports)
-1 to 6                Phase vectoring of a_pq and a_rs
-7                     Phase bits and skip bits out
-7 to 8                Gain correction and pre-scaling, fold into the right
-                      half-plane
-9 to 14               Real vectoring, 2 theta for both pairs
-10, 11, 12            Read the 20 other words (8, 8 and 4 read ports)
-11                    First lane pass, the 2 cross-block pairs of B J2
-12 to 15              First lane pass, the 8 V pairs
-15 to 17              Write the six pivot words, 2 per cycle
-25                    Second lane pass, the 2 cross-block pairs of J1^H (B J2),
-                      issued as the first pass's cross words leave the lanes
-26 to 29              Write the 16 V words, 4 per cycle, as they leave the lanes
-39                    Write the 4 cross-block words as they leave the lanes
-====================  =========================================================
+==========================================  ======
+Latency                                     Cycles
+==========================================  ======
+Angle unit, input to phase and skip bits    6
+Angle unit, input to theta                  14
+Angle unit, input to new diagonals          16
+Lane, issue to result                       14
+Lane, issue to theta input                  6
+==========================================  ======
 
-At K = 4 the second pass moves to cycle 29 and the cross-block writes to cycle
-43 (section 5.3). The cross words then wait four cycles in the lanes' output
-registers.
+The order of the work in a step is fixed, and a search places it in time. The
+cross block and V are read four words a cycle, starting one cycle before the
+first lane pass. The cross-block pairs issue first and the four V rows in the
+four cycles after them. V is written as its rows leave the lanes, and the next
+group's ten Gram words take the first free write ports after the cross-block
+write and the result.
+
+The search tries the first-pass issue cycle, then the second-pass issue cycle,
+then the pivot write cycle, and takes the first candidate that fits. Each
+starts from its earliest value. The first pass needs the phase bits and must
+find theta ready 6 cycles after its issue, so it issues at 9 at the earliest.
+The second pass needs the cross words of the first, 14 cycles later, and the
+pivot write needs the new diagonals at 17. A candidate fits when its demands,
+folded onto one slot interval, need no more than 8 read ports, 6 write ports
+and one issue per lane in any cycle, when every write and the load land within
+the period, and when the result of a final step is collected within I cycles,
+because one result register serves every slot.
+
+The schedule found for the latencies above is given below. Where K = 4 differs,
+its step cycle is given in the second column.
+
+============  ============  ==========================================================
+Step cycle    At K = 4      Work
+============  ============  ==========================================================
+0                           Read the six pivot words a_pp, a_qq, a_pq, a_rr, a_ss and
+                            a_rs on read ports 0 to 5
+1                           Pivot words into the angle unit
+7                           Phase bits and skip bits out of the angle unit
+8 to 12                     Read the 20 other words, four a cycle on read ports 0 to
+                            3, the cross block first and then V rows 0 to 3
+9                           First pass, the two cross-block pairs of B J2
+10 to 13                    First pass, the eight V pairs, one row a cycle with lane 0
+                            on (p, q) and lane 1 on (r, s)
+15                          theta out of the angle unit, taken by each lane 6 cycles
+                            after the issue that uses it (15 to 19 in the first pass)
+17                          Write the six pivot words at once, the two new diagonals
+                            and the zero off-diagonal word of each pair
+23            27            Second pass, the two cross-block pairs of J1^H (B J2) with
+                            the conjugate phase
+24 to 27                    Write V rows 0 to 3, four words a cycle
+28                          Result of the final step to the tile buffer
+37            41            Write the four cross-block words
+38 and 39     42 and 44     Write the next group's ten Gram words, six and then four
+============  ============  ==========================================================
+
+The cross words of the first pass leave the lanes at step cycle 23. At K = 4
+they wait four cycles in a hold register for the second pass.
 
 Slots start their steps on a fixed grid I cycles apart, so each slot starts a
-step every K x I cycles. The grid and the step latency are given below. The
-step latency is counted from the first read to the cycle after the last write
-and must not exceed the period, because the slot's next step reads the result.
+step every K x I cycles. The step latency is counted from the first read to the
+cycle after the last write, the load included. It must not exceed the period,
+because the slot's next step reads the result. The figures for each K are given
+below.
 
-===  ===  =============  ============  ===========
-K    I    Period K x I   Last write    Step latency
-===  ===  =============  ============  ===========
-2    27   54             39            40
-3    18   54             39            40
-4    13   52             43            44
-===  ===  =============  ============  ===========
+===  ===  =============  ==========  ============  ======
+K    I    Period K x I   Last write  Step latency  Margin
+===  ===  =============  ==========  ============  ======
+2    27   54             39          40            14
+3    18   54             39          40            14
+4    13   52             44          45            7
+===  ===  =============  ==========  ============  ======
 
-The ten Gram words of a slot's next group are written through write ports that
-are free in the slot's load window. The window runs from the cycle after the
-last write of the group's 18th step to the slot's next read (step cycles 40 to
-53 at K = 2 and 3, 44 to 51 at K = 4). It has 74, 62 and 48 free port-cycles at
-K = 2, 3 and 4 for the 10 writes. V is not written at load. A per-slot flag
+The load writes fall in the same step cycles of the slot's final step, or of a
+period in which the slot is idle. The group record stays at the head of the Gram
+buffer until its last word is written. V is not written at load. A per-slot flag
 makes V read as the identity until the group's first step writes it.
+
+Only read ports 0 to 5 are used with these latencies, and ports 4 and 5 carry
+pivot words only. The register file builds a read port only if the schedule
+gives it words, so read ports 6 and 7 are not built. A slot reads at step cycles
+0 and 8 to 12 and writes from step cycle 17 on, and slots own disjoint words, so
+no word is read and written in the same cycle.
 
 5.2 Reservation tables
 ----------------------
 
-Every slot uses the same resources at the same step cycles, shifted by I per
-slot. All demands that meet in one cycle of the period are therefore those
-whose step cycles agree modulo I, so one period is described by I rows. Each
-row below covers the K cycles r, r + I, and so on, of the period. In each of
-them one slot is at every step cycle listed in the row, and the sums show the
-read ports (of 8), lanes (both lanes together, one pass at a time) and write
-ports (of 6) in use. Rows with no demand are left out. The angle unit takes one
-input per slot at step cycle 1 and is never shared within a cycle.
+Every slot runs the same schedule, shifted by I cycles for each slot, so one
+period shows every demand. The tables below are printed by the schedule table
+bench (``make unit-engine-table``) from the package that the RTL elaborates.
+Cycles count from the pivot read of slot 0, and cycles in which every resource
+is free are left out. Each character is one resource: read ports 0 to 7, write
+ports 0 to 5, the angle unit input, the issue of lanes 0 and 1, and the theta
+inputs of lanes 0 and 1. A digit gives the slot that uses the resource, a
+letter a to d the load of the next group of slot 0 to 3, and a dot a free
+resource. No resource is claimed twice in any of the three tables.
 
-The reservation table for K = 2 (I = 27, period 54) shows no resource claimed
-twice.
+The reservation table for K = 2 (I = 27, period 54) is as follows.
 
-===========  ==============  ====================  ======================
-Cycles       Read ports      Lanes                 Write ports
-===========  ==============  ====================  ======================
-0, 27        6 (t 0)         free                  4 (t 27)
-1, 28        0               free                  4 (t 28)
-2, 29        0               free                  4 (t 29)
-10, 37       8 (t 10)        free                  0
-11, 38       8 (t 11)        first pass (t 11)     0
-12, 39       4 (t 12)        first pass (t 12)     4 (t 39)
-13, 40       0               first pass (t 13)     0
-14, 41       0               first pass (t 14)     0
-15, 42       0               first pass (t 15)     2 (t 15)
-16, 43       0               free                  2 (t 16)
-17, 44       0               free                  2 (t 17)
-25, 52       0               second pass (t 25)    0
-26, 53       0               free                  4 (t 26)
-===========  ==============  ====================  ======================
+.. code-block:: text
 
-The reservation table for K = 3 (I = 18, period 54) shows no resource claimed
-twice.
+   Cycle  Read      Write   Angle  Lanes  Theta
+       0  000000..  1111..  .      ..     ..
+       1  ........  ......  0      ..     ..
+       2  ........  ......  .      ..     11
+       8  0000....  ......  .      ..     ..
+       9  0000....  ......  .      00     ..
+      10  0000....  1111..  .      00     ..
+      11  0000....  bbbbbb  .      00     ..
+      12  0000....  bbbb..  .      00     ..
+      13  ........  ......  .      00     ..
+      15  ........  ......  .      ..     00
+      16  ........  ......  .      ..     00
+      17  ........  000000  .      ..     00
+      18  ........  ......  .      ..     00
+      19  ........  ......  .      ..     00
+      23  ........  ......  .      00     ..
+      24  ........  0000..  .      ..     ..
+      25  ........  0000..  .      ..     ..
+      26  ........  0000..  .      ..     ..
+      27  111111..  0000..  .      ..     ..
+      28  ........  ......  1      ..     ..
+      29  ........  ......  .      ..     00
+      35  1111....  ......  .      ..     ..
+      36  1111....  ......  .      11     ..
+      37  1111....  0000..  .      11     ..
+      38  1111....  aaaaaa  .      11     ..
+      39  1111....  aaaa..  .      11     ..
+      40  ........  ......  .      11     ..
+      42  ........  ......  .      ..     11
+      43  ........  ......  .      ..     11
+      44  ........  111111  .      ..     11
+      45  ........  ......  .      ..     11
+      46  ........  ......  .      ..     11
+      50  ........  ......  .      11     ..
+      51  ........  1111..  .      ..     ..
+      52  ........  1111..  .      ..     ..
+      53  ........  1111..  .      ..     ..
 
-===========  ==============  ====================  ======================
-Cycles       Read ports      Lanes                 Write ports
-===========  ==============  ====================  ======================
-0, 18, 36    6 (t 0)         free                  0
-3, 21, 39    0               free                  4 (t 39)
-7, 25, 43    0               second pass (t 25)    0
-8, 26, 44    0               free                  4 (t 26)
-9, 27, 45    0               free                  4 (t 27)
-10, 28, 46   8 (t 10)        free                  4 (t 28)
-11, 29, 47   8 (t 11)        first pass (t 11)     4 (t 29)
-12, 30, 48   4 (t 12)        first pass (t 12)     0
-13, 31, 49   0               first pass (t 13)     0
-14, 32, 50   0               first pass (t 14)     0
-15, 33, 51   0               first pass (t 15)     2 (t 15)
-16, 34, 52   0               free                  2 (t 16)
-17, 35, 53   0               free                  2 (t 17)
-===========  ==============  ====================  ======================
+The reservation table for K = 3 (I = 18, period 54) is as follows.
 
-5.3 Second pass at K = 4
-------------------------
+.. code-block:: text
 
-At K = 4 (I = 13, period 52) the second pass cannot issue at step cycle 25.
-Cycle 25 is 12 modulo 13, where another slot is at step cycle 12 of its first
-pass. In the period the slot that starts at cycle 26 issues its second pass at
-cycle 51, while the slot that starts at cycle 39 issues its first-pass V pairs
-there. The cross writes at step cycle 39 also meet the V writes of step cycle
-26 on the write ports. The two rows that fail are shown below.
+   Cycle  Read      Write   Angle  Lanes  Theta
+       0  000000..  ......  .      ..     22
+       1  ........  1111..  0      ..     22
+       2  ........  bbbbbb  .      ..     ..
+       3  ........  bbbb..  .      ..     ..
+       5  ........  ......  .      22     ..
+       6  ........  2222..  .      ..     ..
+       7  ........  2222..  .      ..     ..
+       8  0000....  2222..  .      ..     ..
+       9  0000....  2222..  .      00     ..
+      10  0000....  ......  .      00     ..
+      11  0000....  ......  .      00     22
+      12  0000....  ......  .      00     ..
+      13  ........  ......  .      00     ..
+      15  ........  ......  .      ..     00
+      16  ........  ......  .      ..     00
+      17  ........  000000  .      ..     00
+      18  111111..  ......  .      ..     00
+      19  ........  2222..  1      ..     00
+      20  ........  cccccc  .      ..     ..
+      21  ........  cccc..  .      ..     ..
+      23  ........  ......  .      00     ..
+      24  ........  0000..  .      ..     ..
+      25  ........  0000..  .      ..     ..
+      26  1111....  0000..  .      ..     ..
+      27  1111....  0000..  .      11     ..
+      28  1111....  ......  .      11     ..
+      29  1111....  ......  .      11     00
+      30  1111....  ......  .      11     ..
+      31  ........  ......  .      11     ..
+      33  ........  ......  .      ..     11
+      34  ........  ......  .      ..     11
+      35  ........  111111  .      ..     11
+      36  222222..  ......  .      ..     11
+      37  ........  0000..  2      ..     11
+      38  ........  aaaaaa  .      ..     ..
+      39  ........  aaaa..  .      ..     ..
+      41  ........  ......  .      11     ..
+      42  ........  1111..  .      ..     ..
+      43  ........  1111..  .      ..     ..
+      44  2222....  1111..  .      ..     ..
+      45  2222....  1111..  .      22     ..
+      46  2222....  ......  .      22     ..
+      47  2222....  ......  .      22     11
+      48  2222....  ......  .      22     ..
+      49  ........  ......  .      22     ..
+      51  ........  ......  .      ..     22
+      52  ........  ......  .      ..     22
+      53  ........  222222  .      ..     22
 
-===============  ==============  ======================================  ================================
-Cycles           Read ports      Lanes                                   Write ports
-===============  ==============  ======================================  ================================
-0, 13, 26, 39    6 (t 0)         first pass (t 13)                       8 (t 26 and t 39), over 6
-12, 25, 38, 51   4 (t 12)        first pass (t 12) and second pass       0
-                                 (t 25), double-booked
-===============  ==============  ======================================  ================================
+The reservation table for K = 4 (I = 13, period 52) is as follows.
 
-Residues 11, 12, 0, 1 and 2 of 13 hold the first pass, so the second pass needs
-a step cycle of 25 or later whose residue is 3 to 10. Cycle 29 (residue 3) is
-the first. Its cross writes fall at cycle 43 (residue 4), where the only other
-demand is a pivot write. The reservation table for K = 4 with the second pass
-at cycle 29 shows no resource claimed twice. Three residues use all six write
-ports.
+.. code-block:: text
 
-===============  ==============  ====================  ==============================
-Cycles           Read ports      Lanes                 Write ports
-===============  ==============  ====================  ==============================
-0, 13, 26, 39    6 (t 0)         first pass (t 13)     4 (t 26)
-1, 14, 27, 40    0               first pass (t 14)     4 (t 27)
-2, 15, 28, 41    0               first pass (t 15)     6 (2 at t 15, 4 at t 28)
-3, 16, 29, 42    0               second pass (t 29)    6 (2 at t 16, 4 at t 29)
-4, 17, 30, 43    0               free                  6 (2 at t 17, 4 at t 43)
-10, 23, 36, 49   8 (t 10)        free                  0
-11, 24, 37, 50   8 (t 11)        first pass (t 11)     0
-12, 25, 38, 51   4 (t 12)        first pass (t 12)     0
-===============  ==============  ====================  ==============================
+   Cycle  Read      Write   Angle  Lanes  Theta
+       0  000000..  2222..  .      33     ..
+       1  ........  2222..  0      22     ..
+       2  ........  1111..  .      ..     33
+       3  ........  bbbbbb  .      ..     33
+       4  ........  333333  .      ..     33
+       5  ........  bbbb..  .      ..     33
+       6  ........  ......  .      ..     33
+       7  ........  ......  .      ..     22
+       8  0000....  ......  .      ..     ..
+       9  0000....  ......  .      00     ..
+      10  0000....  ......  .      00     ..
+      11  0000....  3333..  .      00     ..
+      12  0000....  3333..  .      00     ..
+      13  111111..  3333..  .      00     ..
+      14  ........  3333..  1      33     ..
+      15  ........  2222..  .      ..     00
+      16  ........  cccccc  .      ..     00
+      17  ........  000000  .      ..     00
+      18  ........  cccc..  .      ..     00
+      19  ........  ......  .      ..     00
+      20  ........  ......  .      ..     33
+      21  1111....  ......  .      ..     ..
+      22  1111....  ......  .      11     ..
+      23  1111....  ......  .      11     ..
+      24  1111....  0000..  .      11     ..
+      25  1111....  0000..  .      11     ..
+      26  222222..  0000..  .      11     ..
+      27  ........  0000..  2      00     ..
+      28  ........  3333..  .      ..     11
+      29  ........  dddddd  .      ..     11
+      30  ........  111111  .      ..     11
+      31  ........  dddd..  .      ..     11
+      32  ........  ......  .      ..     11
+      33  ........  ......  .      ..     00
+      34  2222....  ......  .      ..     ..
+      35  2222....  ......  .      22     ..
+      36  2222....  ......  .      22     ..
+      37  2222....  1111..  .      22     ..
+      38  2222....  1111..  .      22     ..
+      39  333333..  1111..  .      22     ..
+      40  ........  1111..  3      11     ..
+      41  ........  0000..  .      ..     22
+      42  ........  aaaaaa  .      ..     22
+      43  ........  222222  .      ..     22
+      44  ........  aaaa..  .      ..     22
+      45  ........  ......  .      ..     22
+      46  ........  ......  .      ..     11
+      47  3333....  ......  .      ..     ..
+      48  3333....  ......  .      33     ..
+      49  3333....  ......  .      33     ..
+      50  3333....  2222..  .      33     ..
+      51  3333....  2222..  .      33     ..
 
-The sweep sequencer asserts in every simulation that no read port, write port or
-lane is claimed twice in a cycle and that a step's last write lands before its
-slot's next read. No word is read and written in the same cycle, because slots
-own disjoint words and a slot's reads end at step cycle 12 while its writes
-start at 15.
+A fixed schedule does not serve every K. At K = 4 a second pass at step cycle
+25 would double-book the lanes, because cycle 25 falls on the same cycle of the
+13-cycle grid as step cycle 12 of another slot's first pass. This is why the
+schedule is derived from the latencies for the K in use.
+
+The sweep sequencer asserts in every simulation that no read port, write port,
+lane issue or lane theta input is claimed twice in a cycle, that the angle unit
+and the lanes deliver their results in the cycles that the schedule assumes,
+and that a step's writes and a new group's load have landed when the slot's
+next step starts.
 
 6 Throughput
 ============
 
 The engine finishes K groups every 18 periods, which is one group every
 18 x I cycles. The throughput goal bounds the measured cycles per group times K
-at 972, which is 18 steps of 54 cycles.
+at 972, which is 18 steps of 54 cycles, so the limit is 972 / K cycles per
+group. The engine unit bench (``make unit-engine``) measures the engine alone
+at each K, from the first to the last group result, on record streams that
+include sounding boundaries. Its figures are given below.
 
-===  ===================  ==================  ===============
-K    Cycles per group     Times K             Goal
-===  ===================  ==================  ===============
-2    486                  972                 972
-3    324                  972                 972
-4    234                  936                 972
-===  ===================  ==================  ===============
+===  ======  =============  ==========================
+K    18 I    Limit 972 / K  Engine unit bench, measured
+===  ======  =============  ==========================
+2    486     486            482.9
+3    324     324            319.9
+4    234     243            232.5
+===  ======  =============  ==========================
+
+The bench fails a run above 18 I cycles per group, or one in which any K
+consecutive results span more than K times that. At K = 4 this is stricter than
+the limit.
 
 At K = 3 a 250-group sounding takes 250 x 324 = 81,000 cycles, or 84.3 us at
 1.041 ns. The other units are faster than the engine. The Gram unit takes at
 most one beat every 4 cycles (16 cycles per group, while the PHY delivers a
-group in 24 cycles at 160 Mbeat/s), and the feedback unit needs at most 150
-cycles per group.
+group in 24 cycles at 160 Mbeat/s), and the feedback unit stays within its
+limit of 150 cycles per group (section 2.5).
 
 At K = 2 and 3 the goal has no margin, so no step slot may be lost at a
 sounding boundary. The design makes boundaries free in four ways:
@@ -652,15 +807,16 @@ sounding boundary. The design makes boundaries free in four ways:
   taking a step slot.
 - A slot changes group without a lost period. The final step's results are
   copied to the tile writer as they are written, the next group's Gram words
-  are written in the load window (section 5.1), and V starts from the identity
-  by the per-slot flag.
+  are written in free write ports of the final step (section 5.1), and V
+  starts from the identity by the per-slot flag.
 - The tone codes wait in words 32 to 63 of the tile banks, so the delta readout
   of one sounding runs beside the next sounding's first tiles, with the tile
   writer keeping priority at the bank.
 
-The throughput figure is measured over the whole workload run, from the first
-to the last group completion, with a 250-group and a 512-group sounding back to
-back, so the boundaries are part of it.
+The throughput goal itself is measured over the whole workload run of the
+top-level testbench, from the first to the last group completion, with a
+250-group and a 512-group sounding back to back, so the boundaries are part of
+it.
 
 7 Clocks and resets
 ===================
@@ -733,9 +889,13 @@ A fabric reset alone has the following effect:
 - CONFIG, IRQ_ENABLE, IRQ_STATUS and ``irq`` return to 0.
 - Both ends of both crossings are cleared, the clk ends through the
   synchronized view of the fabric reset.
-- The compute domain keeps running. Soundings keep the configuration that they
-  captured, and the clk copy of the configuration stays in use until the
-  re-sent staging copy (now 0) arrives after the reset.
+- The clk copy of the configuration is marked invalid as well, so
+  ``s_axis_tready`` is low from at most 5 clk cycles after ``hresetn`` falls
+  until the staging copy re-sent after the reset (the reset value 0) has
+  arrived. The configuration in use is then the one that CONFIG reads.
+- The compute domain keeps running and drops nothing. A sounding in progress
+  keeps the configuration that it captured and continues when the stream
+  opens again.
 - Events raised in clk during the fabric reset are kept and delivered after it.
   The event transfer in flight when the reset arrives is lost.
 
@@ -779,8 +939,10 @@ cleared at the next hclk edge. The hclk ends are therefore clear at most
 cycles, at the functional clocks, and 80 ns, or 8 clk cycles, in scan shift.
 
 For ``hresetn`` the two domains act in parallel. The hclk side is cleared at
-the first hclk edge. The view in clk follows after at most 3 clk cycles and the
-clk ends are cleared at the next clk edge. When the compute reset is active too,
+the first hclk edge. The view in clk follows after at most 3 clk cycles. The clk
+ends of the crossings and the valid flag of the configuration are cleared at the
+next clk edge, and ``s_axis_tready`` falls at the edge after that. When the
+compute reset is active too,
 ``both_reset`` is set at that edge and the sounding-in-progress flag is cleared
 at the edge after it. The clk side is done at most 5 clk cycles after
 ``hresetn`` falls.
@@ -888,7 +1050,8 @@ each tree must have an insertion delay of at most 300 ps and a skew of at most
 The register file is clocked through one ``ICGx2_ASAP7_75t_R`` per 12-bit half
 word, enabled by a write to that half word. That is 2 x 26 x K gates (156 at
 K = 3), each driving 12 flops, sized to keep the clock-pin slew within 60 ps.
-Every clock gate is behind the ``cbf_clock_gate`` wrapper and has its test
+The output register of each built read port is gated the same way, one gate per
+half word enabled by a read, which adds 12 gates. Every clock gate is behind the ``cbf_clock_gate`` wrapper and has its test
 enable (SE) on ``test_mode``.
 
 8.4 Scan
@@ -910,9 +1073,10 @@ freely.
 9 Fallback CORDIC
 =================
 
-The baseline CORDIC does two iterations per pipeline stage, six stages in all.
-If a CORDIC path cannot close, the fallback does one iteration per stage, twelve
-stages. The fallback is not built. This section is the rule that it must follow
+The CORDICs as built do two iterations per stage. The lanes and the feedback
+unit have six pipeline stages for the 12 iterations, and the angle unit uses one
+stage six times for each vectoring. If a CORDIC path cannot close, the fallback
+does one iteration per stage, twelve pipeline stages in the lanes. The fallback is not built. This section is the rule that it must follow
 if it is ever needed.
 
 With one iteration per stage the cross block no longer fits two lane passes.
@@ -949,3 +1113,8 @@ the baseline, and the folded tables stay free of double booking at all three
 values of K with reads at step cycles 0, 12, 14 and 16. Area grows with the
 doubled pipeline registers of every CORDIC, the tap and the exchange between
 the lanes. The first synthesis of a fallback lane would give that figure.
+
+The iterative angle unit would use each stage twelve times for an input. By the
+count of section 2.3 its inputs would then have to be about 15 cycles apart,
+more than the 13-cycle grid at K = 4 gives, so the fallback at K = 4 also needs
+a second stage for each vectoring of the angle unit.
