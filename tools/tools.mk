@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------
+# tools.mk  Synthesis, layout and equivalence tool calls
+# ------------------------------------------------------------------
+
+SYNTH_EXE    ?= gatesyn
+PNR_EXE      ?= /usr/local/bin/laypnr
+EQUIV_EXE    ?= eqcheck
+TOOL_THREADS ?= 4
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	    echo "$$tool: $$($$tool --version 2>&1 | grep -v '^generated-by' | head -1)"; \
+	done
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+SYNTH_EFFORT ?= medium
+SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
+    $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_*.lib.gz) \
+    $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+    $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_*.lib.gz) \
+    $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_*.lib.gz) \
+    $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+SYNTH_MACRO_LIBS = $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram7_64x256.lib
+
+# Flops without a scan twin are barred, and so are the platform's
+# congestion cells.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+
+# Run synthesis: $(1) netlist folder
+define run_synthesis
+	mkdir -p $(1)
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files, log in $(1)/synth.log"
+	@SYNTH_TOP=cbf_top SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
+	$(SYNTH_EXE) --run-record $(abspath $(1))/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	    || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-4]' $(1)/synth.log || true
+endef
+
+# ==================================================================
+# Layout
+# ==================================================================
+
+# The flow takes the synthesized netlist as it is and runs every step
+# in the router.
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+                 SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# Run a layout Tcl script: $(1) script, $(2) log
+define run_layout_script
+	$(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 \
+	    || { tail -30 $(2); exit 1; }
+endef
+
+# ==================================================================
+# Equivalence of the placed netlist with the RTL
+# ==================================================================
+
+EQUIV_DIR = build/flow/equiv
+
+# Prove a placed netlist equal to the RTL: $(1) netlist. The checker
+# refuses links and inputs in its own folder, so the job runs in the
+# real folder with its inputs one level down. Scan is held off, and the
+# scan outputs, which the RTL ties low, are compared in neither design.
+define run_equivalence
+	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: reference of $(words $(RTL_FILES)) RTL files against $(1)"
+	@$(SYNTH_EXE) ref --top cbf_top --threads $(TOOL_THREADS) \
+	    $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
+	    $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/' $(1) > $(EQUIV_DIR)/in/netlist.v
+	@tools/equiv_job.sh $(EQUIV_DIR) $(SYNTH_DIR)/stages "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|diagnosis' equiv.log | cut -c1-400; test $$status -eq 0
+endef
