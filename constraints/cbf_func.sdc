@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------
+# cbf_func.sdc  Functional mode constraints
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ==================================================================
+# Clocks
+# ==================================================================
+
+set clk_period  1041
+set hclk_period 2500
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+# ==================================================================
+# Derates, drivers and loads
+# ==================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so their delays get 10%
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ==================================================================
+# clk: PHY stream, west edge
+# ==================================================================
+
+set clk_edge [at_mean_arrival clk]
+set phy_in   [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set phy_out  [get_ports s_axis_tready]
+
+set_input_delay  {*}$clk_edge -max 470 $phy_in
+set_input_delay  {*}$clk_edge -min 0   $phy_in
+set_output_delay {*}$clk_edge -max 470 $phy_out
+set_output_delay {*}$clk_edge -min 0   $phy_out
+
+# ==================================================================
+# clk: MAC report stream, east edge
+# ==================================================================
+
+set mac_in  [get_ports m_axis_tready]
+set mac_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+
+set_input_delay  {*}$clk_edge -max 570 $mac_in
+set_input_delay  {*}$clk_edge -min 0   $mac_in
+set_output_delay {*}$clk_edge -max 570 $mac_out
+set_output_delay {*}$clk_edge -min 0   $mac_out
+
+# ==================================================================
+# hclk: AHB-Lite slave and interrupt, north edge
+# ==================================================================
+
+set hclk_edge   [at_mean_arrival hclk]
+set hclk_budget [expr {0.4 * $hclk_period}]
+set ahb_in      [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out     [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+
+set_input_delay  {*}$hclk_edge -max 1000 $ahb_in
+set_input_delay  {*}$hclk_edge -min 0    $ahb_in
+set_output_delay {*}$hclk_edge -max 1100 $ahb_out
+set_output_delay {*}$hclk_edge -min 0    $ahb_out
+
+# AHB releases hresetn synchronously to hclk
+set_input_delay  {*}$hclk_edge -max $hclk_budget [get_ports hresetn]
+set_input_delay  {*}$hclk_edge -min 0            [get_ports hresetn]
+
+# ==================================================================
+# Scan and test ports, south edge
+# ==================================================================
+
+# Chain 0 holds the hclk registers and chains 1 to 7 the clk registers.
+# scan_en and test_mode stand still in this mode and are timed on clk.
+set clk_budget   [expr {0.4 * $clk_period}]
+set clk_test_in  [get_ports {scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set clk_test_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set_input_delay  {*}$clk_edge  -max $clk_budget  $clk_test_in
+set_input_delay  {*}$clk_edge  -min 0            $clk_test_in
+set_output_delay {*}$clk_edge  -max $clk_budget  $clk_test_out
+set_output_delay {*}$clk_edge  -min 0            $clk_test_out
+set_input_delay  {*}$hclk_edge -max $hclk_budget [get_ports {scan_in[0]}]
+set_input_delay  {*}$hclk_edge -min 0            [get_ports {scan_in[0]}]
+set_output_delay {*}$hclk_edge -max $hclk_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$hclk_edge -min 0            [get_ports {scan_out[0]}]
+
+# ==================================================================
+# Crossings and asynchronous inputs
+# ==================================================================
+
+set crossing_bound $clk_period
+
+# clk and hclk are asynchronous. A path from clk into hclk ends on a
+# cbf_sync first stage or on a word that a synchronized handshake holds
+# still, so one compute period bounds it.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+
+# The same bound from hclk into clk
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+
+# No hold check between asynchronous clocks, clk into hclk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# No hold check between asynchronous clocks, hclk into clk
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# hresetn reaches clk only through the first stage of hrst_clk_sync in
+# cbf_reset_sync. Its budget outside already takes 40% of hclk, so the
+# bound on that stage adds one compute period.
+set_max_delay [expr {$hclk_budget + $crossing_bound}] -ignore_clock_latency \
+    -to [get_pins {u_reset_sync.hrst_clk_sync.sync_stage1*/D}]
+
+# rst_n is asserted asynchronously and enters cbf_reset_sync, so the
+# crossing bound takes the place of its budget.
+set_input_delay {*}$clk_edge -max $clk_budget [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0           [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+
+# No hold check on the asynchronous rst_n
+set_false_path -hold -from [get_ports rst_n]

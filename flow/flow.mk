@@ -1,0 +1,228 @@
+# ------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan, placement and CI targets
+# ------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+
+# ==================================================================
+# Sources and folders
+# ==================================================================
+
+RTL_FILES   ?= $(shell $(PYTHON) scripts/design_files.py --list)
+FUNC_SDC     = constraints/cbf_func.sdc
+FLOW_CONFIG  = flow/config.mk
+
+# A setting of the flow configuration, by name
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+
+SYNTH_DIR     = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/cbf_top.v
+FLOW_BUILD    = build/flow
+RESULTS       = $(FLOW_BUILD)/results/asap7/cbf/base
+LOGS          = $(FLOW_BUILD)/logs/asap7/cbf/base
+HASHES        = $(FLOW_BUILD)/hash
+DEFS          = $(FLOW_BUILD)/def
+CORE_FILE     = $(FLOW_BUILD)/core.env
+
+# The platform overwrites DONT_USE_CELLS, so the flow gets it on the
+# command line. Scan flops stay usable for sizing.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+       WORK_HOME=$(abspath $(FLOW_BUILD)) $(ORFS_TOOL_VARS) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+       DIE_AREA="$$(sed -n 's/^DIE_AREA=//p' $(CORE_FILE))" \
+       CORE_AREA="$$(sed -n 's/^CORE_AREA=//p' $(CORE_FILE))"
+
+# Write a DEF of a stage database: $(1) stage name
+define stage_def
+	mkdir -p $(DEFS)
+	CBF_DB=$(abspath $(RESULTS))/$(1).odb CBF_DEF=$(abspath $(DEFS))/$(1).def \
+	    $(PNR_EXE) -no_init -exit flow/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_def.log; exit 1; }
+endef
+
+# ==================================================================
+# Content hashes
+# ==================================================================
+
+# A stage reruns when the content of its inputs changes, not their date.
+# Each hash file is rewritten only when its sum differs.
+define content_hash
+	@mkdir -p $(dir $@)
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+.PHONY: flow_always
+flow_always:
+
+$(HASHES)/synth.sha: flow_always
+	$(call content_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_SETTINGS))
+
+$(HASHES)/floorplan.sha: $(SYNTH_NETLIST) flow_always
+	$(call content_hash,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) flow/core_size.tcl flow/scan_swap.tcl \
+	    flow/pins.tcl flow/macros.tcl flow/pdn.tcl,$(FLOW_DONT_USE) $(ORFS_TOOL_VARS))
+
+$(HASHES)/global_place.sha: $(HASHES)/floorplan.sha flow_always
+	$(call content_hash,$(HASHES)/floorplan.sha flow/scan_stitch.tcl,)
+
+$(HASHES)/place.sha: $(HASHES)/global_place.sha flow_always
+	$(call content_hash,$(HASHES)/global_place.sha,)
+
+$(HASHES)/check_design.sha: $(HASHES)/global_place.sha flow_always
+	$(call content_hash,$(HASHES)/global_place.sha flow/check_design.tcl $(FUNC_SDC),)
+
+# ==================================================================
+# Stages
+# ==================================================================
+
+.PHONY: synth floorplan global_place place design-files
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(DEFS)/2_floorplan.def
+global_place: $(FLOW_BUILD)/global_place.ok
+place: $(DEFS)/3_place.def
+
+design-files:
+	$(PYTHON) scripts/design_files.py --update
+
+$(SYNTH_NETLIST): $(HASHES)/synth.sha
+	$(call run_synthesis,$(SYNTH_DIR))
+	CBF_DESIGN=$(SYNTH_NETLIST) $(PNR_EXE) -no_init -exit scripts/vt_share.tcl > $(SYNTH_DIR)/vt_share.txt 2>&1 \
+	    || { cat $(SYNTH_DIR)/vt_share.txt; exit 1; }
+	tail -3 $(SYNTH_DIR)/vt_share.txt
+
+$(DEFS)/2_floorplan.def: $(HASHES)/floorplan.sha
+	mkdir -p $(FLOW_BUILD) $(RESULTS) $(LOGS)
+	CBF_NETLIST=$(abspath $(SYNTH_NETLIST)) CBF_CORE_FILE=$(abspath $(CORE_FILE)) \
+	CBF_UTILIZATION=$(call flow_setting,CBF_UTILIZATION) CBF_ASPECT=$(call flow_setting,CBF_ASPECT) \
+	CBF_CORE_MARGIN=$(call flow_setting,CBF_CORE_MARGIN) \
+	    $(PNR_EXE) -no_init -exit flow/core_size.tcl > $(LOGS)/core_size.log 2>&1 \
+	    || { tail -20 $(LOGS)/core_size.log; exit 1; }
+	grep '^core_size' $(LOGS)/core_size.log
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call stage_def,2_floorplan)
+
+$(DEFS)/3_3_place_gp.def: $(HASHES)/global_place.sha $(DEFS)/2_floorplan.def
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage_def,3_3_place_gp)
+
+$(FLOW_BUILD)/global_place.ok: $(DEFS)/3_3_place_gp.def $(HASHES)/check_design.sha
+	CBF_DB=$(abspath $(RESULTS))/3_3_place_gp.odb CBF_SDC=$(abspath $(FUNC_SDC)) \
+	CBF_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" \
+	    $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit flow/check_design.tcl \
+	    > $(LOGS)/check_design.log 2>&1; status=$$?; grep '^check_design' $(LOGS)/check_design.log; test $$status -eq 0
+	touch $@
+
+$(DEFS)/3_place.def: $(HASHES)/place.sha $(FLOW_BUILD)/global_place.ok
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stage_def,3_4_place_resized)
+	$(call stage_def,3_place)
+
+# ==================================================================
+# Own checks of the placed design
+# ==================================================================
+
+.PHONY: equivalence check-design-test check-floorplan check-floorplan-test utilization vt-share
+
+# The design check must reject constraints that name a port the design
+# lacks and leave the MAC stream outputs without a delay.
+check-design-test: $(DEFS)/3_3_place_gp.def
+	mkdir -p $(FLOW_BUILD)/check_test
+	grep -v 'mac_out$$' $(FUNC_SDC) > $(FLOW_BUILD)/check_test/broken.sdc
+	echo 'set_false_path -hold -from [get_ports missing_port]' >> $(FLOW_BUILD)/check_test/broken.sdc
+	! CBF_DB=$(abspath $(RESULTS))/3_3_place_gp.odb CBF_SDC=$(abspath $(FLOW_BUILD))/check_test/broken.sdc \
+	CBF_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" \
+	    $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit flow/check_design.tcl \
+	    > $(FLOW_BUILD)/check_test/broken.log 2>&1
+	grep -E '^check_design: FAIL constraint: .*missing_port' $(FLOW_BUILD)/check_test/broken.log
+	grep -E '^check_design: FAIL [0-9]+ unconstrained endpoints' $(FLOW_BUILD)/check_test/broken.log
+
+equivalence: $(DEFS)/3_place.def
+	mkdir -p $(EQUIV_DIR)
+	CBF_DB=$(abspath $(RESULTS))/3_place.odb CBF_NETLIST=$(abspath $(EQUIV_DIR))/placed.v \
+	    $(PNR_EXE) -no_init -exit flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+	$(call run_equivalence,$(EQUIV_DIR)/placed.v)
+
+CHECK_FLOORPLAN = CBF_FLOW_CONFIG=$(FLOW_CONFIG) CBF_CORE_FILE=$(CORE_FILE) \
+                  $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(DEFS)/3_place.def
+	CBF_DEF=$(DEFS)/3_place.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^check_floorplan: (FAIL|note|[0-9]+ passed)' $(FLOW_BUILD)/check_floorplan.log; \
+	    test $$status -eq 0
+
+# The check must reject a placed design whose first SRAM is turned by
+# 180 degrees.
+check-floorplan-test: $(DEFS)/3_place.def
+	mkdir -p $(FLOW_BUILD)/check_test
+	awk '!done && /fakeram_256x128/ && / N ;/ { sub(/ N ;/, " S ;"); done = 1 } { print }' \
+	    $(DEFS)/3_place.def > $(FLOW_BUILD)/check_test/rotated.def
+	! CBF_DEF=$(FLOW_BUILD)/check_test/rotated.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_test/rotated.log 2>&1
+	grep -E '^check_floorplan: FAIL orientation: .* is R180' $(FLOW_BUILD)/check_test/rotated.log
+	grep -E '^check_floorplan: [0-9]+ passed, [1-9][0-9]* failed' $(FLOW_BUILD)/check_test/rotated.log
+
+utilization: $(DEFS)/3_place.def
+	CBF_DEF=$(DEFS)/3_place.def $(PNR_EXE) -no_init -exit scripts/utilization.tcl 2>&1 | grep '^utilization'
+
+vt-share: $(DEFS)/3_place.def
+	CBF_DESIGN=$(DEFS)/3_place.def $(PNR_EXE) -no_init -exit scripts/vt_share.tcl 2>&1 | grep '^vt_share'
+
+# ==================================================================
+# Sign-off runs and CI
+# ==================================================================
+
+.PHONY: signoff-function signoff-early ci
+
+SIGNOFF_CORES ?= 4
+
+signoff-function:
+	signoff run signoff/cbf.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/cbf.function
+
+signoff-early: $(DEFS)/3_place.def
+	signoff run signoff/cbf.toml --early $(DEFS)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/cbf.early
+
+# The flow runs through detailed placement and fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# open supply (global_place), then the placed netlist is proved equal
+# to the RTL and the placed design is held to the floorplan targets.
+# Every step runs even after a failure, so that one landing shows all.
+CI_STEPS = design-files-check signoff-function place check-design-test equivalence \
+           signoff-early check-floorplan-test check-floorplan
+
+.PHONY: design-files-check
+
+design-files-check:
+	$(PYTHON) scripts/design_files.py --check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	test -z "$$failures" || echo "ci: failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: timing-report
+
+timing-report: $(DEFS)/3_place.def
+	CBF_DB=$(abspath $(RESULTS))/3_place.odb CBF_SDC=$(abspath $(FUNC_SDC)) \
+	CBF_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" \
+	    $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit flow/report_timing.tcl > $(FLOW_BUILD)/timing_3_place.txt 2>&1
+	grep -E '^(worst slack|tns)' $(FLOW_BUILD)/timing_3_place.txt
