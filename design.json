@@ -70,16 +70,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=traffic",
-      "+test=codebooks",
+      "+test=ahb",
       "+test=special",
       "+test=changes",
-      "+test=limits",
-      "+test=ahb",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=codebooks",
+      "+test=reset_both +seed=6",
+      "+test=reset_fabric +seed=5",
+      "+test=reset_compute +seed=4",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=traffic +seed=3",
+      "+test=workload",
+      "+test=limits"
     ]
   },
   "spec": null,
