@@ -4,7 +4,8 @@
 package cbf_pkg;
 
   // Groups in flight and slot grid
-  localparam int SLOTS            = 3;
+  // Two slots come nearest the planned 48,000 placed cells (runs/k_choice.rst).
+  localparam int SLOTS            = 2;
   localparam int SLOT_INTERVAL    = (SLOTS == 2) ? 27 : (SLOTS == 3) ? 18 : 13;
   localparam int STEP_PERIOD      = SLOTS * SLOT_INTERVAL;
 
