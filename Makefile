@@ -1,2 +1,29 @@
+# ------------------------------------------------------------------
+# Makefile  Torrevieja-CBF build, tests and layout
+# ------------------------------------------------------------------
+
+.DEFAULT_GOAL := ci
+
 include flow/flow.mk
 -include tests/unit/unit.mk
+-include tests/unit/cordic.mk
+-include tests/unit/engine.mk
+-include tests/unit/gram.mk
+-include tests/unit/feedback.mk
+-include scripts/checks.mk
+
+# ==================================================================
+# Model and unit benches
+# ==================================================================
+
+.PHONY: model-test vectors unit
+
+model-test:
+	python3 model/test_model.py
+
+# The vectors are generated files: regenerate and compare
+vectors:
+	python3 model/gen_cases.py build/cases
+	diff -r -q build/cases tests/cases
+
+unit: unit-infra unit-cordic unit-engine unit-gram unit-feedback

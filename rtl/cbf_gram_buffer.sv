@@ -1,0 +1,145 @@
+// ----------------------------------------------------------------
+// cbf_gram_buffer.sv  Ring of 512 Gram records in four SRAMs
+// ----------------------------------------------------------------
+module cbf_gram_buffer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rec_valid,
+  input  logic [255:0] rec_data,
+  output logic         rec_ready,
+  output logic         out_valid,
+  output logic [255:0] out_data,
+  input  logic         out_ready
+);
+
+  localparam logic [9:0] SLOTS = 10'd512;
+
+  logic [9:0]   write_pointer;
+  logic [9:0]   read_pointer;
+  logic [9:0]   occupancy;
+  logic [9:0]   occupancy_next;
+  logic         write_fire;
+  logic         read_issue;
+  logic         read_pending;
+  logic         read_pair;
+  logic         pop;
+  logic [1:0]   pair_write;
+  logic [1:0]   pair_enable;
+  logic [7:0]   pair_address [2];
+  logic [127:0] read_word [4];
+
+  assign write_fire = rec_valid & rec_ready;
+  assign pop        = out_valid & out_ready;
+
+  // Arbitration
+  // Each pair is one port. A write always goes ahead, and a read of
+  // the pair being written waits one cycle. Reads are prefetches, so
+  // the delay costs no record.
+  assign read_issue = (read_pointer != write_pointer) & ~out_valid & ~read_pending
+                      & ~(write_fire & (write_pointer[8] == read_pointer[8]));
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_write[pair]   = write_fire & (write_pointer[8] == 1'(pair));
+      pair_enable[pair]  = pair_write[pair] | (read_issue & (read_pointer[8] == 1'(pair)));
+      pair_address[pair] = pair_write[pair] ? write_pointer[7:0] : read_pointer[7:0];
+    end
+  end
+
+  // Pointers and free slots
+  assign occupancy_next = occupancy + {9'd0, write_fire} - {9'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 10'd0;
+      read_pointer  <= 10'd0;
+      occupancy     <= 10'd0;
+      rec_ready     <= 1'b0;
+    end else begin
+      if (write_fire) begin
+        write_pointer <= write_pointer + 10'd1;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer + 10'd1;
+      end
+      occupancy <= occupancy_next;
+      rec_ready <= (occupancy_next != SLOTS);
+    end
+  end
+
+  // Head register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      out_valid    <= 1'b0;
+    end else begin
+      read_pending <= read_issue;
+      if (read_pending) begin
+        out_valid <= 1'b1;
+      end else if (pop) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_pair <= read_pointer[8];
+    end
+    if (read_pending) begin
+      out_data <= read_pair ? {read_word[3], read_word[2]} : {read_word[1], read_word[0]};
+    end
+  end
+
+  // SRAMs
+  // Pair A (SRAMs 0 and 1) holds slots 0..255, pair B (SRAMs 2 and 3)
+  // slots 256..511, low half of a record in the even SRAM.
+  cbf_sram_256x128 u_sram_0 (
+    .clk          (clk),
+    .enable       (pair_enable[0]),
+    .write_enable (pair_write[0]),
+    .address      (pair_address[0]),
+    .write_data   (rec_data[127:0]),
+    .read_data    (read_word[0])
+  );
+
+  cbf_sram_256x128 u_sram_1 (
+    .clk          (clk),
+    .enable       (pair_enable[0]),
+    .write_enable (pair_write[0]),
+    .address      (pair_address[0]),
+    .write_data   (rec_data[255:128]),
+    .read_data    (read_word[1])
+  );
+
+  cbf_sram_256x128 u_sram_2 (
+    .clk          (clk),
+    .enable       (pair_enable[1]),
+    .write_enable (pair_write[1]),
+    .address      (pair_address[1]),
+    .write_data   (rec_data[127:0]),
+    .read_data    (read_word[2])
+  );
+
+  cbf_sram_256x128 u_sram_3 (
+    .clk          (clk),
+    .enable       (pair_enable[1]),
+    .write_enable (pair_write[1]),
+    .address      (pair_address[1]),
+    .write_data   (rec_data[255:128]),
+    .read_data    (read_word[3])
+  );
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+
+  // Slots in use never exceed the ring
+  ring_within_slots: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    occupancy <= SLOTS);
+
+  // A record is only written into a free slot
+  write_into_free_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    write_fire |-> (occupancy != SLOTS));
+
+endmodule

@@ -1,0 +1,10 @@
+// ----------------------------------------------------------------
+// gram.f  Gram unit and buffer testbench file list
+// ----------------------------------------------------------------
+rtl/cbf_gram_lane.sv
+rtl/cbf_gram_rounder.sv
+rtl/cbf_gram_unit.sv
+rtl/cbf_sram_256x128.sv
+rtl/cbf_gram_buffer.sv
+tests/models/fakeram_256x128.sv
+tests/unit/cbf_gram_tb.sv
