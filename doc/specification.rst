@@ -49,10 +49,12 @@ Registers and CDC   AHB-Lite slave, configuration, interrupts      ``cbf_ahb_reg
                                                                    ``cbf_event_crossing``, ``cbf_reset_sync``
 ==================  =============================================  ==========================================
 
-K, the number of groups in flight, is the package parameter ``SLOTS``. It is
-planned at 3 and may be set to 2 or 4. It is chosen after the first synthesis so
+K, the number of groups in flight, is the package parameter ``SLOTS``. It was
+planned at 3 and may be 2, 3 or 4. It is chosen after the first synthesis so
 that the placed design comes nearest 48,000 cells, and the throughput goal
-follows it (section 6).
+follows it (section 6). K is 2: detailed placement gave 57,422 cells at K = 2
+and 60,713 at K = 3 (run record *Groups in flight choice*), so the block
+delivers one group every 486 cycles at most.
 
 The reference model (``model/cbf_model.py``) is the executable form of this
 specification. Every rounding, wrap and clamp below is taken from it, and the
@@ -792,8 +794,8 @@ The bench fails a run above 18 I cycles per group, or one in which any K
 consecutive results span more than K times that. At K = 4 this is stricter than
 the limit.
 
-At K = 3 a 250-group sounding takes 250 x 324 = 81,000 cycles, or 84.3 us at
-1.041 ns. The other units are faster than the engine. The Gram unit takes at
+At K = 2 a 250-group sounding takes 250 x 486 = 121,500 cycles, or 126.5 us at
+1.041 ns (84.3 us at K = 3). The other units are faster than the engine. The Gram unit takes at
 most one beat every 4 cycles (16 cycles per group, while the PHY delivers a
 group in 24 cycles at 160 Mbeat/s), and the feedback unit stays within its
 limit of 150 cycles per group (section 2.5).
