@@ -65,8 +65,11 @@ module cbf_report_stream (
   assign accept     = item_valid && item_ready;
 
   always_comb begin
-    delta_fields = {16'd0, delta_bits};
-    delta_fields[16 * delta_count +: 16] = item_payload[15:0];
+    case (delta_count)
+      2'd0:    delta_fields = {32'd0, item_payload[15:0]};
+      2'd1:    delta_fields = {16'd0, item_payload[15:0], delta_bits[15:0]};
+      default: delta_fields = {item_payload[15:0], delta_bits};
+    endcase
   end
 
   always_comb begin
