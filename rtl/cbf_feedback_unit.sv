@@ -340,8 +340,6 @@ module cbf_feedback_unit (
   logic [15:0]       delta_field;
   logic [15:0]       delta_next;
   logic [31:0]       delta_codes;
-  logic [9:0]        difference;
-  logic [9:0]        shifted;
 
   logic              snr_write_due;
   logic              last_group;
@@ -732,11 +730,16 @@ module cbf_feedback_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (converter_valid) begin
-      snr[32 * group[2:0] + 8 * converted_index +: 8] <= converter_code;
-    end else if (state == DELTA_DATA) begin
-      snr <= read_data;
+  // One byte per tone code, selected by group and stream
+  for (genvar position = 0; position < 32; position++) begin : snr_bytes
+    always_ff @(posedge clk) begin
+      if (converter_valid) begin
+        if ({group[2:0], converted_index} == 5'(position)) begin
+          snr[8 * position +: 8] <= converter_code;
+        end
+      end else if (state == DELTA_DATA) begin
+        snr[8 * position +: 8] <= read_data[8 * position +: 8];
+      end
     end
   end
 
@@ -765,19 +768,34 @@ module cbf_feedback_unit (
   end
 
   always_comb begin
-    delta_codes = snr[32 * delta_index[2:0] +: 32];
-    delta_next  = '0;
-    for (int stream = 0; stream < 4; stream++) begin
-      difference = {2'd0, delta_codes[8 * stream +: 8]} - {2'd0, averages[stream]} + 10'd2;
-      shifted    = $signed(difference) >>> 2;
-      if ($signed(shifted) < -10'sd8) begin
-        delta_next[4 * stream +: 4] = 4'h8;
-      end else if ($signed(shifted) > 10'sd7) begin
-        delta_next[4 * stream +: 4] = 4'h7;
-      end else begin
-        delta_next[4 * stream +: 4] = shifted[3:0];
+    delta_codes = snr[31:0];
+    for (int word = 1; word < 8; word++) begin
+      if (delta_index[2:0] == 3'(word)) begin
+        delta_codes = snr[32 * word +: 32];
       end
     end
+  end
+
+  // Clamp to -8..7 from the sign and the bits above the field
+  for (genvar stream = 0; stream < 4; stream++) begin : delta_streams
+    logic [9:0] difference;
+    logic [9:0] shifted;
+    logic [3:0] field;
+
+    assign difference = {2'd0, delta_codes[8 * stream +: 8]} - {2'd0, averages[stream]} + 10'd2;
+    assign shifted    = {{2{difference[9]}}, difference[9:2]};
+
+    always_comb begin
+      if (shifted[9] && shifted[8:3] != 6'h3F) begin
+        field = 4'h8;
+      end else if (!shifted[9] && shifted[8:3] != 6'h00) begin
+        field = 4'h7;
+      end else begin
+        field = shifted[3:0];
+      end
+    end
+
+    assign delta_next[4 * stream +: 4] = field;
   end
 
   always_ff @(posedge clk) begin
