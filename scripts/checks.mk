@@ -1,0 +1,253 @@
+# ------------------------------------------------------------------
+# checks.mk  Own checks of the latest placed or routed design
+# ------------------------------------------------------------------
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+ifndef PNR_EXE
+include $(CHECKS_ROOT)/tools/tools.mk
+endif
+ifndef SIM_CMD
+include $(CHECKS_ROOT)/tools/sim.mk
+endif
+
+# ==================================================================
+# Design under check
+# ==================================================================
+
+CHECKS_BUILD   = build/checks
+CHECKS_DEFS    = build/flow/def
+CHECKS_RESULTS = build/flow/results/asap7/cbf/base
+CHECKS_LOGS    = build/flow/logs/asap7/cbf/base
+
+# The latest stage DEF unless one is given. A netlist is written from
+# it unless one is given, and the SPEF of the same stage is read where
+# the flow wrote one.
+CHECKS_STAGES  ?= 3_place 4_cts 5_1_grt 5_route 6_final
+CHECKS_DEF     ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_DEFS)/$(stage).def)))
+CHECKS_STAGE    = $(basename $(notdir $(CHECKS_DEF)))
+CHECKS_SPEF    ?= $(wildcard $(CHECKS_RESULTS)/$(CHECKS_STAGE).spef)
+CHECKS_NETLIST ?=
+CHECKS_SIM_NETLIST = $(or $(CHECKS_NETLIST),$(CHECKS_BUILD)/netlist/$(CHECKS_STAGE).v)
+
+# Functional timing at SS
+CHECKS_SDC  = constraints/cbf_func.sdc
+CHECKS_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+
+# Clock tree limits at SS, ps
+CHECKS_INSERTION_LIMIT ?= 300
+CHECKS_SKEW_LIMIT      ?= 40
+
+# Simulation runs
+CHECKS_STITCH_LOG  ?= $(CHECKS_LOGS)/3_1_place_gp_skip_io.log
+CHECKS_SCAN_CHAINS  = 8
+CHECKS_SCAN_SEED   ?= 1
+CHECKS_RESET_SEEDS ?= 1 2 3
+
+# Checks and tool calls
+CHECKS = check-scan check-reset check-clock check-register-file check-utilization check-vt
+
+CHECKS_LAYOUT = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
+CHECKS_TIMING = CBF_LIBS="$(CHECKS_LIBS)" CBF_SDC=$(CHECKS_SDC) CBF_SPEF=$(CHECKS_SPEF)
+
+# Stage DEF present
+define checks_need_def
+	@test -n "$(CHECKS_DEF)" -a -f "$(CHECKS_DEF)" \
+	    || { echo "checks: no stage DEF ($(CHECKS_DEF)), run the flow first"; exit 1; }
+	@echo "checks: $@ on $(CHECKS_DEF)"
+endef
+
+# Run a layout script: $(1) variables, $(2) script, $(3) log, $(4) its
+# closing line. It passes on status 0 with the closing line.
+define checks_layout_run
+mkdir -p $(dir $(3)); \
+	$(1) $(CHECKS_LAYOUT) $(2) > $(3) 2>&1; status=$$?; \
+	grep -E '^$(basename $(notdir $(2))): ' $(3); \
+	test $$status -eq 0 && grep -qE '$(4)' $(3)
+endef
+
+# Closing lines with commas
+CHECKS_CLOCK_PASS       = ^clock_tree: [0-9]+ passed, 0 failed$$
+CHECKS_UTILIZATION_PASS = ^utilization: overall +[0-9.]+ +[0-9.]+ +[0-9.]+%$$
+
+.PHONY: checks checks-test checks-netlist $(CHECKS) $(addsuffix -test,$(CHECKS))
+
+# ==================================================================
+# Netlist and cell models
+# ==================================================================
+
+# Netlist of the stage
+checks-netlist:
+	$(checks_need_def)
+	mkdir -p $(CHECKS_BUILD)/netlist
+	test -n "$(CHECKS_NETLIST)" || CBF_DEF=$(CHECKS_DEF) CBF_NETLIST=$(CHECKS_SIM_NETLIST) \
+	    $(CHECKS_LAYOUT) scripts/netlist.tcl > $(CHECKS_BUILD)/netlist/$(CHECKS_STAGE).log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/netlist/$(CHECKS_STAGE).log; exit 1; }
+
+# Cell models by flavour
+$(CHECKS_BUILD)/cells/models.f: scripts/cell_models.py $(wildcard tests/models/ICG*.sv)
+	$(PYTHON) scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	    --gates tests/models --out $(CHECKS_BUILD)/cells
+
+# Netlist run files: $(1) netlist, $(2) bench, $(3) list
+define checks_netlist_files
+	mkdir -p $(dir $(3))
+	{ cat $(CHECKS_BUILD)/cells/models.f; ls tests/models/fakeram*.sv; echo $(1); echo $(2); } > $(3)
+endef
+
+# ==================================================================
+# Scan shift through every chain
+# ==================================================================
+
+# The chain lengths come from the stitch log, not from the netlist
+# under test. A run passes only with every chain passing: $(1) file
+# list, $(2) log
+define checks_scan_run
+lengths=$$(sed -n 's/.*scan chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(CHECKS_STITCH_LOG)); \
+	$(call SIM_CMD,$(1),cbf_scan_tb,$(CHECKS_SCAN_SEED)) $(SIM_NETLIST_FLAGS) $$lengths > $(2) 2>&1; \
+	status=$$?; grep '^scan: ' $(2); \
+	test $$status -eq 0 && grep -qx 'scan: $(CHECKS_SCAN_CHAINS) passed, 0 failed' $(2)
+endef
+
+check-scan: checks-netlist $(CHECKS_BUILD)/cells/models.f
+	$(call checks_netlist_files,$(CHECKS_SIM_NETLIST),tests/scan/cbf_scan_tb.sv,$(CHECKS_BUILD)/scan/shift.f)
+	@$(call checks_scan_run,$(CHECKS_BUILD)/scan/shift.f,$(CHECKS_BUILD)/scan/shift.log)
+
+# One flop bypassed
+check-scan-test: checks-netlist $(CHECKS_BUILD)/cells/models.f
+	mkdir -p $(CHECKS_BUILD)/scan
+	$(PYTHON) scripts/scan_fault.py $(CHECKS_SIM_NETLIST) $(CHECKS_BUILD)/scan/bypassed.v
+	$(call checks_netlist_files,$(CHECKS_BUILD)/scan/bypassed.v,tests/scan/cbf_scan_tb.sv,$(CHECKS_BUILD)/scan/bypassed.f)
+	@! { $(call checks_scan_run,$(CHECKS_BUILD)/scan/bypassed.f,$(CHECKS_BUILD)/scan/bypassed.log); }
+	grep -E '^scan: [0-9]+ passed, 1 failed$$' $(CHECKS_BUILD)/scan/bypassed.log
+
+# ==================================================================
+# Control outputs known after reset
+# ==================================================================
+
+# One run: $(1) file list, $(2) seed, $(3) log, $(4) options
+define checks_reset_run
+$(call SIM_CMD,$(1),cbf_xcheck_tb,$(2)) $(4) > $(3) 2>&1; \
+	status=$$?; summary=$$(grep -E '^xcheck: [0-9]+ passed' $(3)); \
+	echo "$(notdir $(3)): $${summary:-no verdict}"; \
+	grep -E '^xcheck: .* FAIL' $(3); \
+	test $$status -eq 0 && grep -qx 'xcheck: 6 passed, 0 failed' $(3)
+endef
+
+# RTL run files
+$(CHECKS_BUILD)/reset/rtl.f: design.json
+	mkdir -p $(dir $@)
+	{ $(PYTHON) scripts/design_files.py --list | tr ' ' '\n'; ls tests/models/*.sv; \
+	  echo tests/xcheck/cbf_xcheck_tb.sv; } > $@
+
+check-reset: checks-netlist $(CHECKS_BUILD)/cells/models.f $(CHECKS_BUILD)/reset/rtl.f
+	$(call checks_netlist_files,$(CHECKS_SIM_NETLIST),tests/xcheck/cbf_xcheck_tb.sv,$(CHECKS_BUILD)/reset/netlist.f)
+	@failed=0; \
+	for seed in $(CHECKS_RESET_SEEDS); do \
+	    { $(call checks_reset_run,$(CHECKS_BUILD)/reset/rtl.f,$$seed,$(CHECKS_BUILD)/reset/rtl_$$seed.log,); } \
+	        || failed=1; \
+	    { $(call checks_reset_run,$(CHECKS_BUILD)/reset/netlist.f,$$seed,$(CHECKS_BUILD)/reset/netlist_$$seed.log,$(SIM_NETLIST_FLAGS)); } \
+	        || failed=1; \
+	done; \
+	exit $$failed
+
+# Resets never asserted
+check-reset-test: checks-netlist $(CHECKS_BUILD)/cells/models.f $(CHECKS_BUILD)/reset/rtl.f
+	$(call checks_netlist_files,$(CHECKS_SIM_NETLIST),tests/xcheck/cbf_xcheck_tb.sv,$(CHECKS_BUILD)/reset/netlist.f)
+	@! { $(call checks_reset_run,$(CHECKS_BUILD)/reset/rtl.f,1,$(CHECKS_BUILD)/reset/rtl_no_reset.log,+reset_percent=0); }
+	grep -E '^xcheck: [0-9]+ passed, [1-9][0-9]* failed' $(CHECKS_BUILD)/reset/rtl_no_reset.log
+	@! { $(call checks_reset_run,$(CHECKS_BUILD)/reset/netlist.f,1,$(CHECKS_BUILD)/reset/netlist_no_reset.log,$(SIM_NETLIST_FLAGS) +reset_percent=0); }
+	grep -E '^xcheck: [0-9]+ passed, [1-9][0-9]* failed' $(CHECKS_BUILD)/reset/netlist_no_reset.log
+
+# ==================================================================
+# Clock insertion and skew
+# ==================================================================
+
+CHECKS_CLOCK_LOG ?= $(CHECKS_BUILD)/clock/clock_tree.log
+
+check-clock:
+	$(checks_need_def)
+	@$(call checks_layout_run,CBF_DEF=$(CHECKS_DEF) $(CHECKS_TIMING) CBF_INSERTION_LIMIT=$(CHECKS_INSERTION_LIMIT) \
+	    CBF_SKEW_LIMIT=$(CHECKS_SKEW_LIMIT),scripts/clock_tree.tcl,$(CHECKS_CLOCK_LOG),$(CHECKS_CLOCK_PASS))
+
+# Tighter limits
+check-clock-test:
+	! $(MAKE) --no-print-directory check-clock CHECKS_INSERTION_LIMIT=10 CHECKS_SKEW_LIMIT=1 \
+	    CHECKS_CLOCK_LOG=$(CHECKS_BUILD)/clock/tight.log
+	grep -E '^clock_tree: FAIL clk insertion .* limit 10 ps' $(CHECKS_BUILD)/clock/tight.log
+	grep -E '^clock_tree: FAIL clk skew .* limit 1 ps' $(CHECKS_BUILD)/clock/tight.log
+
+# ==================================================================
+# Register file slack and area
+# ==================================================================
+
+check-register-file:
+	$(checks_need_def)
+	@$(call checks_layout_run,CBF_DEF=$(CHECKS_DEF) $(CHECKS_TIMING),scripts/register_file.tcl,$(CHECKS_BUILD)/register_file/report.log,^register_file: pass)
+
+# Register file renamed
+check-register-file-test:
+	$(checks_need_def)
+	mkdir -p $(CHECKS_BUILD)/register_file
+	sed 's/u_engine\.register_file\./u_engine.renamed_file./g' $(CHECKS_DEF) > $(CHECKS_BUILD)/register_file/renamed.def
+	@! { $(call checks_layout_run,CBF_DEF=$(CHECKS_BUILD)/register_file/renamed.def $(CHECKS_TIMING),scripts/register_file.tcl,$(CHECKS_BUILD)/register_file/renamed.log,^register_file: pass); }
+	grep '^register_file: FAIL no word flops under u_engine.register_file' $(CHECKS_BUILD)/register_file/renamed.log
+
+# ==================================================================
+# Utilization and SLVT share
+# ==================================================================
+
+check-utilization:
+	$(checks_need_def)
+	@$(call checks_layout_run,CBF_DEF=$(CHECKS_DEF),scripts/utilization.tcl,$(CHECKS_BUILD)/utilization/report.log,$(CHECKS_UTILIZATION_PASS))
+
+# One Gram SRAM missing
+check-utilization-test:
+	$(checks_need_def)
+	mkdir -p $(CHECKS_BUILD)/utilization
+	name=$$(awk '$$3 == "fakeram_256x128" { print $$2; exit }' $(CHECKS_DEF)); \
+	    sed -e "/^    - $$name fakeram_256x128 /d" -e "s/ ( $$name [^)]* )//g" $(CHECKS_DEF) \
+	    > $(CHECKS_BUILD)/utilization/no_sram.def
+	@! { $(call checks_layout_run,CBF_DEF=$(CHECKS_BUILD)/utilization/no_sram.def,scripts/utilization.tcl,$(CHECKS_BUILD)/utilization/no_sram.log,$(CHECKS_UTILIZATION_PASS)); }
+	grep '^utilization: 3 Gram SRAMs found, four expected' $(CHECKS_BUILD)/utilization/no_sram.log
+
+check-vt:
+	$(checks_need_def)
+	@$(call checks_layout_run,CBF_DESIGN=$(CHECKS_DEF),scripts/vt_share.tcl,$(CHECKS_BUILD)/vt/report.log,^vt_share: pass)
+
+# RVT cells turned SLVT
+check-vt-test:
+	$(checks_need_def)
+	mkdir -p $(CHECKS_BUILD)/vt
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECKS_DEF) > $(CHECKS_BUILD)/vt/slvt.def
+	@! { $(call checks_layout_run,CBF_DESIGN=$(CHECKS_BUILD)/vt/slvt.def,scripts/vt_share.tcl,$(CHECKS_BUILD)/vt/slvt.log,^vt_share: pass); }
+	grep '^vt_share: FAIL' $(CHECKS_BUILD)/vt/slvt.log
+
+# ==================================================================
+# All checks
+# ==================================================================
+
+# Every check runs even after a failure, so that one run shows all.
+define checks_all
+	@passed=0; failed=0; failures=""; \
+	for step in $(1); do \
+	    echo "=== checks: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	test -z "$$failures" || echo "checks: failed:$$failures"; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+checks:
+	$(call checks_all,$(CHECKS))
+
+checks-test:
+	$(call checks_all,$(addsuffix -test,$(CHECKS)))
