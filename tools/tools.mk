@@ -52,9 +52,11 @@ endef
 # ==================================================================
 
 # The flow takes the synthesized netlist as it is and runs every step
-# in the router.
+# in the router. The tree builder turns the SRAM clock pins' latency
+# into skew (-latency_as_skew), which gives them their lead.
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
-                 SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+                 SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+                 CTS_ARGS=-latency_as_skew
 
 # Run a layout Tcl script: $(1) script, $(2) log
 define run_layout_script
