@@ -65,6 +65,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Clock tree and repair
 # ==================================================================
 
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
+
+# Lead of the SRAM clocks over the registers, ps at the slow corner
+export CBF_SRAM_CLOCK_LEAD   = 80
+
 # Port budgets follow the tree, so the constraints are read again once
 # it is built and timing repair runs after that.
 export SKIP_CTS_REPAIR_TIMING = 1

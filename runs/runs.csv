@@ -1,0 +1,7 @@
+run,commit,stage,k,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,note
+g2-lead0,d1036a4,cts,2,17.9,0.0,10.0,,,8569.1,56107,SRAM clock pins on the tree with no target; 716 hold buffers of which 285 at SRAM inputs; flow estimates
+g2-cts6,d1036a4,cts,2,17.9,0.0,10.1,,,,,SRAM pins off the tree and hung on a buffer fed from an upper tree net; lead under 13 ps; 423 hold buffers; flow estimates; database not kept
+g2-cts7,d1036a4,cts,2,17.9,0.0,10.0,,,,,as g2-cts6 with the buffer beside its driver; far SRAMs 100 ps late; 3291 hold buffers; flow estimates; database not kept
+g2-cts8,d1036a4,cts,2,17.0,0.0,10.0,,,8598.4,56069,SRAM pins on the tree with an 80 ps lead target; 268 hold buffers none at SRAM inputs; flow estimates
+g2-route8,d1036a4,final,2,16.6,0.0,9.6,0,0,8621.9,56321,routed g2-cts8; sign-off figures (setup func SS; hold func FF); sign-off FAIL on gatesim structure record
+final1,5c1e17e,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,make signoff with --record; setup func SS and hold func FF from sign-off; SIGNOFF OPEN with gatesim pending; own checks 6 passed
