@@ -158,6 +158,12 @@ def main():
         traffic.sounding(channel_mix(generator, count))
     traffic.write(folder)
 
+    # Drawn after the other cases, so that their random values stay as they were
+    reset_config = Case("reset_config")
+    reset_config.config(0, 0)
+    reset_config.sounding(channel_mix(generator, 3))
+    reset_config.write(folder)
+
 
 if __name__ == "__main__":
     main()
