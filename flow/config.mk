@@ -36,6 +36,9 @@ export CBF_UTILIZATION    = 0.56
 export CBF_ASPECT         = 1.5
 export CBF_CORE_MARGIN    = 2.16
 
+# Core outline fixed at RTL freeze (um), sized at 56% by the run final1
+export CBF_FROZEN_CORE    = 188.028 125.010
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7

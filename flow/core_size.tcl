@@ -91,6 +91,12 @@ if {$height < $least_height} {
     set width  [expr {ceil($height * $aspect / $x_grid) * $x_grid}]
 }
 
+# The outline is fixed at RTL freeze: the frozen core replaces the sized one.
+if {[info exists ::env(CBF_FROZEN_CORE)] && $::env(CBF_FROZEN_CORE) ne ""} {
+    lassign $::env(CBF_FROZEN_CORE) width height
+    puts "core_size: frozen core $width x $height um"
+}
+
 set margin $::env(CBF_CORE_MARGIN)
 set die_width  [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

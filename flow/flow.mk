@@ -120,7 +120,7 @@ $(DEFS)/2_floorplan.def: $(HASHES)/floorplan.sha
 	mkdir -p $(FLOW_BUILD) $(RESULTS) $(LOGS)
 	CBF_NETLIST=$(abspath $(SYNTH_NETLIST)) CBF_CORE_FILE=$(abspath $(CORE_FILE)) \
 	CBF_UTILIZATION=$(call flow_setting,CBF_UTILIZATION) CBF_ASPECT=$(call flow_setting,CBF_ASPECT) \
-	CBF_CORE_MARGIN=$(call flow_setting,CBF_CORE_MARGIN) \
+	CBF_CORE_MARGIN=$(call flow_setting,CBF_CORE_MARGIN) CBF_FROZEN_CORE="$(call flow_setting,CBF_FROZEN_CORE)" \
 	    $(PNR_EXE) -no_init -exit flow/core_size.tcl > $(LOGS)/core_size.log 2>&1 \
 	    || { tail -20 $(LOGS)/core_size.log; exit 1; }
 	grep '^core_size' $(LOGS)/core_size.log
