@@ -6,3 +6,4 @@ g2-cts8,d1036a4,cts,2,17.0,0.0,10.0,,,8598.4,56069,SRAM pins on the tree with an
 g2-route8,d1036a4,final,2,16.6,0.0,9.6,0,0,8621.9,56321,routed g2-cts8; sign-off figures (setup func SS; hold func FF); sign-off FAIL on gatesim structure record
 final1,5c1e17e,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,make signoff with --record; setup func SS and hold func FF from sign-off; SIGNOFF OPEN with gatesim pending; own checks 6 passed
 place-frozen,21e8ddb,place,2,-48.3,-3444.2,,,,,57809,placement on the frozen outline; func SS ideal clocks before repair (report_timing at detailed placement)
+final2,c698912,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,make signoff with --record from the frozen outline; SIGNOFF PASS, 28 checks; own checks 6 passed; figures equal final1

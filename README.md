@@ -20,31 +20,34 @@ the run that made it and the commit of the tree it ran on.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
-| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +22.8 ps, TNS 0 | final1 | 5c1e17e |
-| Hold, 8 ps uncertainty, at every corner | worst +9.5 ps (FF) | final1 | 5c1e17e |
-| Scan shift at 100 MHz, `shift` | setup WNS +5,494 ps, hold as `func` | final1 | 5c1e17e |
-| Cycles per group x K at most 972 | 478.35 x 2 = 956.7 | final1 (`test=workload`) | 5c1e17e |
-| About 48,000 placed cells, K nearest it | K = 2; 56,351 placed cells (K = 3 gave 60,713 at placement) | final1; [K choice](runs/k_choice.rst) | 5c1e17e; 1357f80 |
-| Starting utilization 56%, 3:2 | 56.0%, core 188.028 x 125.010 um; 59.1% routed, centre region 61.1% (limit 65%) | final1 (`make checks`) | 5c1e17e |
-| Insertion at most 300 ps, skew at most 40 ps at SS | clk 225.5 ps / 13.7 ps; hclk 50.0 ps / 1.0 ps | final1 (`make checks`) | 5c1e17e |
-| Static IR drop at most 3% per rail | 2.37% (16.6 mV), macro powers as specified | final1 | 5c1e17e |
-| SLVT on at most 25% of instances | 7.8% | final1 (`make checks`) | 5c1e17e |
-| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC and LVS pass (DRC on 52 of 260 windows) | final1 | 5c1e17e |
-| Register file: worst read and write slack, share of cell area | read +460.9 ps, write +145.4 ps; 6.2% of cell area (12.0% with the logic that feeds only it) | final1 (`make checks`) | 5c1e17e |
+| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +22.8 ps, TNS 0 | final2 | c698912 |
+| Hold, 8 ps uncertainty, at every corner | worst +9.5 ps (FF) | final2 | c698912 |
+| Scan shift at 100 MHz, `shift` | setup WNS +5,494 ps, hold as `func` | final2 | c698912 |
+| Cycles per group x K at most 972 | 478.35 x 2 = 956.7 | final2 (`test=workload`) | c698912 |
+| About 48,000 placed cells, K nearest it | K = 2; 56,351 placed cells (K = 3 gave 60,713 at placement) | final2; [K choice](runs/k_choice.rst) | c698912; 1357f80 |
+| Starting utilization 56%, 3:2 | 56.0%, core 188.028 x 125.010 um; 59.1% routed, centre region 61.1% (limit 65%) | final2 (`make checks`) | c698912 |
+| Insertion at most 300 ps, skew at most 40 ps at SS | clk 225.5 ps / 13.7 ps; hclk 50.0 ps / 1.0 ps | final2 (`make checks`) | c698912 |
+| Static IR drop at most 3% per rail | 2.37% (16.6 mV), macro powers as specified | final2 | c698912 |
+| SLVT on at most 25% of instances | 7.8% | final2 (`make checks`) | c698912 |
+| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC and LVS pass (DRC on 52 of 260 windows) | final2 | c698912 |
+| Register file: worst read and write slack, share of cell area | read +460.9 ps, write +145.4 ps; 6.2% of cell area (12.0% with the logic that feeds only it) | final2 (`make checks`) | c698912 |
 | Coverage at least 90% of lines and branches | 99.1% lines, 97.7% branches | `signoff run --only coverage` | 9c39cc0 |
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench run of the survivor fix | c0feb0c |
-| Power on the sustained workload | 54.7 mW at 1.041 ns (TT, SRAMs as specified) | final1 | 5c1e17e |
+| Power on the sustained workload | 54.7 mW at 1.041 ns (TT, SRAMs as specified) | final2 | c698912 |
 
 ## Status
 
-The design is **not signed off yet**. The last whole run, final1 (`make
-signoff` at commit 5c1e17e, excerpt in
-[runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)), ended SIGNOFF OPEN:
-27 checks passed and gate-level simulation was open. Every netlist run
-failed at power-on, because the testbench took a report beat in the first
-clk edges after power-up, before the synchronized compute reset had
-asserted. The bench was corrected in commit c0feb0c (the MAC side holds
-tready low until the power-on reset has acted); @GATESIM@
+The design is **signed off**: run final2 (`make signoff
+SIGNOFF_FLAGS=--record` at commit c698912, from the sources to GDS, both
+modes at SS, TT and FF) ended **SIGNOFF PASS** with 28 checks passed and the
+project's own checks 6 of 6 (excerpts in
+[runs/signoff_excerpt.txt](runs/signoff_excerpt.txt) and
+[runs/checks_final1.txt](runs/checks_final1.txt), whose figures final2
+repeated exactly). The run before it, final1, was open on gate-level
+simulation only: the testbench took a report beat in the first clk edges
+after power-up, before the synchronized compute reset had asserted
+([runs/gatesim_power_on.rst](runs/gatesim_power_on.rst)); the bench was
+corrected and the design did not change.
 
 Closed:
 
@@ -58,15 +61,15 @@ Closed:
   utilization, SLVT share, floorplan and scan targets.
 
 **RTL freeze** is declared at commit 9c39cc0, the last change to `rtl/`;
-run final1 is on that RTL. The outline is fixed from it: die 192.348 x
+runs final1 and final2 are on that RTL. The outline is fixed from final1: die 192.348 x
 129.330 um, core 188.028 x 125.010 um at (2.16, 2.16), set in
 `flow/config.mk` (`CBF_FROZEN_CORE`) and held by two goals in
 `signoff/cbf.toml`.
 
 Open:
 
-- hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) from a
-  signed-off run, and the release run;
+- hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) from
+  the signed-off run, their make target, and the release run;
 - the one-iteration CORDIC fallback of the specification (section 9) is not
   built, since the baseline closes timing;
 - SRAM timing, power and drop rest on the kit's typical-only fake SRAM
