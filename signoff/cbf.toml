@@ -153,11 +153,8 @@ reason = "events held in clk while the synchronized request loads them into hclk
 # Outline fixed at RTL freeze
 # ==================================================================
 
-# Die 192.348 x 129.330 um, core 188.028 x 125.010 um (flow/config.mk)
-[[goal]]
-figure = "die_area_um2"
-max    = 24877
-
+# Die 192.348 x 129.330 um, core 188.028 x 125.010 um (flow/config.mk).
+# The die-area goal stands in the limits.
 [[goal]]
 figure = "core_area_um2"
 max    = 23506
