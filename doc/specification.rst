@@ -1120,3 +1120,42 @@ The iterative angle unit would use each stage twelve times for an input. By the
 count of section 2.3 its inputs would then have to be about 15 cycles apart,
 more than the 13-cycle grid at K = 4 gives, so the fallback at K = 4 also needs
 a second stage for each vectoring of the angle unit.
+
+10 Deviations from the requirements
+===================================
+
+The built design differs from the requirements in the four places listed
+below. Each was chosen for the reason given, and none relaxes a sign-off limit.
+The figures are those of the run named in the README's results table.
+
+=====================  ==========================  ===========================  ==========================================
+Item                   Requirements                Built design                 Reason
+=====================  ==========================  ===========================  ==========================================
+Register-file read     Eight read ports of 24      Six read ports (0 to 5)      The schedule derived from the CORDIC
+ports                  bits                                                     latencies uses only ports 0 to 5
+                                                                                (section 5.1). Ports 6 and 7 would add
+                                                                                two 24-bit read multiplexers over every
+                                                                                word of every slot to the congested
+                                                                                centre and carry no word. The schedule
+                                                                                search is capped at the six built
+                                                                                ports.
+Groups in flight K     Planned at 3, with a        K = 2, one group every 486   The placed design comes nearest 48,000
+                       250-group sounding in       cycles at most. A 250-group  cells at K = 2 (section 1). The
+                       about 85 us                 sounding takes 126.5 us at   throughput goal follows K, so it is
+                                                   1.041 ns, against 84.3 us    972 / 2 cycles per group.
+                                                   at K = 3
+Placed cells           About 48,000                56,351                       The plan's estimates were low for the
+                                                                                rotation lanes (about 8,300 cells each
+                                                                                against 5,400) and the feedback unit
+                                                                                (10,200 against 6,000), and timing
+                                                                                repair added 3,300 buffers and hold
+                                                                                repair 1,000. The planned size is
+                                                                                corrected to the measured one. Nothing
+                                                                                was added or removed to reach a size.
+Static IR drop basis   3% per rail                 16.6 mV, 2.37% of the TT     The sign-off command computes the drop
+                                                   supply (0.70 V), which is    at the typical corner with the workload's
+                                                   2.6% of the SS supply        power at TT. 16.6 mV is below the
+                                                   (0.63 V)                     18.9 mV of section 8.2 on either basis.
+                                                                                The drop at SS with the SS currents was
+                                                                                not computed.
+=====================  ==========================  ===========================  ==========================================

@@ -35,6 +35,25 @@ the run that made it and the commit of the tree it ran on.
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench run of the survivor fix | c0feb0c |
 | Power on the sustained workload | 54.7 mW at 1.041 ns (TT, SRAMs as specified) | final2 | c698912 |
 
+## Deviations from the requirements
+
+The built design differs from the requirements in four places, each with
+its reason and figure in *Torrevieja-CBF Specification*, section 10:
+
+- six of the eight register-file read ports are built, because the schedule
+  derived from the CORDIC latencies never uses ports 6 and 7;
+- K = 2 groups are in flight, not the planned 3, since K = 2 comes nearest
+  the planned cell count; a 250-group sounding then takes 126.5 us at
+  1.041 ns, against 84.3 us (about 85 us) at K = 3;
+- 56,351 cells are placed against about 48,000, because the plan's
+  estimates were low for the rotation lanes (about 8,300 cells each against
+  5,400) and the feedback unit (10,200 against 6,000); the planned size is
+  corrected, and the design is neither padded nor cut;
+- the static drop of 2.37% (16.6 mV) is computed by the sign-off command at
+  the typical corner, as a share of its 0.70 V supply; the same 16.6 mV is
+  2.6% of the SS supply of 0.63 V, and the drop with SS currents was not
+  computed.
+
 ## Status
 
 The design is **signed off**: run final2 (`make signoff
