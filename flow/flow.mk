@@ -262,6 +262,13 @@ signoff: $(RESULTS)/6_final.gds
 	    CHECKS_LOGS=$(LOGS); checks=$$?; \
 	    test $$status -eq 0 && test $$checks -eq 0
 
+# The same run at the release bars, on which nothing may stay open.
+# It writes the report that the hand-off views are packaged against.
+.PHONY: signoff-release
+
+signoff-release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+
 signoff-function:
 	signoff run signoff/cbf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/cbf.function
 

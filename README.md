@@ -112,6 +112,7 @@ DEF and the floorplan and scan check. It takes about 20 minutes.
 | `make unit` | the unit benches of each block |
 | `make place` | synthesis through detailed placement |
 | `make signoff` | the whole flow to GDS, then every sign-off check and the own checks |
+| `make signoff-release` | the same at the release bars, on which nothing may stay open |
 | `make checks` | the own checks on the latest layout stage |
 | `make model-test` | the reference model's self-tests |
 
