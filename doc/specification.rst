@@ -510,6 +510,8 @@ read of its pivot words (t = 0). A register-file read address presented in
 cycle t gives its data in t + 1. The schedule is not written into the RTL as
 numbers. The package ``cbf_schedule_pkg`` derives it at elaboration from the
 slot grid and from the CORDIC latencies in ``cbf_pkg``, which are listed below.
+The search can also be given another latency set, such as that of the fallback
+CORDIC (section 9), so that a bench can evaluate it without building it.
 
 ==========================================  ======
 Latency                                     Cycles
@@ -534,10 +536,15 @@ starts from its earliest value. The first pass needs the phase bits and must
 find theta ready 6 cycles after its issue, so it issues at 9 at the earliest.
 The second pass needs the cross words of the first, 14 cycles later, and the
 pivot write needs the new diagonals at 17. A candidate fits when its demands,
-folded onto one slot interval, need no more than 8 read ports, 6 write ports
+folded onto one slot interval, need no more than 6 read ports, 6 write ports
 and one issue per lane in any cycle, when every write and the load land within
 the period, and when the result of a final step is collected within I cycles,
 because one result register serves every slot.
+
+The register-file interface has eight read ports of 24 bits, but only six are
+built, and the search is capped at that count (``BUILT_READ_PORTS``). A latency
+set that needs more read ports finds no schedule, and elaboration stops with an
+error instead of building the extra ports.
 
 The schedule found for the latencies above is given below. Where K = 4 differs,
 its step cycle is given in the second column.
@@ -569,6 +576,13 @@ Step cycle    At K = 4      Work
 The cross words of the first pass leave the lanes at step cycle 23. At K = 4
 they wait four cycles in a hold register for the second pass.
 
+The angle unit's outputs are not reserved in the schedule, because the
+sequencer copies the phase bits, the skip bits and theta of each slot into
+registers of that slot as they leave the angle unit. A lane takes them from
+there until the slot's last lane issue. At K = 4 this is needed, since the next
+slot's theta leaves the angle unit at step cycle 28, before the second pass
+takes its theta at 33.
+
 Slots start their steps on a fixed grid I cycles apart, so each slot starts a
 step every K x I cycles. The step latency is counted from the first read to the
 cycle after the last write, the load included. It must not exceed the period,
@@ -588,11 +602,11 @@ period in which the slot is idle. The group record stays at the head of the Gram
 buffer until its last word is written. V is not written at load. A per-slot flag
 makes V read as the identity until the group's first step writes it.
 
-Only read ports 0 to 5 are used with these latencies, and ports 4 and 5 carry
-pivot words only. The register file builds a read port only if the schedule
-gives it words, so read ports 6 and 7 are not built. A slot reads at step cycles
-0 and 8 to 12 and writes from step cycle 17 on, and slots own disjoint words, so
-no word is read and written in the same cycle.
+Read ports 0 to 5 are used, and ports 4 and 5 carry pivot words only. The
+register file builds a read port only if the schedule gives it words, so read
+ports 6 and 7 are never built. A slot reads at step cycles 0 and 8 to 12 and
+writes from step cycle 17 on, and slots own disjoint words, so no word is read
+and written in the same cycle.
 
 5.2 Reservation tables
 ----------------------
@@ -765,6 +779,13 @@ A fixed schedule does not serve every K. At K = 4 a second pass at step cycle
 25 would double-book the lanes, because cycle 25 falls on the same cycle of the
 13-cycle grid as step cycle 12 of another slot's first pass. This is why the
 schedule is derived from the latencies for the K in use.
+
+The same bench prints the tables of the fallback latencies (section 9) and
+runs searches that must fail. With five read ports the six pivot words cannot
+be read in one cycle. With the fallback's V rows read two at a time, eight words
+in one cycle, six ports do not suffice. The bench fails if either search finds a
+schedule, and it is seen to fail on a copy of the search without the port cap.
+The crowded reads do find a schedule on eight ports, with ports 6 and 7 in use.
 
 The sweep sequencer asserts in every simulation that no read port, write port,
 lane issue or lane theta input is claimed twice in a cycle, that the angle unit
@@ -1103,18 +1124,69 @@ fallback therefore splits the cross block as follows:
 4. The reference model gets this arithmetic, including the rounding of the sum
    and difference, before any RTL is written, and the RTL is bit-exact to it.
 
-The cost follows from the stage counts. The figures below are estimates, since
-nothing of the fallback has been built. The angle unit gives phase bits at step
-cycle 13, theta at 27 and the diagonals at 29. The lane latency grows from 14 to
-26 cycles, with theta sampled 12 cycles after issue. The early pass issues at
-13, the V pairs at 15 to 18 and the main cross pass at 25, when the tapped words
-return. The writes fall at 29 to 31 (pivots), 41 to 44 (V) and 51 (cross
-block), so the step latency grows from 40 to 52 cycles. That leaves 2 cycles at
-K = 2 and 3 and none at K = 4. The lanes are busy for 6 cycles per step as in
-the baseline, and the folded tables stay free of double booking at all three
-values of K with reads at step cycles 0, 12, 14 and 16. Area grows with the
-doubled pipeline registers of every CORDIC, the tap and the exchange between
-the lanes. The first synthesis of a fallback lane would give that figure.
+The cost follows from the stage counts. The fallback latencies below are
+estimates, since nothing of the fallback has been built. They are counted like
+those of section 5.1.
+
+==========================================  ======
+Latency                                     Cycles
+==========================================  ======
+Angle unit, input to phase and skip bits    12
+Angle unit, input to theta                  26
+Angle unit, input to new diagonals          28
+Lane, issue to result                       26
+Lane, issue to theta input                  12
+Lane, issue to the words of the tap         12
+==========================================  ======
+
+The search of section 5.1, given these latencies, places the step as shown
+below. The figures are printed by the schedule table bench
+(``make unit-engine-table``) and are the same at K = 2 and 3.
+
+============  ==========================================================
+Step cycle    Work
+============  ==========================================================
+0             Read the six pivot words on read ports 0 to 5
+1             Pivot words into the angle unit
+12            Read the cross block on read ports 0 to 3
+13            Phase bits out of the angle unit, early phase-only pass
+14 to 17      Read V rows 0 to 3, four words a cycle on read ports 0 to 3
+15 to 18      First pass, the eight V pairs
+25            Main cross pass, as the tapped words return
+27            theta out of the angle unit
+29            Write the six pivot words at once
+41 to 44      Write V rows 0 to 3
+51            Write the four cross-block words
+52 and 53     Write the next group's ten Gram words, six and then four
+============  ==========================================================
+
+The early pass takes no theta, so the V rows wait for theta and issue from
+step cycle 15. They are read four words a cycle, one cycle before each issue,
+like the cross block. Reading them eight words a cycle at 14 and 16 would need read
+ports 6 and 7, which are never built (section 5.1). The lanes are busy for 6
+cycles per step as in the baseline.
+
+The step latency follows from the load at 52 and 53, as in section 5.1. The
+figures for each K are given below.
+
+===  ===  =============  ==========  ============  ======
+K    I    Period K x I   Last write  Step latency  Margin
+===  ===  =============  ==========  ============  ======
+2    27   54             53          54            0
+3    18   54             53          54            0
+4    13   52             none        none          none
+===  ===  =============  ==========  ============  ======
+
+At K = 2 and 3 the fallback fits with no margin. At K = 4 the search finds no
+schedule. The cross-block write at 51 falls in the last cycle of the 52-cycle
+period, so the load has no cycle left, and the slot's next step would read its
+pivot words before the load had landed. A fallback at K = 4 needs the
+cross-block write at step cycle 49 at the latest, so that the ten load words can
+land in cycles 50 and 51.
+
+Area grows with the doubled pipeline registers of every CORDIC, the tap and the
+exchange between the lanes. The first synthesis of a fallback lane would give
+that figure.
 
 The iterative angle unit would use each stage twelve times for an input. By the
 count of section 2.3 its inputs would then have to be about 15 cycles apart,

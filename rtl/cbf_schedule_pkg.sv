@@ -127,22 +127,71 @@ package cbf_schedule_pkg;
   endfunction
 
   // ================================================================
+  // Latency sets
+  // ================================================================
+  // A nonzero lane_tap gives the step of the fallback CORDIC. Its
+  // first cross-block pass needs only the phase bits and returns its
+  // words from a tap after the phase CORDIC, and the main cross pass
+  // issues when they return.
+  typedef struct packed {
+    int angle_phase;
+    int angle_theta;
+    int angle_diagonal;
+    int lane;
+    int lane_theta;
+    int lane_tap;
+  } latencies_t;
+
+  localparam latencies_t BASELINE_LATENCIES = '{
+    angle_phase:    ANGLE_PHASE_LATENCY,
+    angle_theta:    ANGLE_THETA_LATENCY,
+    angle_diagonal: ANGLE_DIAGONAL_LATENCY,
+    lane:           LANE_LATENCY,
+    lane_theta:     LANE_THETA_DELAY,
+    lane_tap:       0
+  };
+
+  localparam latencies_t FALLBACK_LATENCIES = '{
+    angle_phase:    12,
+    angle_theta:    26,
+    angle_diagonal: 28,
+    lane:           26,
+    lane_theta:     12,
+    lane_tap:       12
+  };
+
+  // The interface carries eight read ports, but only six are built. A
+  // latency set that needs more finds no schedule, and elaboration
+  // stops instead of building the extra ports.
+  localparam int BUILT_READ_PORTS = 6;
+
+  // ================================================================
   // Schedule search
   // ================================================================
   // Candidates are tried in order of first-pass issue, second-pass
   // issue and pivot write cycle, and the first that fits is taken. Its
-  // demands, folded onto one slot interval, may need no more than 8
-  // read ports, 6 write ports and one issue per lane in any cycle.
-  // Every write of a step, and the next group's load, must land before
-  // the slot's next step, and the result copy of one slot must end
-  // before the next slot's begins.
-  function automatic schedule_t schedule_table(int slots, int interval);
+  // demands, folded onto one slot interval, may need no more than the
+  // given read ports, 6 write ports and one issue per lane in any
+  // cycle. Every write of a step, and the next group's load, must land
+  // before the slot's next step, and the result copy of one slot must
+  // end before the next slot's begins.
+  //
+  // rows_per_read = 2 reads two V rows together, eight words a cycle.
+  // Nothing is built that way, but a bench uses it to show the port
+  // cap at work.
+  function automatic schedule_t schedule_table(int slots, int interval,
+                                               latencies_t latencies = BASELINE_LATENCIES,
+                                               int read_ports = BUILT_READ_PORTS,
+                                               int rows_per_read = 1);
     schedule_t table_bits;
     int period;
     int phase_ready;
     int theta_ready;
     int diagonal_ready;
     int first_minimum;
+    int second_minimum;
+    int row_issue;
+    int cross_write;
     int read_use    [RESIDUES];
     int write_use   [RESIDUES];
     int lane_use    [RESIDUES];
@@ -165,12 +214,12 @@ package cbf_schedule_pkg;
 
     table_bits     = '0;
     period         = slots * interval;
-    phase_ready    = ANGLE_ISSUE + ANGLE_PHASE_LATENCY;
-    theta_ready    = ANGLE_ISSUE + ANGLE_THETA_LATENCY;
-    diagonal_ready = ANGLE_ISSUE + ANGLE_DIAGONAL_LATENCY;
+    phase_ready    = ANGLE_ISSUE + latencies.angle_phase;
+    theta_ready    = ANGLE_ISSUE + latencies.angle_theta;
+    diagonal_ready = ANGLE_ISSUE + latencies.angle_diagonal;
     first_minimum  = phase_ready;
-    if (theta_ready - LANE_THETA_DELAY > first_minimum) begin
-      first_minimum = theta_ready - LANE_THETA_DELAY;
+    if (latencies.lane_tap == 0 && theta_ready - latencies.lane_theta > first_minimum) begin
+      first_minimum = theta_ready - latencies.lane_theta;
     end
     if (first_minimum < 2) begin
       first_minimum = 2;
@@ -182,8 +231,18 @@ package cbf_schedule_pkg;
     load_last  = 0;
 
     for (int first = first_minimum; first < period && found == 0; first++) begin
-      for (int second = first + LANE_LATENCY;
-           second < first + LANE_LATENCY + interval && found == 0; second++) begin
+
+      // V rows follow the cross pass and must find theta ready
+      row_issue = first + 1;
+      if (row_issue < theta_ready - latencies.lane_theta) begin
+        row_issue = theta_ready - latencies.lane_theta;
+      end
+      second_minimum = first + ((latencies.lane_tap > 0) ? latencies.lane_tap : latencies.lane);
+      if (second_minimum < theta_ready - latencies.lane_theta) begin
+        second_minimum = theta_ready - latencies.lane_theta;
+      end
+
+      for (int second = second_minimum; second < second_minimum + interval && found == 0; second++) begin
         for (int pivot = diagonal_ready;
              pivot < diagonal_ready + interval && found == 0; pivot++) begin
           fits = (interval <= RESIDUES) ? 1 : 0;
@@ -199,14 +258,18 @@ package cbf_schedule_pkg;
             read_port[item]  = item;
           end
           read_use[0] = 6;
+          if (read_use[0] > read_ports) begin
+            fits = 0;
+          end
 
-          // Cross block and V rows, four words a cycle
+          // Cross block and V rows, read ahead of their issue
           for (int group = 0; group < 5; group++) begin
-            cycle   = first + group - 1;
+            cycle   = (group == 0) ? first - 1
+                                   : row_issue + group - 2 - (group - 1) % rows_per_read;
             residue = cycle % interval;
             base    = read_use[residue];
             read_use[residue] += 4;
-            if (cycle < 1 || read_use[residue] > READ_PORTS) begin
+            if (cycle < 1 || read_use[residue] > read_ports) begin
               fits = 0;
             end
             for (int m = 0; m < 4; m++) begin
@@ -216,8 +279,9 @@ package cbf_schedule_pkg;
           end
 
           // Lanes
-          for (int group = 0; group < 5; group++) begin
-            lane_use[(first + group) % interval] += 1;
+          lane_use[first % interval] += 1;
+          for (int group = 1; group < 5; group++) begin
+            lane_use[(row_issue + group - 1) % interval] += 1;
           end
           lane_use[second % interval] += 1;
           for (int r = 0; r < RESIDUES; r++) begin
@@ -228,7 +292,7 @@ package cbf_schedule_pkg;
 
           // V writes as rows leave the lanes, then cross block, then pivots
           for (int group = 1; group < 5; group++) begin
-            cycle   = first + group + LANE_LATENCY;
+            cycle   = row_issue + group - 1 + latencies.lane;
             residue = cycle % interval;
             base    = write_use[residue];
             write_use[residue] += 4;
@@ -237,12 +301,12 @@ package cbf_schedule_pkg;
               write_port[6 + 4 * group + m]  = base + m;
             end
           end
-          cycle   = second + LANE_LATENCY;
-          residue = cycle % interval;
-          base    = write_use[residue];
+          cross_write = second + latencies.lane;
+          residue     = cross_write % interval;
+          base        = write_use[residue];
           write_use[residue] += 4;
           for (int m = 0; m < 4; m++) begin
-            write_cycle[6 + m] = cycle;
+            write_cycle[6 + m] = cross_write;
             write_port[6 + m]  = base + m;
           end
           residue = pivot % interval;
@@ -259,13 +323,14 @@ package cbf_schedule_pkg;
           end
 
           // Result copy: pivot diagonals and the four V rows
-          copy_first = (pivot < first + 1 + LANE_LATENCY) ? pivot : first + 1 + LANE_LATENCY;
-          result     = (pivot > first + 4 + LANE_LATENCY) ? pivot : first + 4 + LANE_LATENCY;
+          copy_first = (pivot < row_issue + latencies.lane) ? pivot : row_issue + latencies.lane;
+          result     = (pivot > row_issue + 3 + latencies.lane) ? pivot : row_issue + 3 + latencies.lane;
           result     = result + 1;
           if (result - copy_first > interval) begin
             fits = 0;
           end
-          last_write = second + LANE_LATENCY;
+          last_write = (cross_write > row_issue + 3 + latencies.lane) ? cross_write
+                                                                      : row_issue + 3 + latencies.lane;
           if (pivot > last_write) begin
             last_write = pivot;
           end
@@ -274,7 +339,7 @@ package cbf_schedule_pkg;
           remaining  = LOAD_WORDS;
           load_first = -1;
           load_last  = -1;
-          cycle      = (second + LANE_LATENCY + 1 > result) ? second + LANE_LATENCY + 1 : result;
+          cycle      = (cross_write + 1 > result) ? cross_write + 1 : result;
           for (int c = cycle; c <= period - 1 && remaining > 0; c++) begin
             residue = c % interval;
             count   = WRITE_PORTS - write_use[residue];

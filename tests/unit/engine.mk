@@ -13,22 +13,26 @@ ENGINE_BUILD    = build/unit/engine
 ENGINE_SEEDS   ?= 1 2 3
 ENGINE_PYTHON  ?= python3
 
-# Bench, then plusargs joined by colons
+ENGINE_GENERATOR = tests/unit/gen_engine_vectors.py
+ENGINE_VECTORS   = $(ENGINE_BUILD)/engine.vec
+ENGINE_ANGLES    = $(ENGINE_BUILD)/angles.vec
+ENGINE_WRONG     = lambda v exponent codebook offset format end order garble
+
+# Bench, then plusargs joined by colons. A run without +vectors takes
+# the default vectors.
 ENGINE_RUNS = cbf_register_file_tb \
               cbf_jacobi_engine_tb:+stall=0 \
-              cbf_jacobi_engine_tb:+stall=1
+              cbf_jacobi_engine_tb:+stall=1 \
+              cbf_jacobi_engine_tb:+stall=0:+vectors=$(ENGINE_ANGLES)
 
 ENGINE_BENCHES = cbf_register_file_tb cbf_jacobi_engine_tb
 
 # Verilator starts every register at a random value.
 ENGINE_VERILATOR       ?= verilator
+ENGINE_JOBS            ?= 4
 ENGINE_VERILATOR_FLAGS  = --binary --timing --timescale 1ps/1ps \
-                          --x-initial unique --x-assign unique -j 4
+                          --x-initial unique --x-assign unique -j $(ENGINE_JOBS)
 ENGINE_VERILATOR_RUN    = +verilator+rand+reset+2 +verilator+seed+
-
-ENGINE_GENERATOR = tests/unit/gen_engine_vectors.py
-ENGINE_VECTORS   = $(ENGINE_BUILD)/engine.vec
-ENGINE_WRONG     = lambda v exponent codebook offset format end order garble
 
 # ==================================================================
 # Vectors
@@ -36,6 +40,10 @@ ENGINE_WRONG     = lambda v exponent codebook offset format end order garble
 
 $(ENGINE_ROOT)/$(ENGINE_VECTORS): $(ENGINE_ROOT)/$(ENGINE_GENERATOR) $(ENGINE_ROOT)/model/cbf_model.py
 	cd $(ENGINE_ROOT) && $(ENGINE_PYTHON) $(ENGINE_GENERATOR) $(ENGINE_VECTORS)
+
+# Four groups in flight with four different angles
+$(ENGINE_ROOT)/$(ENGINE_ANGLES): $(ENGINE_ROOT)/$(ENGINE_GENERATOR) $(ENGINE_ROOT)/model/cbf_model.py
+	cd $(ENGINE_ROOT) && $(ENGINE_PYTHON) $(ENGINE_GENERATOR) --angles --groups 32 $(ENGINE_ANGLES)
 
 # One expected value in each file is wrong
 $(ENGINE_ROOT)/$(ENGINE_BUILD)/wrong/%.vec: $(ENGINE_ROOT)/$(ENGINE_GENERATOR) $(ENGINE_ROOT)/model/cbf_model.py
@@ -53,9 +61,10 @@ define engine_loop
 	for run in $(ENGINE_RUNS); do \
 	  bench=$${run%%:*}; \
 	  plusargs=$$(echo $$run | sed -n 's/^[^:]*://p' | tr ':' ' '); \
+	  case "$$plusargs" in *+vectors=*) vectors= ;; *) vectors=+vectors=$(ENGINE_VECTORS) ;; esac; \
 	  for seed in $(ENGINE_SEEDS); do \
-	    log=$(ENGINE_BUILD)/logs/$(1)-$$bench-$$seed$$(echo $$plusargs | tr -d '+ =').log; \
-	    $(2) +vectors=$(ENGINE_VECTORS) +seed=$$seed $$plusargs > $$log 2>&1; \
+	    log=$(ENGINE_BUILD)/logs/$(1)-$$bench-$$seed$$(echo $$plusargs | sed 's#[^ ]*/##g; s#\.vec##g' | tr -d '+ =').log; \
+	    $(2) $$vectors +seed=$$seed $$plusargs > $$log 2>&1; \
 	    if [ $$? -eq 0 ] && grep -qx 'UNIT PASS' $$log; then \
 	      echo "pass  $(1)  $$bench  seed $$seed $$plusargs  $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	    else \
@@ -72,10 +81,10 @@ endef
 
 unit-engine: unit-engine-sim unit-engine-verilator unit-engine-wrong unit-engine-assertions
 
-unit-engine-sim: $(ENGINE_ROOT)/$(ENGINE_VECTORS)
+unit-engine-sim: $(ENGINE_ROOT)/$(ENGINE_VECTORS) $(ENGINE_ROOT)/$(ENGINE_ANGLES)
 	$(call engine_loop,sim,$(call SIM_CMD,$(ENGINE_FILES),$$bench,$$seed))
 
-unit-engine-verilator: $(ENGINE_ROOT)/$(ENGINE_VECTORS)
+unit-engine-verilator: $(ENGINE_ROOT)/$(ENGINE_VECTORS) $(ENGINE_ROOT)/$(ENGINE_ANGLES)
 	@mkdir -p $(ENGINE_ROOT)/$(ENGINE_BUILD)/verilator
 	@cd $(ENGINE_ROOT) && for bench in $(ENGINE_BENCHES); do \
 	  $(ENGINE_VERILATOR) $(ENGINE_VERILATOR_FLAGS) --Mdir $(ENGINE_BUILD)/verilator/$$bench \
@@ -85,13 +94,27 @@ unit-engine-verilator: $(ENGINE_ROOT)/$(ENGINE_VECTORS)
 	done
 	$(call engine_loop,verilator,$(ENGINE_BUILD)/verilator/$$bench/$$bench $(ENGINE_VERILATOR_RUN)$$seed)
 
-# Reservation table of one period for each slot count
+# Reservation table of one period for each slot count and latency set
 unit-engine-table:
 	@mkdir -p $(ENGINE_ROOT)/$(ENGINE_BUILD)/logs
 	@cd $(ENGINE_ROOT) && $(call SIM_CMD,$(ENGINE_FILES),cbf_schedule_table,1) \
 	  > $(ENGINE_BUILD)/logs/table.log 2>&1; \
 	  status=$$?; grep '^TABLE' $(ENGINE_BUILD)/logs/table.log; \
 	  test $$status -eq 0 && grep -qx 'UNIT PASS' $(ENGINE_BUILD)/logs/table.log
+
+# The bench must reject a search that ignores the read-port cap
+	@cd $(ENGINE_ROOT) && mkdir -p $(ENGINE_BUILD)/mutants && \
+	sed 's/> read_ports)/> READ_PORTS)/' rtl/cbf_schedule_pkg.sv > $(ENGINE_BUILD)/mutants/no_cap.sv && \
+	sed 's#^rtl/cbf_schedule_pkg.sv$$#$(ENGINE_BUILD)/mutants/no_cap.sv#' $(ENGINE_FILES) \
+	  > $(ENGINE_BUILD)/mutants/no_cap.f && \
+	$(call SIM_CMD,$(ENGINE_BUILD)/mutants/no_cap.f,cbf_schedule_table,1) \
+	  > $(ENGINE_BUILD)/mutants/no_cap.log 2>&1; \
+	if grep -qx 'UNIT FAIL' $(ENGINE_BUILD)/mutants/no_cap.log \
+	   && grep -q 'has a schedule where none was expected' $(ENGINE_BUILD)/mutants/no_cap.log; then \
+	  echo "seen  search without the read-port cap  fails the table bench"; \
+	else \
+	  echo "MISS  search without the read-port cap  see $(ENGINE_BUILD)/mutants/no_cap.log"; exit 1; \
+	fi
 
 # ==================================================================
 # Wrong vectors
@@ -142,7 +165,8 @@ unit-engine-wrong: $(ENGINE_ROOT)/$(ENGINE_VECTORS) \
 
 # Each sequencer assertion is seen to fail once, on a record stream that
 # breaks the stream rule or on a copy of the RTL with one fault.
-# $(1) name, $(2) source file, $(3) sed expression, $(4) expected message
+# $(1) name, $(2) source file, $(3) sed expression, $(4) expected message,
+# $(5) vectors if not the default ones
 define engine_mutant
 	@cd $(ENGINE_ROOT) && mkdir -p $(ENGINE_BUILD)/mutants && \
 	sed -e '$(strip $(3))' $(strip $(2)) > $(ENGINE_BUILD)/mutants/$(1).sv && \
@@ -151,7 +175,7 @@ define engine_mutant
 	fi && \
 	sed 's#^$(strip $(2))$$#$(ENGINE_BUILD)/mutants/$(1).sv#' $(ENGINE_FILES) > $(ENGINE_BUILD)/mutants/$(1).f && \
 	$(call SIM_CMD,$(ENGINE_BUILD)/mutants/$(1).f,cbf_jacobi_engine_tb,1) \
-	  +vectors=$(ENGINE_VECTORS) > $(ENGINE_BUILD)/mutants/$(1).log 2>&1; \
+	  +vectors=$(or $(strip $(5)),$(ENGINE_VECTORS)) > $(ENGINE_BUILD)/mutants/$(1).log 2>&1; \
 	if grep -q '$(strip $(4))' $(ENGINE_BUILD)/mutants/$(1).log; then \
 	  echo "seen  $(strip $(4))  under $(1)"; \
 	else \
@@ -159,7 +183,7 @@ define engine_mutant
 	fi
 endef
 
-unit-engine-assertions: $(ENGINE_ROOT)/$(ENGINE_VECTORS)
+unit-engine-assertions: $(ENGINE_ROOT)/$(ENGINE_VECTORS) $(ENGINE_ROOT)/$(ENGINE_ANGLES)
 	@mkdir -p $(ENGINE_ROOT)/$(ENGINE_BUILD)/mutants
 	@cd $(ENGINE_ROOT) && log=$(ENGINE_BUILD)/mutants/unstable_record.log; \
 	$(call SIM_CMD,$(ENGINE_FILES),cbf_jacobi_engine_tb,1) +vectors=$(ENGINE_VECTORS) \
@@ -187,3 +211,6 @@ unit-engine-assertions: $(ENGINE_ROOT)/$(ENGINE_VECTORS)
 	$(call engine_mutant,lane_latency,rtl/cbf_pkg.sv,\
 	  s/\(LANE_LATENCY *= *\)\([0-9]*\)/\1\2 + 1/,\
 	  CORDIC unit output out of schedule)
+	$(call engine_mutant,theta_shared,rtl/cbf_sweep_sequencer.sv,\
+	  s/if (theta_now) begin/if (theta_valid) begin/,\
+	  CHECK V FAIL K=4,$(ENGINE_ANGLES))

@@ -10,6 +10,10 @@ Each line is one record in stream order, hexadecimal without prefix:
 Results leave the engine in record order, so the expected results
 follow the same list.
 
+--angles writes groups whose rotation angles differ from those of the
+three groups before them at every step, so that four slots in flight
+never share a theta.
+
 --corrupt FIELD makes one file wrong, so that each check of the
 testbench can be seen to fail. The fields lambda, v, exponent,
 codebook, offset, format and end change one expected value, order swaps
@@ -181,6 +185,58 @@ def build(seed, groups):
     return entries
 
 
+# ----------------------------------------------------------------
+# Groups with their own angles
+# ----------------------------------------------------------------
+
+def step_angles(rows):
+    """theta of both pivot pairs at each step, None where skipped."""
+    _, diagonal, upper = model.gram(rows)
+    group = model.Group(diagonal, upper)
+    angles = []
+    for step in range(model.STEPS):
+        first, second = group.step(step % 3)
+        angles.append((None if first.skip else first.theta, None if second.skip else second.theta))
+    return angles
+
+
+# Every pair rotates in the first steps. Later ones may skip once the
+# matrix has converged.
+ANGLE_STEPS = 4
+ANGLE_WINDOW = 3
+
+
+def usable(angles, chosen):
+    if any(theta is None for pairs in angles[:ANGLE_STEPS] for theta in pairs):
+        return False
+    for earlier in chosen[-ANGLE_WINDOW:]:
+        for step, pairs in enumerate(angles):
+            for pair, theta in enumerate(pairs):
+                if theta is not None and theta == earlier[step][pair]:
+                    return False
+    return True
+
+
+def build_angles(seed, groups):
+    generator = random.Random(seed)
+    entries = []
+    chosen = []
+    sizes = [8] * (groups // 8) + ([groups % 8] if groups % 8 else [])
+    for size in sizes:
+        codebook = generator.randrange(4)
+        offset = generator.randint(-512, 511)
+        for _ in range(size):
+            while True:
+                rows = random_group(generator, generator.choice([2047, 1500, 700]), 4)
+                angles = step_angles(rows)
+                if usable(angles, chosen):
+                    break
+            chosen.append(angles)
+            entries.append(group_entry(rows, codebook, offset))
+        entries.append(end_entry(size, False, False, codebook, offset))
+    return entries
+
+
 def corrupt(entries, name):
     groups = [entry for entry in entries[:-1]
               if entry.kind == "G" and entries[entries.index(entry) + 1].kind == "G"]
@@ -213,10 +269,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--groups", type=int, default=150)
     parser.add_argument("--corrupt", choices=FIELDS)
+    parser.add_argument("--angles", action="store_true")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
-    entries = build(arguments.seed, arguments.groups)
+    if arguments.angles:
+        entries = build_angles(arguments.seed, arguments.groups)
+    else:
+        entries = build(arguments.seed, arguments.groups)
     if arguments.corrupt:
         entries = corrupt(entries, arguments.corrupt)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
