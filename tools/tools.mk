@@ -64,6 +64,11 @@ define run_layout_script
 	    || { tail -30 $(2); exit 1; }
 endef
 
+# The router's hold repair also pads ends that already meet the margin.
+# The ECO stage pads only the ends under it, to keep a routed block's
+# changes to the nets that need them.
+ECO_TOOL_VARS = ECO_HOLD_ARGS=-hold_missed_only
+
 # ==================================================================
 # Equivalence of the placed netlist with the RTL
 # ==================================================================
