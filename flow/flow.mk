@@ -88,8 +88,11 @@ $(HASHES)/global_route.sha: $(HASHES)/cts.sha flow_always
 $(HASHES)/route.sha: $(HASHES)/global_route.sha flow_always
 	$(call content_hash,$(HASHES)/global_route.sha,)
 
-$(HASHES)/final.sha: $(HASHES)/route.sha flow_always
-	$(call content_hash,$(HASHES)/route.sha flow/final_rc.tcl,)
+$(HASHES)/eco.sha: $(HASHES)/route.sha flow_always
+	$(call content_hash,$(HASHES)/route.sha flow/eco.tcl,$(ECO_CLK_PERIOD) $(ECO_TOOL_VARS))
+
+$(HASHES)/final.sha: $(HASHES)/eco.sha flow_always
+	$(call content_hash,$(HASHES)/eco.sha flow/final_rc.tcl,)
 
 # ==================================================================
 # Stages
@@ -153,8 +156,30 @@ $(DEFS)/5_1_grt.def: $(HASHES)/global_route.sha $(DEFS)/4_cts.def
 	$(ORFS) do-5_1_grt
 	$(call stage_def,5_1_grt)
 
-$(DEFS)/5_route.def: $(HASHES)/route.sha $(DEFS)/5_1_grt.def
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Fill reads 5_2_route.odb, so the router's own result is kept under
+# another name and the ECO stage writes that database.
+$(RESULTS)/5_2_route_pre_eco.odb: $(HASHES)/route.sha $(DEFS)/5_1_grt.def
+	$(ORFS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# ECO_CLK_PERIOD=PS times the ECO stage alone against a copy of the
+# functional constraints with that clk period. The stages before it
+# keep the period of the constraints.
+ECO_CLK_PERIOD ?=
+ECO_DIR         = $(FLOW_BUILD)/eco
+ECO_SDC         = $(if $(ECO_CLK_PERIOD),$(ECO_DIR)/cbf_func_clk$(ECO_CLK_PERIOD).sdc,$(FUNC_SDC))
+
+$(ECO_DIR)/cbf_func_clk%.sdc: $(FUNC_SDC)
+	mkdir -p $(ECO_DIR)
+	sed -E 's/^set clk_period +[0-9]+$$/set clk_period  $*/' $< > $@
+	grep -Eq '^set clk_period  [0-9]+$$' $@ && grep -q '^set clk_period  $*$$' $@ \
+	    || { echo "eco: no clk period of $* in $@"; rm -f $@; exit 1; }
+
+$(DEFS)/5_route.def: $(HASHES)/eco.sha $(RESULTS)/5_2_route_pre_eco.odb $(ECO_SDC)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco CBF_SDC=$(abspath $(ECO_SDC)) \
+	    $(ECO_TOOL_VARS) > /dev/null || { tail -30 $(LOGS)/5_2_eco.log; exit 1; }
+	grep '^eco:' $(LOGS)/5_2_eco.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_def,5_route)
 
 # The final report writes the routed DEF without the routing
