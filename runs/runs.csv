@@ -6,7 +6,7 @@ g2-cts8,d1036a4,cts,2,17.0,0.0,10.0,,,8598.4,56069,SRAM pins on the tree with an
 g2-route8,d1036a4,final,2,16.6,0.0,9.6,0,0,8621.9,56321,routed g2-cts8; sign-off figures (setup func SS; hold func FF); sign-off FAIL on gatesim structure record
 final1,5c1e17e,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,make signoff with --record; setup func SS and hold func FF from sign-off; SIGNOFF OPEN with gatesim pending; own checks 6 passed
 place-frozen,21e8ddb,place,2,-48.3,-3444.2,,,,,57809,placement on the frozen outline; func SS ideal clocks before repair (report_timing at detailed placement)
-final2,c698912,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,make signoff with --record from the frozen outline; SIGNOFF PASS, 28 checks; own checks 6 passed; figures equal final1
+final2,c698912,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,make signoff with --record from the frozen outline; SIGNOFF PASS with 28 checks; own checks 6 passed; figures equal final1
 eco-clk960,b7ba389,eco,2,-4.9,-16.7,10.1,,,,56356,ECO stage alone timed at clk 960 ps (make gds ECO_CLK_PERIOD=960) on the 1041 ps layout; before -67.2 / -15316.0 ps and 516 endpoints; 5 added 1395 resized 4882 nets rerouted; 0 router violations; stage extraction; tree of b7ba389 with the ECO stage
 eco-clk1000,b7ba389,eco,2,-0.1,-0.2,10.0,,,,56355,as eco-clk960 at clk 1000 ps; before -27.2 / -1565.2 ps and 166 endpoints; 4 added 395 resized 1533 nets rerouted; 0 router violations; stage extraction
 eco-hold-all,b7ba389,eco,2,13.8,0.0,11.8,,,,56893,ECO stage on the 1041 ps constraints without the hold setting in tools; 542 buffers 100 resized 1275 nets rerouted; stage extraction; database not kept
