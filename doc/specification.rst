@@ -444,9 +444,10 @@ Bits         Field
 ---------------
 
 The tile buffer is two ``fakeram7_64x256`` banks used as a ping-pong. A tile is
-up to 16 groups of one sounding. An end record closes the current tile whether
-it is full or not, so a tile may hold no group and only the end. The words of a
-bank are used as follows.
+up to 16 groups of one sounding. An end record closes the current tile when that
+tile holds a group. An end record that finds the current tile empty, after a full
+tile or in a sounding of no groups, is a lone end and takes no bank. The words of
+a bank are used as follows.
 
 ===========  ==============================================================
 Words        Contents
@@ -478,6 +479,15 @@ the bank that carried it, in word ``32 + 2 (t >> 1) + (g >> 3)`` at bits
 field. Tiles alternate between the banks, so a 512-group sounding fills words
 32 to 63 of both. The delta readout at the end of the sounding reads them back
 in tile and group order.
+
+Lone ends wait in a queue of four entries beside the banks. Each entry keeps
+the number of tiles closed before it, and the feedback unit takes it once it has
+released all of those tiles, so the end is reported after the last tile of its
+sounding and before the first tile of the next. The next sounding's first tile
+takes the bank that follows in the ping-pong order, so a sounding whose group
+count is a multiple of 16, or zero, holds no bank with its end. A reservation
+of a lone end waits while the queue is full, which only a run of more than four
+soundings without groups behind a busy feedback unit can cause.
 
 Each bank has one port, shared by the tile writer and the feedback unit (tile
 reads, SNR writes and delta reads). The tile writer has priority. A feedback
@@ -806,7 +816,8 @@ sounding boundary. The design makes boundaries free in four ways:
 - A Gram slot is freed when the sequencer loads it, so the next sounding's
   records enter the ring while the previous report is still being built.
 - End records pass through the ring, the sequencer and the tile path without
-  taking a step slot.
+  taking a step slot, and an end that closes no tile takes no tile bank
+  (section 4.2).
 - A slot changes group without a lost period. The final step's results are
   copied to the tile writer as they are written, the next group's Gram words
   are written in free write ports of the final step (section 5.1), and V

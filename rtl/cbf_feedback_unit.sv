@@ -12,6 +12,11 @@ module cbf_feedback_unit (
   input  logic [1:0][23:0]    tile_end,
   output logic [1:0]          tile_release,
 
+  // End records that close no tile
+  input  logic                lone_end_ready,
+  input  logic [23:0]         lone_end,
+  output logic                lone_end_release,
+
   // Bank access
   output logic                access_request,
   output logic                access_write,
@@ -287,6 +292,8 @@ module cbf_feedback_unit (
   logic [3:0]       group;
   logic [4:0]       group_total;
   logic             tile_closes_sounding;
+  logic             lone;
+  logic [23:0]      end_record;
   logic [9:0]       count;
   logic [3:0][16:0] sums;
   logic [1:0]       summary_codebook;
@@ -362,17 +369,25 @@ module cbf_feedback_unit (
       group                <= 4'd0;
       group_total          <= 5'd0;
       tile_closes_sounding <= 1'b0;
+      lone                 <= 1'b0;
       count                <= 10'd0;
       divide_stream        <= 2'd0;
       delta_index          <= 10'd0;
     end else begin
       case (state)
         WAIT_TILE: begin
-          if (tile_ready[bank]) begin
+          if (lone_end_ready) begin
+            group                <= 4'd0;
+            group_total          <= 5'd0;
+            tile_closes_sounding <= 1'b1;
+            lone                 <= 1'b1;
+            state                <= TILE_DONE;
+          end else if (tile_ready[bank]) begin
             group                <= 4'd0;
             group_total          <= tile_groups[bank];
             tile_closes_sounding <= tile_has_end[bank];
-            state                <= (tile_groups[bank] == 5'd0) ? TILE_DONE : READ_HEAD;
+            lone                 <= 1'b0;
+            state                <= READ_HEAD;
           end
         end
 
@@ -437,9 +452,11 @@ module cbf_feedback_unit (
 
         TILE_DONE: begin
           divide_stream <= 2'd0;
-          bank          <= ~bank;
-          tile_index    <= tile_index + 6'd1;
-          state         <= tile_closes_sounding ? DIVIDE_START : WAIT_TILE;
+          if (!lone) begin
+            bank       <= ~bank;
+            tile_index <= tile_index + 6'd1;
+          end
+          state <= tile_closes_sounding ? DIVIDE_START : WAIT_TILE;
         end
 
         DIVIDE_START: begin
@@ -501,14 +518,17 @@ module cbf_feedback_unit (
     end
   end
 
-  assign tile_release = (state == TILE_DONE) ? (bank ? 2'b10 : 2'b01) : 2'b00;
+  assign tile_release     = (state == TILE_DONE && !lone) ? (bank ? 2'b10 : 2'b01) : 2'b00;
+  assign lone_end_release = state == TILE_DONE && lone;
 
   // End record of the sounding
+  assign end_record = lone ? lone_end : tile_end[bank];
+
   always_ff @(posedge clk) begin
     if (state == TILE_DONE && tile_closes_sounding) begin
-      summary_overflow <= tile_end[bank][10];
-      summary_partial  <= tile_end[bank][11];
-      summary_codebook <= tile_end[bank][13:12];
+      summary_overflow <= end_record[10];
+      summary_partial  <= end_record[11];
+      summary_codebook <= end_record[13:12];
     end
   end
 
@@ -848,8 +868,8 @@ module cbf_feedback_unit (
 
   always_ff @(posedge clk) begin
     if (!rst && state == TILE_DONE && tile_closes_sounding) begin
-      assert (tile_end[bank][9:0] == count)
-        else $error("end record counts %0d groups, %0d arrived", tile_end[bank][9:0], count);
+      assert (end_record[9:0] == count)
+        else $error("end record counts %0d groups, %0d arrived", end_record[9:0], count);
     end
     if (!rst && state == RECORD) begin
       assert (!convert_active && !converter_valid && converted_index == 2'd0)

@@ -24,6 +24,11 @@ module cbf_tile_buffer (
   output logic [1:0][23:0]    tile_end,
   input  logic [1:0]          tile_release,
 
+  // End records that close no tile
+  output logic                lone_end_ready,
+  output logic [23:0]         lone_end,
+  input  logic                lone_end_release,
+
   // Feedback unit access
   input  logic                access_request,
   input  logic                access_write,
@@ -41,6 +46,8 @@ module cbf_tile_buffer (
   logic [1:0] bank_busy;
   logic       reserve;
   logic       reserve_closes;
+  logic       reserve_lone_end;
+  logic [2:0] lone_reserved;
 
   // Writer side
   logic         write_bank;
@@ -58,6 +65,16 @@ module cbf_tile_buffer (
   logic [5:0]   writer_address;
   logic [255:0] writer_data;
 
+  // Lone end queue
+  localparam int LONE_DEPTH = 4;
+
+  logic                        lone_write;
+  logic                        tile_closes;
+  logic [1:0]                  tiles_closed;
+  logic [1:0]                  tiles_released;
+  logic [LONE_DEPTH-1:0][25:0] lone_queue;
+  logic [2:0]                  lone_count;
+
   // Bank ports
   logic [1:0]            bank_enable;
   logic [1:0]            bank_write;
@@ -67,17 +84,20 @@ module cbf_tile_buffer (
   logic                  read_bank;
 
   // A reservation is granted only when its tile has a bank of its own, so every result finds
-  // its words free.
-  assign rsv_ready      = reserve_open || !bank_busy[reserve_bank];
-  assign reserve        = rsv_valid && rsv_ready;
-  assign reserve_closes = rsv_is_end || (reserve_count == 4'd15);
+  // its words free. An end record with no group in its tile takes no bank but a place in the
+  // lone end queue, so a sounding of a multiple of 16 groups, or of none, holds no bank.
+  assign reserve_lone_end = rsv_is_end && !reserve_open;
+  assign rsv_ready        = reserve_lone_end ? (lone_reserved != 3'(LONE_DEPTH))
+                                             : (reserve_open || !bank_busy[reserve_bank]);
+  assign reserve          = rsv_valid && rsv_ready;
+  assign reserve_closes   = rsv_is_end || (reserve_count == 4'd15);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reserve_open  <= 1'b0;
       reserve_bank  <= 1'b0;
       reserve_count <= 4'd0;
-    end else if (reserve) begin
+    end else if (reserve && !reserve_lone_end) begin
       if (reserve_closes) begin
         reserve_open  <= 1'b0;
         reserve_bank  <= ~reserve_bank;
@@ -97,16 +117,27 @@ module cbf_tile_buffer (
         if (tile_release[bank]) begin
           bank_busy[bank] <= 1'b0;
         end
-        if (reserve && !reserve_open && reserve_bank == 1'(bank)) begin
+        if (reserve && !reserve_lone_end && !reserve_open && reserve_bank == 1'(bank)) begin
           bank_busy[bank] <= 1'b1;
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lone_reserved <= 3'd0;
+    end else if (reserve && reserve_lone_end && !lone_end_release) begin
+      lone_reserved <= lone_reserved + 3'd1;
+    end else if (lone_end_release && !(reserve && reserve_lone_end)) begin
+      lone_reserved <= lone_reserved - 3'd1;
+    end
+  end
+
   // Tile writer
   assign group_write = res_valid && !res_is_end;
-  assign end_write   = res_valid && res_is_end;
+  assign end_write   = res_valid && res_is_end && write_count != 4'd0;
+  assign lone_write  = res_valid && res_is_end && write_count == 4'd0;
 
   // Word 1 of a group is written in the cycle after word 0, so group results must be at least
   // two cycles apart. Bits 255:192 of word 1 are zero and are not kept.
@@ -173,6 +204,38 @@ module cbf_tile_buffer (
     end
   end
 
+  // Lone ends
+  // Each lone end keeps the count of tiles closed before it, and is offered only once the
+  // feedback unit has released all of them, so it is reported between the right tiles.
+  assign tile_closes = (pending_valid && pending_closes) || end_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tiles_closed   <= 2'd0;
+      tiles_released <= 2'd0;
+      lone_count     <= 3'd0;
+    end else begin
+      if (tile_closes) begin
+        tiles_closed <= tiles_closed + 2'd1;
+      end
+      if (tile_release != 2'b00) begin
+        tiles_released <= tiles_released + 2'd1;
+      end
+      if (lone_end_release) begin
+        for (int entry = 0; entry < LONE_DEPTH - 1; entry++) begin
+          lone_queue[entry] <= lone_queue[entry + 1];
+        end
+      end
+      if (lone_write) begin
+        lone_queue[lone_count - 3'(lone_end_release)] <= {tiles_closed + 2'(tile_closes), res_end};
+      end
+      lone_count <= lone_count + 3'(lone_write) - 3'(lone_end_release);
+    end
+  end
+
+  assign lone_end_ready = lone_count != 3'd0 && lone_queue[0][25:24] == tiles_released;
+  assign lone_end       = lone_queue[0][23:0];
+
   // Arbitration: the writer always wins, a feedback access to the same bank retries
   assign access_grant = access_request && !(writer_active && writer_bank == access_bank);
 
@@ -227,10 +290,14 @@ module cbf_tile_buffer (
     if (!rst) begin
       assert (!(group_write && pending_valid))
         else $error("group results in consecutive cycles");
-      assert (!res_valid || bank_busy[write_bank])
+      assert (!(group_write || end_write) || bank_busy[write_bank])
         else $error("result without a reservation");
       assert (!(tile_release[0] && !tile_ready[0]) && !(tile_release[1] && !tile_ready[1]))
         else $error("release of a bank that holds no tile");
+      assert (!lone_end_release || lone_end_ready)
+        else $error("release of a lone end that is not offered");
+      assert (!lone_write || lone_count != 3'(LONE_DEPTH))
+        else $error("lone end without a reservation");
     end
   end
 

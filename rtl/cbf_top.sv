@@ -185,6 +185,9 @@ module cbf_top (
   logic [1:0]        tile_has_end;
   logic [1:0][23:0]  tile_end;
   logic [1:0]        tile_release;
+  logic              lone_end_ready;
+  logic [23:0]       lone_end;
+  logic              lone_end_release;
   logic              access_request;
   logic              access_write;
   logic              access_bank;
@@ -194,28 +197,31 @@ module cbf_top (
   logic [255:0]      read_data;
 
   cbf_tile_buffer u_tile_buffer (
-    .clk            (clk),
-    .rst            (rst),
-    .rsv_valid      (rsv_valid),
-    .rsv_is_end     (rsv_is_end),
-    .rsv_ready      (rsv_ready),
-    .res_valid      (res_valid),
-    .res_is_end     (res_is_end),
-    .res_word0      (res_word0),
-    .res_word1      (res_word1),
-    .res_end        (res_end),
-    .tile_ready     (tile_ready),
-    .tile_groups    (tile_groups),
-    .tile_has_end   (tile_has_end),
-    .tile_end       (tile_end),
-    .tile_release   (tile_release),
-    .access_request (access_request),
-    .access_write   (access_write),
-    .access_bank    (access_bank),
-    .access_address (access_address),
-    .access_data    (access_data),
-    .access_grant   (access_grant),
-    .read_data      (read_data)
+    .clk              (clk),
+    .rst              (rst),
+    .rsv_valid        (rsv_valid),
+    .rsv_is_end       (rsv_is_end),
+    .rsv_ready        (rsv_ready),
+    .res_valid        (res_valid),
+    .res_is_end       (res_is_end),
+    .res_word0        (res_word0),
+    .res_word1        (res_word1),
+    .res_end          (res_end),
+    .tile_ready       (tile_ready),
+    .tile_groups      (tile_groups),
+    .tile_has_end     (tile_has_end),
+    .tile_end         (tile_end),
+    .tile_release     (tile_release),
+    .lone_end_ready   (lone_end_ready),
+    .lone_end         (lone_end),
+    .lone_end_release (lone_end_release),
+    .access_request   (access_request),
+    .access_write     (access_write),
+    .access_bank      (access_bank),
+    .access_address   (access_address),
+    .access_data      (access_data),
+    .access_grant     (access_grant),
+    .read_data        (read_data)
   );
 
   logic        item_valid;
@@ -226,26 +232,29 @@ module cbf_top (
   logic [95:0] item_payload;
 
   cbf_feedback_unit u_feedback_unit (
-    .clk            (clk),
-    .rst            (rst),
-    .tile_ready     (tile_ready),
-    .tile_groups    (tile_groups),
-    .tile_has_end   (tile_has_end),
-    .tile_end       (tile_end),
-    .tile_release   (tile_release),
-    .access_request (access_request),
-    .access_write   (access_write),
-    .access_bank    (access_bank),
-    .access_address (access_address),
-    .access_data    (access_data),
-    .access_grant   (access_grant),
-    .read_data      (read_data),
-    .item_valid     (item_valid),
-    .item_ready     (item_ready),
-    .item_type      (item_type),
-    .item_wide      (item_wide),
-    .item_last      (item_last),
-    .item_payload   (item_payload)
+    .clk              (clk),
+    .rst              (rst),
+    .tile_ready       (tile_ready),
+    .tile_groups      (tile_groups),
+    .tile_has_end     (tile_has_end),
+    .tile_end         (tile_end),
+    .tile_release     (tile_release),
+    .lone_end_ready   (lone_end_ready),
+    .lone_end         (lone_end),
+    .lone_end_release (lone_end_release),
+    .access_request   (access_request),
+    .access_write     (access_write),
+    .access_bank      (access_bank),
+    .access_address   (access_address),
+    .access_data      (access_data),
+    .access_grant     (access_grant),
+    .read_data        (read_data),
+    .item_valid       (item_valid),
+    .item_ready       (item_ready),
+    .item_type        (item_type),
+    .item_wide        (item_wide),
+    .item_last        (item_last),
+    .item_payload     (item_payload)
   );
 
   // Report stream

@@ -39,6 +39,9 @@ module cbf_feedback_tb;
   logic [1:0]      tile_has_end;
   logic [1:0][23:0] tile_end;
   logic [1:0]      tile_release;
+  logic            lone_end_ready;
+  logic [23:0]     lone_end;
+  logic            lone_end_release;
 
   logic            access_request;
   logic            access_write;
@@ -66,51 +69,57 @@ module cbf_feedback_tb;
   logic            event_reset_seen;
 
   cbf_tile_buffer u_tile_buffer (
-    .clk            (clk),
-    .rst            (rst),
-    .rsv_valid      (rsv_valid),
-    .rsv_is_end     (rsv_is_end),
-    .rsv_ready      (rsv_ready),
-    .res_valid      (res_valid),
-    .res_is_end     (res_is_end),
-    .res_word0      (res_word0),
-    .res_word1      (res_word1),
-    .res_end        (res_end),
-    .tile_ready     (tile_ready),
-    .tile_groups    (tile_groups),
-    .tile_has_end   (tile_has_end),
-    .tile_end       (tile_end),
-    .tile_release   (tile_release),
-    .access_request (access_request),
-    .access_write   (access_write),
-    .access_bank    (access_bank),
-    .access_address (access_address),
-    .access_data    (access_data),
-    .access_grant   (access_grant),
-    .read_data      (read_data)
+    .clk              (clk),
+    .rst              (rst),
+    .rsv_valid        (rsv_valid),
+    .rsv_is_end       (rsv_is_end),
+    .rsv_ready        (rsv_ready),
+    .res_valid        (res_valid),
+    .res_is_end       (res_is_end),
+    .res_word0        (res_word0),
+    .res_word1        (res_word1),
+    .res_end          (res_end),
+    .tile_ready       (tile_ready),
+    .tile_groups      (tile_groups),
+    .tile_has_end     (tile_has_end),
+    .tile_end         (tile_end),
+    .tile_release     (tile_release),
+    .lone_end_ready   (lone_end_ready),
+    .lone_end         (lone_end),
+    .lone_end_release (lone_end_release),
+    .access_request   (access_request),
+    .access_write     (access_write),
+    .access_bank      (access_bank),
+    .access_address   (access_address),
+    .access_data      (access_data),
+    .access_grant     (access_grant),
+    .read_data        (read_data)
   );
 
   cbf_feedback_unit u_feedback (
-    .clk            (clk),
-    .rst            (rst),
-    .tile_ready     (tile_ready),
-    .tile_groups    (tile_groups),
-    .tile_has_end   (tile_has_end),
-    .tile_end       (tile_end),
-    .tile_release   (tile_release),
-    .access_request (access_request),
-    .access_write   (access_write),
-    .access_bank    (access_bank),
-    .access_address (access_address),
-    .access_data    (access_data),
-    .access_grant   (access_grant),
-    .read_data      (read_data),
-    .item_valid     (item_valid),
-    .item_ready     (item_ready),
-    .item_type      (item_type),
-    .item_wide      (item_wide),
-    .item_last      (item_last),
-    .item_payload   (item_payload)
+    .clk              (clk),
+    .rst              (rst),
+    .tile_ready       (tile_ready),
+    .tile_groups      (tile_groups),
+    .tile_has_end     (tile_has_end),
+    .tile_end         (tile_end),
+    .tile_release     (tile_release),
+    .lone_end_ready   (lone_end_ready),
+    .lone_end         (lone_end),
+    .lone_end_release (lone_end_release),
+    .access_request   (access_request),
+    .access_write     (access_write),
+    .access_bank      (access_bank),
+    .access_address   (access_address),
+    .access_data      (access_data),
+    .access_grant     (access_grant),
+    .read_data        (read_data),
+    .item_valid       (item_valid),
+    .item_ready       (item_ready),
+    .item_type        (item_type),
+    .item_wide        (item_wide),
+    .item_last        (item_last),
+    .item_payload     (item_payload)
   );
 
   cbf_report_stream u_report_stream (
@@ -302,12 +311,27 @@ module cbf_feedback_tb;
     return draw(0, 60);
   endfunction
 
+  // rsv_ready depends on rsv_is_end, so a reservation counts as taken only at the edge
+  bit reserve_taken = 1'b0;
+
+  always @(posedge clk) begin
+    reserve_taken <= rsv_valid && rsv_ready && !rst;
+  end
+
   always @(negedge clk) begin
     int sounding;
     rsv_valid <= 1'b0;
     res_valid <= 1'b0;
     if (!rst && !resetting) begin
       // reservation
+      if (reserve_taken && reserve_pointer < reserve_limit) begin
+        reserve_cycle[reserve_pointer] = cycle;
+        result_delay[reserve_pointer]  = draw_delay(reserve_pointer);
+        if (!item_is_end[reserve_pointer]) begin
+          in_flight++;
+        end
+        reserve_pointer++;
+      end
       if (reserve_pointer < reserve_limit) begin
         sounding = item_sounding[reserve_pointer];
         if ((item_is_end[reserve_pointer] || in_flight < IN_FLIGHT) &&
@@ -315,14 +339,6 @@ module cbf_feedback_tb;
             (draw(0, 99) < 80)) begin
           rsv_valid  <= 1'b1;
           rsv_is_end <= item_is_end[reserve_pointer];
-          if (rsv_ready) begin
-            reserve_cycle[reserve_pointer] = cycle;
-            result_delay[reserve_pointer]  = draw_delay(reserve_pointer);
-            if (!item_is_end[reserve_pointer]) begin
-              in_flight++;
-            end
-            reserve_pointer++;
-          end
         end
       end
 
