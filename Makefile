@@ -11,6 +11,7 @@ include flow/flow.mk
 -include tests/unit/gram.mk
 -include tests/unit/feedback.mk
 -include scripts/checks.mk
+-include tests/tb/bench.mk
 
 # ==================================================================
 # Model and unit benches

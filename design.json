@@ -77,11 +77,11 @@
       "+test=reset_both +seed=6",
       "+test=reset_fabric +seed=5",
       "+test=reset_compute +seed=4",
-      "+test=traffic +seed=1",
-      "+test=traffic +seed=2",
-      "+test=traffic +seed=3",
+      "+test=traffic +seed=1 +rounds=3",
       "+test=workload",
-      "+test=limits"
+      "+test=limits",
+      "+test=full_tiles",
+      "+test=tile_boundaries"
     ]
   },
   "spec": null,

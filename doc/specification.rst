@@ -847,10 +847,26 @@ sounding boundary. The design makes boundaries free in four ways:
   of one sounding runs beside the next sounding's first tiles, with the tile
   writer keeping priority at the bank.
 
-The throughput goal itself is measured over the whole workload run of the
-top-level testbench, from the first to the last group completion, with a
-250-group and a 512-group sounding back to back, so the boundaries are part of
-it.
+The throughput goal itself is measured by the top-level testbench over the
+whole workload run, a 250-group and a 512-group sounding back to back, so a
+boundary lies inside it. The figure is taken at the report stream. For each
+tile of a timed sounding the testbench notes the cycle of the tile's last angle
+record. The figure is the span from the last angle record of the first tile of
+the first timed sounding to the last angle record of the last full tile of the
+last timed sounding, divided by the number of groups whose results lie in that
+span, which are the groups after the first tile up to and including that last
+full tile. Both ends then lie the same feedback-unit time after their tile
+closed in the engine, so the fill and drain of the tile path cancel and the
+figure is the engine's own rate. Timed from the first to the last angle record,
+the figure would read about 7.6 cycles per group low, and a loss of 100 step
+periods at a boundary would still pass.
+
+The runs ``+test=full_tiles`` (three 512-group soundings) and
+``+test=tile_boundaries`` (a 256-group sounding followed by another, and an
+empty sounding between two others) apply the same figure and limit to the
+boundaries of section 4.2. ``make bench-stall-test`` builds the testbench with
+a stall that refuses tile places for 20 step periods at the workload's
+sounding boundary, and passes only if the throughput check then fails.
 
 7 Clocks and resets
 ===================

@@ -305,7 +305,7 @@ signoff-early: $(DEFS)/3_place.def
 # open supply (global_place), then the placed netlist is proved equal
 # to the RTL and the placed design is held to the floorplan targets.
 # Every step runs even after a failure, so that one landing shows all.
-CI_STEPS = design-files-check model-test vectors signoff-function place check-design-test equivalence \
+CI_STEPS = design-files-check model-test vectors signoff-function bench-stall-test place check-design-test equivalence \
            signoff-early check-floorplan-test check-floorplan
 
 .PHONY: design-files-check

@@ -164,6 +164,26 @@ def main():
     reset_config.sounding(channel_mix(generator, 3))
     reset_config.write(folder)
 
+    # Sounding boundaries of the tile path, drawn after every case above
+    full_tiles = Case("full_tiles")
+    full_tiles.config(1, -120)
+    for _ in range(3):
+        full_tiles.sounding(channel_mix(generator, 512))
+    full_tiles.write(folder)
+
+    tile_256 = Case("tile_256")
+    tile_256.config(3, 37)
+    tile_256.sounding(channel_mix(generator, 256))
+    tile_256.sounding(channel_mix(generator, 100))
+    tile_256.write(folder)
+
+    empty_sounding = Case("empty_sounding")
+    empty_sounding.config(2, -60)
+    empty_sounding.sounding(channel_mix(generator, 40))
+    empty_sounding.sounding([], tail=[random_group(generator, 100)[0]])
+    empty_sounding.sounding(channel_mix(generator, 40))
+    empty_sounding.write(folder)
+
 
 if __name__ == "__main__":
     main()
