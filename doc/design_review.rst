@@ -15,6 +15,12 @@ included. Medium is a fault confined to limits, errors, boundary cases or the
 floorplan. Low is a lost margin. The results of the named runs are given in the
 README's results table.
 
+Rows R18 to R22 come from a second review of the architecture as it
+changed after the first: the iterative angle unit, the schedule derived
+from the built latencies, the feedback program, the six built read ports and
+the synchronized compute reset. It was worked with the requirements and the
+specification only.
+
 The names in the last column are of four kinds. Bench runs of the top-level
 testbench are named by their plusargs (``+test=workload``). Model tests are
 functions of the reference model's self-test. Unit tests are the testbenches of
@@ -222,8 +228,73 @@ command and the project's own floorplan check.
        pass, both reserved in the table) is in *Torrevieja-CBF Specification*,
        section 9.
      - No run while the fallback is not built. If it is built, the sequencer
-       assertions with its schedule at K = 2, 3 and 4, and lane tests
-       bit-exact to the model's fallback arithmetic.
+       assertions with its schedule at K = 2 and 3 (K = 4 has no fallback
+       schedule, see R21), and lane tests bit-exact to the model's fallback
+       arithmetic.
+   * - R18
+     - Two 512-group soundings back to back at K = 2. Group 511 closes tile
+       31 in bank 1, and the end record alone forms tile 32 in bank 0. The
+       next sounding's group 0 then finds no free bank until the feedback
+       unit has read tile 31, and its load waits about 2,000 cycles. The same
+       follows every sounding of a multiple of 16 groups and an empty
+       sounding. No result is lost, because a group is loaded only after its
+       tile place is reserved, but the throughput goal is missed.
+     - high
+     - An end record that closes no group takes no bank. It waits in a queue
+       of four beside the banks, tagged with the count of tiles closed before
+       it, and the feedback unit takes it once those tiles are released
+       (*Torrevieja-CBF Specification*, section 4.2).
+     - ``+test=full_tiles`` (three 512-group soundings) and
+       ``+test=tile_boundaries`` (256 groups and another sounding, an empty
+       sounding between two others), bit-exact and with the throughput
+       check. ``cbf_feedback_tb`` with lone ends.
+   * - R19
+     - The workload's throughput figure was taken from the first to the last
+       angle record. The first waits for tile 0 to close and the last tile is
+       reported soon after it closes, so the figure read about 7 cycles per
+       group low. A loss of up to about 100 step periods at a boundary would
+       have passed.
+     - medium
+     - The figure is taken between two points at the same place in the
+       pipeline, the last angle record of the first tile and of the last full
+       tile, and divided by the groups between them
+       (*Torrevieja-CBF Specification*, section 6).
+     - ``+test=workload``. ``make bench-stall-test``, in which 20 step periods
+       lost at a sounding boundary fail the throughput check.
+   * - R20
+     - The requirements name eight read ports, and the design builds the six
+       that the derived schedule uses, with no document recording it. The
+       fallback's reads at step cycles 12, 14 and 16 would have built ports 6
+       and 7 in the congested centre after the outline was fixed.
+     - medium
+     - The schedule search is capped at the six built read ports, so a
+       latency set that needs more fails elaboration. The fallback reads at
+       12 and 14 to 17, four words a cycle. The six ports are listed as a
+       deviation (*Torrevieja-CBF Specification*, section 10).
+     - ``make unit-engine-table`` with the baseline and fallback latencies,
+       and searches that must fail above the built port count.
+   * - R21
+     - In the fallback the cross-block write lands at 51 and the load at 52
+       and 53, so the step latency is 54 and the margin 0 at K = 2 and 3, not
+       2. At K = 4 (period 52) the next step would read its pivots before the
+       load lands.
+     - low
+     - *Torrevieja-CBF Specification*, section 9, gives the latencies and
+       margins that the search finds, and states that K = 4 has no fallback
+       schedule unless the cross-block write moves to step cycle 49.
+     - ``make unit-engine-table`` with the fallback latencies at K = 2, 3
+       and 4.
+   * - R22
+     - At K = 4 slot 0 gets theta at step cycle 15 and its second pass takes
+       it at 33, while slot 1's theta leaves the angle unit at 28. A shared
+       theta would be overwritten.
+     - low
+     - None needed. The sequencer already holds the phase bits, skip bits
+       and theta of each slot in registers of that slot (section 5.1 now says
+       so).
+     - ``cbf_jacobi_engine_tb`` at K = 2, 3 and 4 on vectors whose pair
+       angles differ from slot to slot, and the mutant that shares theta
+       between slots, caught at K = 4.
 
 One point was noted without a change. K is chosen by its cell-count rule
 (*Torrevieja-CBF Specification*, section 1) and not by throughput. The sum of the estimates (50,900 cells at K = 3, 46,000 at K = 2)
