@@ -1,27 +1,160 @@
 .. ----------------------------------------------------------------
-.. integration.rst  Notes for integrating Torrevieja-CBF in the SoC
+.. integration.rst  Hand-off notes for integrating Torrevieja-CBF
 .. ----------------------------------------------------------------
 
 ================================
 Torrevieja-CBF Integration Notes
 ================================
 
-1 Clocks
+``cbf_top`` is delivered as a hard block of 192.348 x 129.330 um with its
+supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
+views below come from the routed and filled layout that the whole sign-off
+run passed. Every figure names the run that made it. The figures of run
+handoff1 (the layout of commit b7ba389, signed off again as run
+handoff1-signoff with the figures of run final2) will be refreshed on the
+release run.
+
+1 Views
+=======
+
+``make handoff`` writes the views into ``build/handoff/`` from the
+database that ``make signoff`` judged, and never from a second layout run.
+It stops unless the last whole sign-off report says SIGNOFF PASS and its
+SHA-256 sums of the DEF and the GDS equal those of the files handed off.
+``build/handoff/MANIFEST`` then lists every file with its SHA-256, the
+commit and whether the tree was dirty, and the sign-off verdict. The views
+are listed below.
+
+=============  ================================  =============================================  =================
+View           Files                             Source                                         Target
+=============  ================================  =============================================  =================
+Layout         ``gds/cbf_top.gds`` and its sum   the signed-off GDS, copied                     ``handoff``
+Abstract       ``lef/cbf_top.lef``               routed database, checked by reading it back    ``handoff-views``
+Timing models  ``lib/cbf_top_{SS,TT,FF}.lib``    routed database and its extraction, mode func  ``handoff-views``
+Netlists       ``verilog/cbf_top.v``,            routed database, taps, fill and decaps left    ``handoff-views``
+               ``verilog/cbf_top_pg.v``          out, the second with supply connections
+Parasitics     ``spef/cbf_top_{SS,TT,FF}.spef``  the sign-off's own extraction, per corner      ``handoff``
+Constraints    ``sdc/cbf_{func,shift}_*.sdc``    the signed-off SDC, expanded, per corner       ``handoff-views``
+=============  ================================  =============================================  =================
+
+The LEF and the three timing models are also committed in ``views/``.
+Every whole sign-off run rebuilds them first and proves them equal to the
+committed copies, the timing models within 1%. The ASAP7 kit has one set
+of extraction rules, so the three SPEF files hold the same parasitics.
+
+Each timing model is written in a session of its own corner, from the
+functional constraints without ``set_driving_cell``, so that no driver is
+counted into the arcs. It has setup and hold at every input against
+``clk`` or ``hclk``, clock-to-output at every output, the insertion delay
+of both clock pins, pin capacitances, area and leakage. Mode ``shift`` has
+no model. The models agree with the flat timing of the same database within
+0.7 ps (run record "Hand-off views").
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is 192.348 x 129.330 um with its origin at (0, 0), and the core
+is 188.028 x 125.010 um at (2.16, 2.16). It may be placed in R0, MX, MY or
+R180, but never turned by 90 degrees, because its pins must stay on their
+layers' preferred direction.
+
+2.2 Pin map
+-----------
+
+Signal pins are on the die edge, each a single rectangle of 0.024 x 0.084
+um on M4 or M5 or of 0.032 x 0.069 um on M6 or M7. Their place by edge in
+run handoff1 is given below.
+
+======  ===============================================  ==========  =====================
+Edge    Pins                                             Layers      Span (um)
+======  ===============================================  ==========  =====================
+West    ``s_axis_tdata``, ``s_axis_tvalid``,             M4, M6      y 15.8 to 39.3
+        ``s_axis_tready``, ``s_axis_tlast``
+East    ``m_axis_tdata``, ``m_axis_tvalid``,             M4, M6      y 52.2 to 78.2
+        ``m_axis_tready``, ``m_axis_tlast``
+North   ``ahb_*``, ``irq``, ``hclk``, ``hresetn``        M5, M7      x 136.8 to 188.2
+South   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  M5, M7      x 96.4 to 136.8
+        ``scan_in``, ``scan_out``
+======  ===============================================  ==========  =====================
+
+The exact shape of every pin is in the LEF.
+
+2.3 Blockages
+-------------
+
+M1 to M7 are blocked over the whole block, so no top-level route may pass
+under or through it on those layers. M8 is blocked only on the block's
+supply straps, 1.6 um wide every 10.8 um, and M9 is taken only by the
+supply pins. Top-level signals may cross the block on M8 and M9 between
+the straps. The block itself routes signals on M2 to M7 only.
+
+3 Supply
 ========
 
-The block takes two clocks with no phase relation between them, ``clk`` for the
-datapath and both streams and ``hclk`` for the AHB-Lite registers and the
-interrupt. Their periods are given in *Torrevieja-CBF Specification*, section
-7.1. Every crossing between them is inside the block. The PHY stream and the MAC
-stream must be timed against ``clk``, and the AHB-Lite bus and ``irq`` against
-``hclk``, with the budgets of *Torrevieja-CBF Interface*, section 1.
+``VDD`` and ``VSS`` are pins on M9. Each is 18 vertical straps of 1.6 um
+from y 2.151 to 127.179 um, at a pitch of 10.8 um, with the first ``VSS``
+strap at x 2.36 um and the first ``VDD`` strap at x 4.96 um. The straps
+are joined by M8 straps of the same width and pitch. The top-level grid
+must connect to every M9 strap of both nets, from above or by overlap on
+M9.
 
-In scan shift both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
-``test_mode`` also opens every clock gate. Chain 0 (``scan_in[0]`` to
-``scan_out[0]``) is clocked by ``hclk`` and chains 1 to 7 by ``clk``.
+The static drop analysis of the sign-off assumed bumps of 16 um pads on a
+50 um grid for each rail, the grids offset by 25 um. Each bump feeds the
+M9 straps of its rail that run under its pad at three points 5 um apart,
+36 points for each net. The points are listed below.
 
-2 Reset sequencing
-==================
+=====  ====================================================  =======================
+Net    Strap x (um)                                          Points y (um)
+=====  ====================================================  =======================
+VDD    16.56, 27.36, 70.56, 113.76, 124.56, 167.76           40, 45, 50, 90, 95, 100
+VSS    46.36, 89.56, 100.36, 143.56                          15, 20, 25, 65, 70, 75,
+                                                             115, 120, 125
+=====  ====================================================  =======================
+
+The worst static drop was 2.37% (16.6 mV) of the 0.63 V supply on
+``VSS`` and 1.91% (13.4 mV) on ``VDD`` in run handoff1-signoff, the same as
+in run final2, against the limit of 3% per rail. The limit counts from the M9
+pins. The drop in the SoC's grid up to those pins adds to it and must be
+budgeted at the top level. A supply fed elsewhere on the straps changes
+the figure.
+
+4 Clocks
+========
+
+The block takes two clocks with no phase relation between them, ``clk`` for
+the datapath and both streams and ``hclk`` for the AHB-Lite registers and
+the interrupt. Their periods are given in *Torrevieja-CBF Specification*,
+section 7.1. Every crossing between them is inside the block.
+
+Each clock has its own tree. The insertion delay is the late arrival at the
+register clock pins, derates included, from an ideal edge at the block's
+clock pin, and the skew is the spread of those arrivals. The figures of run
+handoff1 follow.
+
+======  ======  =================  =========  ===================
+Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
+======  ======  =================  =========  ===================
+clk     SS      184.3 to 197.8     13.5       109.5 to 115.7
+clk     TT      142.8 to 151.5     8.7        86.6 to 91.7
+clk     FF      117.5 to 130.5     13.1       74.8 to 78.9
+hclk    SS      37.7 to 38.7       1.0
+hclk    TT      29.4 to 30.4       1.0
+hclk    FF      25.1 to 26.1       1.0
+======  ======  =================  =========  ===================
+
+With the ``BUFx4_ASAP7_75t_R`` driver of the constraints at the clock pins
+the SS insertion is 225.5 ps for ``clk`` and 50.0 ps for ``hclk``. The SRAM
+clock pins lead the registers by about 80 ps at SS on purpose, so that the
+SRAM inputs meet their 50 ps hold by skew. The timing models give the
+insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+clock pin. The top-level tree must balance to those figures, not to zero.
+The clock pins load ``clk`` with 10.1 fF and ``hclk`` with 3.1 fF at SS.
+
+5 Resets
+========
 
 ``rst_n`` may be asserted and released at any time. ``hresetn`` must be asserted
 and released synchronously to ``hclk``. A source that asserts it asynchronously,
@@ -58,7 +191,70 @@ arrived. Firmware must write CONFIG and IRQ_ENABLE again and wait for STATUS
 bit 0 to be 0 before the PHY starts a sounding that is to use that
 configuration.
 
-3 MAC
+The minimum low times of *Torrevieja-CBF Specification*, section 7.5, are
+listed below.
+
+========  =======================
+Reset     Minimum low time
+========  =======================
+rst_n     16 clk and 4 hclk cycles
+hresetn   4 hclk and 8 clk cycles
+========  =======================
+
+6 Scan and test mode
+====================
+
+The design is full scan with eight chains, stitched by location. In shift
+both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
+The chains of run handoff1 are listed below.
+
+=====  =======================  =====  =================================
+Chain  Ports                    Clock  Length (flops)
+=====  =======================  =====  =================================
+0      ``scan_in[0]``,          hclk   58
+       ``scan_out[0]``
+1-7    ``scan_in[1:7]``,        clk    1,410 (chains 1 and 4), 1,411
+       ``scan_out[1:7]``
+=====  =======================  =====  =================================
+
+The chains invert, because the kit's scan flop has only an inverted
+output. The reset synchronizer flops are not in the chains. ``test_mode``
+enables every clock gate and bypasses the reset synchronizers, and
+``scan_en`` holds every scan flop on its scan input. Both must be 0 in
+functional operation. The scan outputs are functional outputs timed on
+their chain's clock, and the scan mode has no timing model, so shift must
+be timed at the top on the netlist and SPEF with ``cbf_shift_*.sdc``.
+
+7 Port budgets
+==============
+
+The block was signed off against the budgets below (*Torrevieja-CBF
+Interface*, section 1). An input arrives its budget after the clock edge,
+and an output must be valid its budget before the next edge. Every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+=============================================  =====  ===========  ============
+Ports                                          Clock  Input (ps)   Output (ps)
+=============================================  =====  ===========  ============
+``s_axis_*``                                   clk    470          470
+``m_axis_*``                                   clk    570          570
+``ahb_*``, ``irq``                             hclk   1,000        1,100
+``hresetn``                                    hclk   1,000
+``scan_en``, ``test_mode``, ``scan_in[1:7]``,  clk    416.4        416.4
+``scan_out[1:7]``, ``rst_n``
+``scan_in[0]``, ``scan_out[0]``                hclk   1,000        1,000
+All ports in shift                             both   4,000        4,000
+=============================================  =====  ===========  ============
+
+The budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. Once the tree is built, the constraints reference
+every port delay to one register clock pin near that mean
+(``-reference_pin``), chosen at each corner, and the stand-alone SDC files
+name that pin. ``rst_n`` is asynchronous and bounded by one ``clk``
+period instead of its budget. At the top the timing models replace these
+budgets.
+
+8 MAC
 =====
 
 The MAC receives one packet per sounding, ended by ``m_axis_tlast``
@@ -71,9 +267,27 @@ The done interrupt is raised when the MAC accepts a summary beat, before the
 delta beats of that report. A report is complete only at its
 ``m_axis_tlast``.
 
-4 Power
-=======
+9 Known limits
+==============
 
-The block's static IR drop budget of 3% per rail is counted from its supply pins
-on M9. The drop in the SoC's grid up to those pins adds to it and must be
-budgeted at the top level.
+The following limits apply to the views and to the sign-off behind them:
+
+- The SRAM views of the kit are typical only. SRAM delays carry a 10%
+  derate at every corner, and SRAM power and drop are estimates.
+- The kit has no antenna rules, so no antenna check ran. The top must
+  judge the nets that cross the block's edge.
+- The DRC deck ran on 52 of the die's 260 windows in run final2.
+- The timing models leave out mode ``shift`` and write five crossing
+  paths (``rst_n`` to clk, ``hresetn`` to clk, ``scan_en`` to hclk) as
+  plain checks, which the top must bound or disable.
+- The models are built from the router's extraction. Against the
+  sign-off's extraction they are up to 8.9 ps pessimistic on setup and
+  4.8 ps optimistic on hold at an input (run handoff1), so hold at the
+  block's inputs should keep 5 ps of margin.
+- The model's area is the placed cell area without fill (17,175.6 um2),
+  and its leakage the block total at the corner (1.21 mW at SS, 0.83 mW at
+  TT, 0.81 mW at FF, run handoff1).
+
+10 Deviations from the requirements
+===================================
+

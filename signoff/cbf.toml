@@ -158,3 +158,17 @@ reason = "events held in clk while the synchronized request loads them into hclk
 [[goal]]
 figure = "core_area_um2"
 max    = 23506
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# make handoff-views rebuilds them from the routed database before the
+# sign-off run, and make views copies them here.
+[[rebuilt]]
+committed = "views/cbf_top.lef"
+built     = "build/handoff/lef/cbf_top.lef"
+
+[[rebuilt]]
+committed = "views/cbf_top_*.lib"
+built     = "build/handoff/lib/cbf_top_*.lib"

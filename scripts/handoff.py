@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# handoff.py  Sign-off gate, manifest and model comparison
+# ------------------------------------------------------------------
+"""Gate and manifest of the hand-off views, and the model against flat timing."""
+
+import argparse
+import bisect
+import hashlib
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# ==================================================================
+# Sign-off gate
+# ==================================================================
+
+def gate(report, judged):
+    """Faults that bar a hand-off, empty when the report passes."""
+    path = pathlib.Path(report)
+    if not path.is_file():
+        return [f"no sign-off report at {report}"]
+    try:
+        data = json.loads(path.read_text())
+    except ValueError as error:
+        return [f"{report} cannot be read: {error}"]
+    faults = []
+    verdict = data.get("verdict")
+    if verdict != "PASS":
+        faults.append(f"verdict is {verdict}, not PASS")
+    inputs = data.get("inputs", {})
+    for name in judged:
+        if name not in inputs:
+            faults.append(f"{name} is not among the judged inputs")
+        elif not pathlib.Path(name).is_file():
+            faults.append(f"{name} is missing")
+        elif sha256(name) != inputs[name]:
+            faults.append(f"{name} differs from the file that was judged")
+    return faults
+
+
+def check(args):
+    faults = gate(args.report, args.judged)
+    for fault in faults:
+        print(f"handoff: FAIL {fault}")
+    if faults:
+        return 1
+    print(f"handoff: sign-off PASS on {', '.join(args.judged)}")
+    return 0
+
+
+# ==================================================================
+# Manifest
+# ==================================================================
+
+def manifest(args):
+    faults = gate(args.report, args.judged)
+    if faults:
+        for fault in faults:
+            print(f"handoff: FAIL {fault}")
+        return 1
+    report = json.loads(pathlib.Path(args.report).read_text())
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True, check=True).stdout.strip()
+    root = pathlib.Path(args.folder)
+    out = root / "MANIFEST"
+    files = sorted(path for path in root.rglob("*") if path.is_file() and path != out and args.skip not in path.parts)
+    lines = [
+        f"commit   {commit}{' (tree dirty)' if dirty else ' (tree clean)'}",
+        f"signoff  SIGNOFF {report['verdict']} {report.get('name', '')} (signoff {report.get('version', '')}, {args.report})",
+    ]
+    lines += [f"judged   {sha256(name)}  {name}" for name in args.judged]
+    lines.append("")
+    lines += [f"{sha256(path)}  {path.relative_to(root)}" for path in files]
+    out.write_text("\n".join(lines) + "\n")
+    print(f"handoff: {len(files)} files in {out}")
+    return 0
+
+
+# ==================================================================
+# Model against flat timing
+# ==================================================================
+
+def children(body):
+    """Direct child groups of a Liberty group body."""
+    result, index = [], 0
+    pattern = re.compile(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+    while True:
+        match = pattern.search(body, index)
+        if not match:
+            return result
+        depth, end = 1, match.end()
+        while depth:
+            opening = body.find("{", end)
+            closing = body.find("}", end)
+            if 0 <= opening < closing:
+                depth, end = depth + 1, opening + 1
+            else:
+                depth, end = depth - 1, closing + 1
+        result.append((match.group(1), match.group(2), body[match.end():end - 1]))
+        index = end
+
+
+def attribute(body, name):
+    match = re.search(rf"\b{name}\s*:\s*\"?([^\";]*)\"?\s*;", body)
+    return match.group(1).strip() if match else None
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text)]
+
+
+class Table:
+    def __init__(self, template, body):
+        self.variables = [template.get("variable_1"), template.get("variable_2")]
+        self.index = [template.get("index_1"), template.get("index_2")]
+        own = re.findall(r'index_(\d)\s*\(\s*"([^"]*)"', body)
+        for number, values in own:
+            self.index[int(number) - 1] = [float(value) for value in values.split(",")]
+        values = re.search(r'values\s*\((.*?)\)\s*;', body, re.S).group(1)
+        self.values = numbers(values)
+
+    def lookup(self, **given):
+        """Linear interpolation on each axis; a scalar table has no axis."""
+        axes = [(variable, index) for variable, index in zip(self.variables, self.index) if variable and index]
+        if not axes:
+            return self.values[0]
+        if len(axes) == 1:
+            return interpolate(axes[0][1], self.values, given[axes[0][0]])
+        (first, rows), (second, columns) = axes
+        width = len(columns)
+        row_values = [interpolate(columns, self.values[row * width:(row + 1) * width], given[second])
+                      for row in range(len(rows))]
+        return interpolate(rows, row_values, given[first])
+
+
+def interpolate(index, values, at):
+    if len(index) == 1:
+        return values[0]
+    place = min(max(bisect.bisect_right(index, at) - 1, 0), len(index) - 2)
+    low, high = index[place], index[place + 1]
+    return values[place] + (values[place + 1] - values[place]) * (at - low) / (high - low)
+
+
+def model_figures(path, load):
+    """{(port, clock, check): ps} of a timing model, at ideal edges and the given load."""
+    text = pathlib.Path(path).read_text()
+    library = children(text)[0][2]
+    templates = {}
+    for head, name, body in children(library):
+        if head == "lu_table_template":
+            templates[name] = {
+                "variable_1": attribute(body, "variable_1"),
+                "variable_2": attribute(body, "variable_2"),
+                "index_1": [float(v) for v in re.search(r'index_1\s*\("([^"]*)"', body).group(1).split(",")]
+                if "index_1" in body else None,
+                "index_2": [float(v) for v in re.search(r'index_2\s*\("([^"]*)"', body).group(1).split(",")]
+                if "index_2" in body else None,
+            }
+    cell = next(body for head, name, body in children(library) if head == "cell")
+    pins = []
+    for head, name, body in children(cell):
+        if head == "pin":
+            pins.append((name, body))
+        elif head == "bus":
+            pins += [(pin_name, pin_body) for pin_head, pin_name, pin_body in children(body) if pin_head == "pin"]
+    found = {}
+    kinds = {"setup_rising": "setup", "hold_rising": "hold"}
+    for name, body in pins:
+        # An output drives its own pin capacitance as well as the load
+        own = float(attribute(body, "capacitance") or 0.0) if attribute(body, "direction") == "output" else 0.0
+        ideal = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+                 "total_output_net_capacitance": load + own}
+        for head, _, arc in children(body):
+            if head != "timing":
+                continue
+            kind = attribute(arc, "timing_type")
+            clock = attribute(arc, "related_pin")
+            values = []
+            for table_head, template, table in children(arc):
+                if table_head in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
+                    values.append(Table(templates.get(template, {}), table).lookup(**ideal))
+            if not values:
+                continue
+            if kind in kinds:
+                key, value, better = (name, clock, kinds[kind]), max(values), max
+            elif kind == "rising_edge":
+                early = attribute(arc, "sdf_cond") is not None
+                key = (name, clock, "output_min" if early else "output_max")
+                value, better = (min(values), min) if early else (max(values), max)
+            else:
+                continue
+            found[key] = better(found[key], value) if key in found else value
+    return found
+
+
+def flat_figures(path):
+    found = {}
+    lines = pathlib.Path(path).read_text().splitlines()
+    for line in lines[1:]:
+        port, clock, kind, value = line.split("\t")
+        found[(port, clock, kind)] = float(value)
+    return found
+
+
+def by_bus(figures):
+    """Worst figure of each bus: the latest requirement, the latest and the earliest output."""
+    worst = {}
+    for (port, clock, kind), value in figures.items():
+        key = (re.sub(r"\[\d+\]$", "", port), clock, kind)
+        pick = min if kind == "output_min" else max
+        worst[key] = pick(worst[key], value) if key in worst else value
+    return worst
+
+
+NAMES = {"setup": "setup", "hold": "hold", "output_max": "clock to output, max", "output_min": "clock to output, min"}
+ORDER = ["setup", "hold", "output_max", "output_min"]
+
+
+def compare(args):
+    model = by_bus(model_figures(args.model, args.load))
+    flat = by_bus(flat_figures(args.flat))
+    extra = by_bus(flat_figures(args.signoff_flat)) if args.signoff_flat else {}
+    crossings = {tuple(item.split(":")) for item in args.crossing}
+    keys = sorted(set(model) | set(flat), key=lambda key: (ORDER.index(key[2]), key[1], key[0]))
+    header = ["Bus", "Clock", "Figure", "Flat (ps)", "Model (ps)", "Difference (ps)"]
+    if extra:
+        header += ["Flat, sign-off RC (ps)", "Model - that (ps)"]
+    rows, over, lost, crossed = [], 0, 0, 0
+    for key in keys:
+        flat_value, model_value = flat.get(key), model.get(key)
+        row = [key[0], key[1], NAMES[key[2]],
+               "missing" if flat_value is None else f"{flat_value:.1f}",
+               "missing" if model_value is None else f"{model_value:.1f}"]
+        if flat_value is None and (key[0], key[1]) in crossings:
+            row[3] = "crossing"
+            row.append("")
+            crossed += 1
+        elif flat_value is None or model_value is None:
+            row.append("")
+            lost += 1
+        else:
+            difference = model_value - flat_value
+            over += abs(difference) > args.limit
+            row.append(f"{difference:+.1f}" + (" *" if abs(difference) > args.limit else ""))
+        if extra:
+            other = extra.get(key)
+            row += ["missing", ""] if other is None else \
+                [f"{other:.1f}", "" if model_value is None else f"{model_value - other:+.1f}"]
+        rows.append(row)
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    print(f"{args.corner}: model {pathlib.Path(args.model).name} against flat timing, load {args.load} fF, ideal edges")
+    print(rule)
+    print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+    print(f"{args.corner}: {len(rows) - over - lost - crossed} within {args.limit} ps, {over} over,"
+          f" {lost} on one side only, {crossed} crossings in the model only")
+    return 0 if not over and not lost else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    gate_command = commands.add_parser("check", help="fail unless the sign-off report passed on these files")
+    gate_command.add_argument("--report", required=True)
+    gate_command.add_argument("judged", nargs="+", help="files the sign-off must have judged")
+    gate_command.set_defaults(run=check)
+
+    manifest_command = commands.add_parser("manifest", help="write FOLDER/MANIFEST")
+    manifest_command.add_argument("--report", required=True)
+    manifest_command.add_argument("--folder", required=True)
+    manifest_command.add_argument("--skip", default="work", help="subfolder left out")
+    manifest_command.add_argument("judged", nargs="+")
+    manifest_command.set_defaults(run=manifest)
+
+    compare_command = commands.add_parser("compare", help="print the model against the flat port figures")
+    compare_command.add_argument("--corner", required=True)
+    compare_command.add_argument("--model", required=True)
+    compare_command.add_argument("--flat", required=True)
+    compare_command.add_argument("--signoff-flat")
+    compare_command.add_argument("--load", type=float, default=5.0)
+    compare_command.add_argument("--limit", type=float, default=5.0)
+    compare_command.add_argument("--crossing", action="append", default=[],
+                                 help="PORT:CLOCK that the flat timing bounds by set_max_delay only")
+    compare_command.set_defaults(run=compare)
+
+    args = parser.parse_args()
+    sys.exit(args.run(args))
+
+
+if __name__ == "__main__":
+    main()
