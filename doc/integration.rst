@@ -291,3 +291,15 @@ The following limits apply to the views and to the sign-off behind them:
 10 Deviations from the requirements
 ===================================
 
+
+The built block differs from the requirements in four places, each
+described with its reason in *Torrevieja-CBF Specification*, section 10.
+
+- Six of the eight register-file read ports are built. The port count is
+  internal and changes no pin.
+- K = 2 groups are in flight, so a 250-group sounding takes 126.5 us at
+  1.041 ns, against about 85 us at K = 3. The MAC must allow for it.
+- The block has about 56,000 placed cells against about 48,000 planned,
+  in the outline given in section 2.1.
+- The static drop is computed at the typical corner as a share of its
+  0.70 V supply. In millivolts it is within 3% of the SS supply as well.
