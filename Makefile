@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/reports.mk
 include flow/handoff.mk
 -include tests/unit/unit.mk
 -include tests/unit/cordic.mk
