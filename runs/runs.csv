@@ -11,3 +11,5 @@ eco-clk960,b7ba389,eco,2,-4.9,-16.7,10.1,,,,56356,ECO stage alone timed at clk 9
 eco-clk1000,b7ba389,eco,2,-0.1,-0.2,10.0,,,,56355,as eco-clk960 at clk 1000 ps; before -27.2 / -1565.2 ps and 166 endpoints; 4 added 395 resized 1533 nets rerouted; 0 router violations; stage extraction
 eco-hold-all,b7ba389,eco,2,13.8,0.0,11.8,,,,56893,ECO stage on the 1041 ps constraints without the hold setting in tools; 542 buffers 100 resized 1275 nets rerouted; stage extraction; database not kept
 eco-release,b7ba389,eco,2,22.8,0.0,9.8,,,8637.1,56352,make gds with the ECO stage on the 1041 ps constraints; 1 hold buffer and 2 nets rerouted (stage extraction 13.8 setup and 9.6 to 10.1 hold); sign-off slack and electrical checks PASS (setup func SS; hold func FF)
+handoff1-signoff,b7ba389,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,whole sign-off of the final2 layout rebuilt for the hand-off views; SIGNOFF PASS with figures equal to final2
+trial-release,59c964d,signoff,2,28.0,0.0,8.6,0,0,8631.6,56064,signoff --release on the lone end queue before the ECO stage and the new bench runs; SIGNOFF PASS with 29 checks; the release bars added no failure
