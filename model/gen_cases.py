@@ -184,6 +184,19 @@ def main():
     empty_sounding.sounding(channel_mix(generator, 40))
     empty_sounding.write(folder)
 
+    # Lone ends of one full tile and five empty soundings, drawn after every case above.
+    # The codebook changes from one empty sounding to the next, so that no two neighbouring
+    # lone ends give the same summary beat.
+    lone_ends = Case("lone_ends")
+    lone_ends.config(0, -80)
+    lone_ends.sounding(channel_mix(generator, 16))
+    for codebook in (1, 2, 3, 0, 1):
+        lone_ends.config(codebook, -80)
+        lone_ends.sounding([], tail=[random_group(generator, 100)[0]])
+    lone_ends.config(2, -80)
+    lone_ends.sounding(channel_mix(generator, 3))
+    lone_ends.write(folder)
+
 
 if __name__ == "__main__":
     main()

@@ -423,6 +423,11 @@ module cbf_feedback_tb;
   int          groups_measured = 0;
   string       state_before = "";
   int          held_back = 0;
+  logic        result_before = 1'b0;
+
+  function automatic bit operand_busy(input logic [4:0] index);
+    return index < 5'd24 && u_feedback.busy[index];
+  endfunction
 
   always @(posedge clk) begin
     string state_name;
@@ -489,7 +494,20 @@ module cbf_feedback_tb;
           group_stalls++;
         end
       end
-      state_before = state_name;
+
+      // Givens program: stalls only on its own operands, ends with every result written back
+      if (!rst) begin
+        if (state_name == "RUN" && u_feedback.pc != u_feedback.PROGRAM_LENGTH && !u_feedback.issue
+            && !operand_busy(u_feedback.instruction.source_x)
+            && !operand_busy(u_feedback.instruction.source_y)) begin
+          fail("issue_hazard", $sformatf("instruction %0d held with both operands free", u_feedback.pc));
+        end
+        if (state_name == "RECORD" && state_before == "RUN" && result_before) begin
+          fail("program_drained", "record started with a CORDIC result not yet written back");
+        end
+      end
+      result_before = u_feedback.cordic_valid;
+      state_before  = state_name;
 
       // writer against a delta read in one cycle
       if (!rst && u_tile_buffer.writer_active && access_request && access_bank == u_tile_buffer.writer_bank) begin

@@ -117,3 +117,5 @@ unit-feedback-faults: $(foreach wrong,$(FEEDBACK_WRONG),$(FEEDBACK_ROOT)/$(FEEDB
 	  fi; \
 	done; \
 	exit $$failed
+
+-include $(FEEDBACK_ROOT)/tests/unit/survivors.mk
