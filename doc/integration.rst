@@ -9,10 +9,8 @@ Torrevieja-CBF Integration Notes
 ``cbf_top`` is delivered as a hard block of 192.348 x 129.330 um with its
 supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
 views below come from the routed and filled layout that the whole sign-off
-run passed. Every figure names the run that made it. The figures of run
-handoff1 (the layout of commit b7ba389, signed off again as run
-handoff1-signoff with the figures of run final2) will be refreshed on the
-release run.
+run passed. Every figure names the run that made it. The figures are
+those of run release-1.0 unless another run is named.
 
 1 Views
 =======
@@ -66,7 +64,7 @@ layers' preferred direction.
 
 Signal pins are on the die edge, each a single rectangle of 0.024 x 0.084
 um on M4 or M5 or of 0.032 x 0.069 um on M6 or M7. Their place by edge in
-run handoff1 is given below.
+run release-1.0 is given below.
 
 ======  ===============================================  ==========  =====================
 Edge    Pins                                             Layers      Span (um)
@@ -114,9 +112,10 @@ VSS    46.36, 89.56, 100.36, 143.56                          15, 20, 25, 65, 70,
                                                              115, 120, 125
 =====  ====================================================  =======================
 
-The worst static drop was 2.37% (16.6 mV) of the 0.63 V supply on
-``VSS`` and 1.91% (13.4 mV) on ``VDD`` in run handoff1-signoff, the same as
-in run final2, against the limit of 3% per rail. The limit counts from the M9
+The worst static drop was 2.36% (16.5 mV) on ``VSS`` and 1.90% (13.3 mV)
+on ``VDD`` in run release-1.0, against the limit of 3% per rail. The
+sign-off computes it at the typical corner, as a share of its 0.70 V
+supply, with the workload's power at TT. The limit counts from the M9
 pins. The drop in the SoC's grid up to those pins adds to it and must be
 budgeted at the top level. A supply fed elsewhere on the straps changes
 the figure.
@@ -132,21 +131,22 @@ section 7.1. Every crossing between them is inside the block.
 Each clock has its own tree. The insertion delay is the late arrival at the
 register clock pins, derates included, from an ideal edge at the block's
 clock pin, and the skew is the spread of those arrivals. The figures of run
-handoff1 follow.
+release-1.0 follow.
 
 ======  ======  =================  =========  ===================
 Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
 ======  ======  =================  =========  ===================
-clk     SS      184.3 to 197.8     13.5       109.5 to 115.7
-clk     TT      142.8 to 151.5     8.7        86.6 to 91.7
-clk     FF      117.5 to 130.5     13.1       74.8 to 78.9
-hclk    SS      37.7 to 38.7       1.0
-hclk    TT      29.4 to 30.4       1.0
-hclk    FF      25.1 to 26.1       1.0
+clk     SS      172.6 to 191.7     19.1       102.9 to 105.2
+clk     TT      132.6 to 146.9     14.3       80.2 to 84.0
+clk     FF      109.1 to 123.7     14.6       68.2 to 73.0
+hclk    SS      45.2 to 45.9       0.7
+hclk    TT      35.0 to 35.7       0.7
+hclk    FF      29.8 to 30.6       0.7
 ======  ======  =================  =========  ===================
 
 With the ``BUFx4_ASAP7_75t_R`` driver of the constraints at the clock pins
-the SS insertion is 225.5 ps for ``clk`` and 50.0 ps for ``hclk``. The SRAM
+the SS insertion is 215.8 ps for ``clk`` and 53.7 ps for ``hclk``
+(own clock tree check). The SRAM
 clock pins lead the registers by about 80 ps at SS on purpose, so that the
 SRAM inputs meet their 50 ps hold by skew. The timing models give the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
@@ -206,14 +206,14 @@ hresetn   4 hclk and 8 clk cycles
 
 The design is full scan with eight chains, stitched by location. In shift
 both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
-The chains of run handoff1 are listed below.
+The chains of run release-1.0 are listed below.
 
 =====  =======================  =====  =================================
 Chain  Ports                    Clock  Length (flops)
 =====  =======================  =====  =================================
 0      ``scan_in[0]``,          hclk   58
        ``scan_out[0]``
-1-7    ``scan_in[1:7]``,        clk    1,410 (chains 1 and 4), 1,411
+1-7    ``scan_in[1:7]``,        clk    1,415 (chains 1 and 4), 1,416
        ``scan_out[1:7]``
 =====  =======================  =====  =================================
 
@@ -276,7 +276,8 @@ The following limits apply to the views and to the sign-off behind them:
   derate at every corner, and SRAM power and drop are estimates.
 - The kit has no antenna rules, so no antenna check ran. The top must
   judge the nets that cross the block's edge.
-- The DRC deck ran on 52 of the die's 260 windows in run final2.
+- The DRC deck of a sign-off run checks 52 of the die's 260 windows. Six more draws
+  covered 152 of them with no marker (run record "Sampled checks drawn again").
 - The timing models leave out mode ``shift`` and write five crossing
   paths (``rst_n`` to clk, ``hresetn`` to clk, ``scan_en`` to hclk) as
   plain checks, which the top must bound or disable.
@@ -285,8 +286,8 @@ The following limits apply to the views and to the sign-off behind them:
   4.8 ps optimistic on hold at an input (run handoff1), so hold at the
   block's inputs should keep 5 ps of margin.
 - The model's area is the placed cell area without fill (17,175.6 um2),
-  and its leakage the block total at the corner (1.21 mW at SS, 0.83 mW at
-  TT, 0.81 mW at FF, run handoff1).
+  and its leakage the block total at the corner (1.19 mW at SS, 0.83 mW at
+  TT, 0.81 mW at FF, run release-1.0).
 
 10 Deviations from the requirements
 ===================================

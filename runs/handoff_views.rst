@@ -43,6 +43,14 @@ on its report and wrote the package::
 The tree was dirty (the hand-off files were not committed), which the
 manifest states.
 
+Run release-1.0 then rebuilt the views from the release layout (commit
+d8c3f4a, final DEF ``fd6bc4ed...abf2ad3e``) before its sign-off run, whose
+``rebuilt`` check proved them equal to the committed ones, and ``make
+handoff`` packaged them on its SIGNOFF PASS report with a clean tree
+(run record "Release 1.0"). The comparison tables of section 3 are those
+of ``make handoff-compare`` on that layout. The figures quoted in the text
+of sections 2 to 4 are of run handoff1, on the previous layout.
+
 2. Model generation
 ===================
 
@@ -100,59 +108,59 @@ The comparison at SS follows.
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
 Bus            Clock  Figure                Flat (ps)  Model (ps)  Difference (ps)  Flat, sign-off RC (ps)  Model - that (ps)
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
-hresetn        clk    setup                 crossing   -7.3                         missing
-m_axis_tready  clk    setup                 206.4      206.4       +0.0             204.0                   +2.4
-rst_n          clk    setup                 crossing   -128.5                       missing
-s_axis_tdata   clk    setup                 51.0       51.0        +0.0             49.4                    +1.6
-s_axis_tlast   clk    setup                 7.6        7.6         +0.0             7.7                     -0.0
-s_axis_tvalid  clk    setup                 277.1      277.1       +0.0             273.0                   +4.1
-scan_en        clk    setup                 226.6      226.6       +0.0             222.5                   +4.2
-scan_in        clk    setup                 10.1       10.1        +0.0             9.2                     +0.9
-test_mode      clk    setup                 167.5      167.5       +0.0             158.6                   +8.9
-ahb_haddr      hclk   setup                 100.3      100.3       +0.0             100.2                   +0.1
-ahb_hready     hclk   setup                 219.7      219.7       +0.0             217.4                   +2.3
-ahb_hsel       hclk   setup                 223.5      223.5       +0.0             221.3                   +2.2
-ahb_hsize      hclk   setup                 88.0       88.8        +0.7             88.1                    +0.6
-ahb_htrans     hclk   setup                 220.5      220.6       +0.0             218.3                   +2.2
-ahb_hwdata     hclk   setup                 130.2      130.2       +0.0             129.8                   +0.5
-ahb_hwrite     hclk   setup                 66.3       66.3        +0.0             66.4                    -0.1
-hresetn        hclk   setup                 362.7      362.7       +0.0             357.7                   +5.0
-scan_en        hclk   setup                 crossing   183.8                        missing
-scan_in        hclk   setup                 56.3       56.3        +0.0             57.0                    -0.6
-hresetn        clk    hold                  crossing   123.8                        missing
-m_axis_tready  clk    hold                  111.4      111.4       +0.0             113.6                   -2.3
-s_axis_tdata   clk    hold                  91.8       91.8        +0.0             91.4                    +0.4
-s_axis_tlast   clk    hold                  79.7       79.7        +0.0             79.9                    -0.2
-s_axis_tvalid  clk    hold                  74.2       74.2        +0.0             74.8                    -0.6
-scan_en        clk    hold                  110.6      110.6       +0.0             111.2                   -0.6
-scan_in        clk    hold                  104.2      104.2       +0.0             103.8                   +0.3
-test_mode      clk    hold                  -7.3       -7.3        +0.0             -2.5                    -4.8
-ahb_haddr      hclk   hold                  -5.7       -5.7        +0.0             -5.9                    +0.2
-ahb_hready     hclk   hold                  -35.7      -35.7       +0.0             -34.6                   -1.1
-ahb_hsel       hclk   hold                  -38.9      -38.9       +0.0             -37.9                   -1.0
-ahb_hsize      hclk   hold                  -13.8      -13.8       +0.0             -13.9                   +0.2
-ahb_htrans     hclk   hold                  -37.7      -37.7       +0.0             -36.7                   -1.1
-ahb_hwdata     hclk   hold                  -6.3       -6.3        +0.0             -6.4                    +0.0
-ahb_hwrite     hclk   hold                  -7.7       -7.7        +0.0             -7.8                    +0.1
-hresetn        hclk   hold                  -24.5      -24.5       +0.0             -24.6                   +0.1
-scan_en        hclk   hold                  crossing   -58.4                        missing
-scan_in        hclk   hold                  -3.8       -3.8        +0.0             -4.7                    +0.9
-m_axis_tdata   clk    clock to output, max  399.8      400.1       +0.3             395.3                   +4.8
-m_axis_tlast   clk    clock to output, max  365.4      365.6       +0.3             363.3                   +2.3
-m_axis_tvalid  clk    clock to output, max  491.3      491.6       +0.3             487.6                   +4.0
-s_axis_tready  clk    clock to output, max  553.2      553.9       +0.6             546.8                   +7.1
-scan_out       clk    clock to output, max  561.1      561.7       +0.6             553.2                   +8.5
-ahb_hrdata     hclk   clock to output, max  444.9      445.6       +0.6             441.7                   +3.9
-irq            hclk   clock to output, max  194.7      194.8       +0.2             193.8                   +1.0
-scan_out       hclk   clock to output, max  214.1      213.9       -0.2             211.8                   +2.1
-m_axis_tdata   clk    clock to output, min  297.4      297.4       +0.0             296.7                   +0.7
-m_axis_tlast   clk    clock to output, min  306.5      306.5       -0.0             304.4                   +2.1
-m_axis_tvalid  clk    clock to output, min  325.8      325.8       +0.0             324.9                   +0.9
-s_axis_tready  clk    clock to output, min  307.5      307.5       -0.0             305.8                   +1.7
-scan_out       clk    clock to output, min  331.0      330.6       -0.4             331.3                   -0.7
-ahb_hrdata     hclk   clock to output, min  193.0      193.0       +0.0             190.9                   +2.1
-irq            hclk   clock to output, min  163.6      163.6       -0.0             162.8                   +0.8
-scan_out       hclk   clock to output, min  182.7      182.5       -0.2             181.4                   +1.1
+hresetn        clk    setup                 crossing   6.8                          missing
+m_axis_tready  clk    setup                 177.8      177.8       +0.0             175.2                   +2.6
+rst_n          clk    setup                 crossing   -116.5                       missing
+s_axis_tdata   clk    setup                 27.1       27.1        +0.0             25.5                    +1.7
+s_axis_tlast   clk    setup                 -20.1      -20.1       +0.0             -21.1                   +1.0
+s_axis_tvalid  clk    setup                 251.1      251.1       +0.0             245.5                   +5.6
+scan_en        clk    setup                 230.9      230.9       +0.0             225.9                   +5.0
+scan_in        clk    setup                 13.4       13.4        +0.0             12.2                    +1.2
+test_mode      clk    setup                 133.9      133.9       +0.0             129.5                   +4.4
+ahb_haddr      hclk   setup                 69.7       69.7        +0.0             69.6                    +0.0
+ahb_hready     hclk   setup                 183.0      183.0       +0.0             182.1                   +0.9
+ahb_hsel       hclk   setup                 187.8      187.8       +0.0             186.9                   +0.9
+ahb_hsize      hclk   setup                 81.5       82.3        +0.8             80.9                    +1.4
+ahb_htrans     hclk   setup                 184.3      184.3       +0.0             183.3                   +1.0
+ahb_hwdata     hclk   setup                 123.0      123.0       +0.0             122.5                   +0.5
+ahb_hwrite     hclk   setup                 58.1       58.1        +0.0             57.9                    +0.2
+hresetn        hclk   setup                 335.6      335.6       +0.0             329.5                   +6.2
+scan_en        hclk   setup                 crossing   186.4                        missing
+scan_in        hclk   setup                 36.6       36.6        +0.0             36.6                    -0.0
+hresetn        clk    hold                  crossing   115.0                        missing
+m_axis_tready  clk    hold                  84.8       84.8        +0.0             88.4                    -3.6
+s_axis_tdata   clk    hold                  80.5       80.5        +0.0             81.7                    -1.2
+s_axis_tlast   clk    hold                  103.2      103.2       +0.0             104.4                   -1.1
+s_axis_tvalid  clk    hold                  87.4       87.4        +0.0             88.8                    -1.4
+scan_en        clk    hold                  95.2       95.2        +0.0             96.0                    -0.7
+scan_in        clk    hold                  110.0      110.0       +0.0             111.7                   -1.6
+test_mode      clk    hold                  66.5       66.5        +0.0             68.5                    -2.0
+ahb_haddr      hclk   hold                  1.3        1.3         +0.0             1.3                     -0.0
+ahb_hready     hclk   hold                  -21.1      -21.1       +0.0             -20.7                   -0.3
+ahb_hsel       hclk   hold                  -25.1      -25.1       +0.0             -24.8                   -0.3
+ahb_hsize      hclk   hold                  -6.9       -6.9        +0.0             -6.5                    -0.4
+ahb_htrans     hclk   hold                  -23.5      -23.5       +0.0             -23.1                   -0.4
+ahb_hwdata     hclk   hold                  1.0        1.0         +0.0             1.1                     -0.2
+ahb_hwrite     hclk   hold                  1.0        1.0         +0.0             1.1                     -0.2
+hresetn        hclk   hold                  -17.7      -17.7       +0.0             -16.8                   -0.9
+scan_en        hclk   hold                  crossing   -61.1                        missing
+scan_in        hclk   hold                  10.5       10.5        +0.0             10.4                    +0.1
+m_axis_tdata   clk    clock to output, max  381.1      381.4       +0.3             377.4                   +4.0
+m_axis_tlast   clk    clock to output, max  402.3      402.6       +0.3             397.5                   +5.1
+m_axis_tvalid  clk    clock to output, max  447.6      447.9       +0.3             443.3                   +4.6
+s_axis_tready  clk    clock to output, max  477.8      478.1       +0.3             474.3                   +3.7
+scan_out       clk    clock to output, max  527.4      528.4       +0.9             523.1                   +5.3
+ahb_hrdata     hclk   clock to output, max  442.6      442.8       +0.2             439.7                   +3.1
+irq            hclk   clock to output, max  197.7      197.9       +0.3             197.2                   +0.7
+scan_out       hclk   clock to output, max  336.1      336.5       +0.4             339.3                   -2.7
+m_axis_tdata   clk    clock to output, min  286.8      286.8       -0.0             286.8                   +0.1
+m_axis_tlast   clk    clock to output, min  344.6      344.6       -0.0             339.5                   +5.1
+m_axis_tvalid  clk    clock to output, min  317.0      317.0       -0.0             316.6                   +0.4
+s_axis_tready  clk    clock to output, min  347.0      346.7       -0.3             345.8                   +1.0
+scan_out       clk    clock to output, min  333.1      332.8       -0.4             334.2                   -1.4
+ahb_hrdata     hclk   clock to output, min  200.2      200.2       -0.1             198.7                   +1.5
+irq            hclk   clock to output, min  166.4      166.3       -0.1             166.0                   +0.3
+scan_out       hclk   clock to output, min  283.3      283.2       -0.1             285.1                   -1.9
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
 
 The comparison at TT follows.
@@ -160,59 +168,59 @@ The comparison at TT follows.
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
 Bus            Clock  Figure                Flat (ps)  Model (ps)  Difference (ps)  Flat, sign-off RC (ps)  Model - that (ps)
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
-hresetn        clk    setup                 crossing   -27.2                        missing
-m_axis_tready  clk    setup                 127.6      127.6       +0.0             125.6                   +1.9
-rst_n          clk    setup                 crossing   -106.6                       missing
-s_axis_tdata   clk    setup                 8.0        8.0         +0.0             6.7                     +1.3
-s_axis_tlast   clk    setup                 -18.9      -18.9       +0.0             -19.0                   +0.1
-s_axis_tvalid  clk    setup                 164.2      164.2       +0.0             161.1                   +3.1
-scan_en        clk    setup                 152.6      152.6       +0.0             149.7                   +2.9
-scan_in        clk    setup                 -15.1      -15.1       +0.0             -16.2                   +1.1
-test_mode      clk    setup                 98.2       98.2        +0.0             91.9                    +6.3
-ahb_haddr      hclk   setup                 62.5       62.5        +0.0             62.5                    +0.1
-ahb_hready     hclk   setup                 140.3      140.3       +0.0             138.9                   +1.4
-ahb_hsel       hclk   setup                 143.3      143.3       +0.0             141.9                   +1.3
-ahb_hsize      hclk   setup                 52.8       53.2        +0.5             53.0                    +0.3
-ahb_htrans     hclk   setup                 141.1      141.1       +0.0             139.8                   +1.4
-ahb_hwdata     hclk   setup                 79.6       79.6        +0.0             79.4                    +0.2
-ahb_hwrite     hclk   setup                 39.6       39.6        +0.0             39.6                    -0.0
-hresetn        hclk   setup                 234.9      234.9       +0.0             232.2                   +2.7
-scan_en        hclk   setup                 crossing   136.3                        missing
-scan_in        hclk   setup                 35.6       35.6        +0.0             36.4                    -0.9
-hresetn        clk    hold                  crossing   104.0                        missing
-m_axis_tready  clk    hold                  94.6       94.6        +0.0             95.8                    -1.2
-s_axis_tdata   clk    hold                  83.1       83.1        +0.0             83.4                    -0.3
-s_axis_tlast   clk    hold                  78.1       78.1        +0.0             78.7                    -0.6
-s_axis_tvalid  clk    hold                  74.4       74.4        +0.0             75.3                    -0.9
-scan_en        clk    hold                  82.8       82.8        +0.0             83.3                    -0.5
-scan_in        clk    hold                  92.9       92.9        +0.0             92.5                    +0.5
-test_mode      clk    hold                  9.3        9.3         +0.0             13.5                    -4.2
-ahb_haddr      hclk   hold                  3.0        3.0         +0.0             2.9                     +0.1
-ahb_hready     hclk   hold                  -22.2      -22.2       +0.0             -21.7                   -0.5
-ahb_hsel       hclk   hold                  -24.4      -24.4       +0.0             -23.9                   -0.5
-ahb_hsize      hclk   hold                  -2.6       -2.6        +0.0             -2.7                    +0.1
-ahb_htrans     hclk   hold                  -23.7      -23.7       +0.0             -23.2                   -0.5
-ahb_hwdata     hclk   hold                  2.8        2.8         +0.0             2.8                     +0.0
-ahb_hwrite     hclk   hold                  1.6        1.6         +0.0             1.5                     +0.0
-hresetn        hclk   hold                  -10.7      -10.7       +0.0             -10.8                   +0.0
-scan_en        hclk   hold                  crossing   -47.4                        missing
-scan_in        hclk   hold                  -0.4       -0.4        +0.0             -1.3                    +0.9
-m_axis_tdata   clk    clock to output, max  282.0      282.2       +0.3             279.7                   +2.5
-m_axis_tlast   clk    clock to output, max  260.0      260.2       +0.2             259.1                   +1.1
-m_axis_tvalid  clk    clock to output, max  360.4      360.7       +0.3             358.2                   +2.5
-s_axis_tready  clk    clock to output, max  401.8      402.2       +0.4             398.0                   +4.2
-scan_out       clk    clock to output, max  397.5      397.7       +0.2             393.5                   +4.2
-ahb_hrdata     hclk   clock to output, max  301.2      301.5       +0.3             299.2                   +2.3
-irq            hclk   clock to output, max  131.9      132.1       +0.1             131.3                   +0.7
-scan_out       hclk   clock to output, max  151.6      151.5       -0.1             150.8                   +0.7
-m_axis_tdata   clk    clock to output, min  215.5      215.5       -0.0             215.6                   -0.1
-m_axis_tlast   clk    clock to output, min  221.2      221.2       -0.0             220.3                   +0.9
-m_axis_tvalid  clk    clock to output, min  235.5      235.5       +0.0             235.3                   +0.2
-s_axis_tready  clk    clock to output, min  224.4      224.4       -0.0             223.7                   +0.7
-scan_out       clk    clock to output, min  241.0      240.8       -0.2             242.2                   -1.4
-ahb_hrdata     hclk   clock to output, min  133.8      133.8       -0.0             132.4                   +1.3
-irq            hclk   clock to output, min  112.8      112.8       -0.0             112.2                   +0.5
-scan_out       hclk   clock to output, min  129.9      129.8       -0.1             129.5                   +0.3
+hresetn        clk    setup                 crossing   -16.4                        missing
+m_axis_tready  clk    setup                 104.4      104.4       +0.0             102.7                   +1.7
+rst_n          clk    setup                 crossing   -94.8                        missing
+s_axis_tdata   clk    setup                 -3.1       -3.1        +0.0             -4.4                    +1.3
+s_axis_tlast   clk    setup                 -34.2      -34.2       +0.0             -35.3                   +1.1
+s_axis_tvalid  clk    setup                 152.2      152.2       +0.0             149.0                   +3.2
+scan_en        clk    setup                 155.3      155.3       +0.0             151.3                   +4.1
+scan_in        clk    setup                 -8.7       -8.7        +0.0             -10.0                   +1.3
+test_mode      clk    setup                 82.3       82.3        +0.0             79.0                    +3.2
+ahb_haddr      hclk   setup                 40.9       40.9        +0.0             40.8                    +0.0
+ahb_hready     hclk   setup                 114.6      114.6       +0.0             114.1                   +0.5
+ahb_hsel       hclk   setup                 118.3      118.3       +0.0             117.7                   +0.6
+ahb_hsize      hclk   setup                 48.0       48.5        +0.5             47.8                    +0.7
+ahb_htrans     hclk   setup                 115.7      115.7       +0.0             115.2                   +0.6
+ahb_hwdata     hclk   setup                 74.7       74.7        +0.0             74.4                    +0.3
+ahb_hwrite     hclk   setup                 33.5       33.5        +0.0             33.3                    +0.1
+hresetn        hclk   setup                 217.4      217.4       +0.0             213.8                   +3.6
+scan_en        hclk   setup                 crossing   137.6                        missing
+scan_in        hclk   setup                 24.8       24.8        +0.0             24.9                    -0.2
+hresetn        clk    hold                  crossing   94.3                         missing
+m_axis_tready  clk    hold                  74.5       74.5        +0.0             77.5                    -2.9
+s_axis_tdata   clk    hold                  75.2       75.2        +0.0             76.5                    -1.3
+s_axis_tlast   clk    hold                  90.5       90.5        +0.0             91.7                    -1.2
+s_axis_tvalid  clk    hold                  79.7       79.7        +0.0             81.2                    -1.5
+scan_en        clk    hold                  70.8       70.8        +0.0             71.9                    -1.1
+scan_in        clk    hold                  92.8       92.8        +0.0             93.5                    -0.6
+test_mode      clk    hold                  57.8       57.8        +0.0             59.6                    -1.8
+ahb_haddr      hclk   hold                  8.4        8.4         +0.0             8.4                     +0.0
+ahb_hready     hclk   hold                  -12.4      -12.4       +0.0             -12.2                   -0.2
+ahb_hsel       hclk   hold                  -15.2      -15.2       +0.0             -15.0                   -0.3
+ahb_hsize      hclk   hold                  2.8        2.8         +0.0             3.0                     -0.3
+ahb_htrans     hclk   hold                  -14.2      -14.2       +0.0             -13.9                   -0.3
+ahb_hwdata     hclk   hold                  8.2        8.2         +0.0             8.3                     -0.1
+ahb_hwrite     hclk   hold                  8.2        8.2         +0.0             8.4                     -0.1
+hresetn        hclk   hold                  -5.4       -5.4        +0.0             -4.8                    -0.6
+scan_en        hclk   hold                  crossing   -45.8                        missing
+scan_in        hclk   hold                  9.2        9.2         +0.0             9.0                     +0.2
+m_axis_tdata   clk    clock to output, max  271.3      271.5       +0.2             269.5                   +2.0
+m_axis_tlast   clk    clock to output, max  284.0      284.3       +0.3             281.2                   +3.1
+m_axis_tvalid  clk    clock to output, max  332.0      332.3       +0.3             329.5                   +2.8
+s_axis_tready  clk    clock to output, max  352.6      352.9       +0.3             350.7                   +2.2
+scan_out       clk    clock to output, max  371.5      371.6       +0.0             368.2                   +3.3
+ahb_hrdata     hclk   clock to output, max  300.9      301.3       +0.3             299.0                   +2.3
+irq            hclk   clock to output, max  134.6      134.7       +0.1             134.3                   +0.4
+scan_out       hclk   clock to output, max  227.2      227.4       +0.2             230.1                   -2.6
+m_axis_tdata   clk    clock to output, min  208.5      208.5       -0.0             208.8                   -0.4
+m_axis_tlast   clk    clock to output, min  243.8      243.6       -0.2             241.0                   +2.6
+m_axis_tvalid  clk    clock to output, min  230.0      230.0       -0.0             230.2                   -0.2
+s_axis_tready  clk    clock to output, min  249.2      249.1       -0.1             248.8                   +0.3
+scan_out       clk    clock to output, min  240.3      240.1       -0.2             242.1                   -2.0
+ahb_hrdata     hclk   clock to output, min  137.6      137.6       +0.0             136.6                   +1.0
+irq            hclk   clock to output, min  115.3      115.3       -0.0             115.1                   +0.2
+scan_out       hclk   clock to output, min  194.2      194.2       -0.0             196.2                   -2.0
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
 
 The comparison at FF follows.
@@ -220,59 +228,59 @@ The comparison at FF follows.
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
 Bus            Clock  Figure                Flat (ps)  Model (ps)  Difference (ps)  Flat, sign-off RC (ps)  Model - that (ps)
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
-hresetn        clk    setup                 crossing   -38.5                        missing
-m_axis_tready  clk    setup                 84.5       84.5        +0.0             82.8                    +1.7
-rst_n          clk    setup                 crossing   -95.8                        missing
-s_axis_tdata   clk    setup                 -11.4      -11.4       +0.0             -12.8                   +1.4
-s_axis_tlast   clk    setup                 -29.0      -29.0       +0.0             -29.8                   +0.8
-s_axis_tvalid  clk    setup                 106.5      106.5       +0.0             103.8                   +2.7
-scan_en        clk    setup                 108.9      108.9       +0.0             108.6                   +0.3
-scan_in        clk    setup                 -29.2      -29.2       +0.0             -30.5                   +1.3
-test_mode      clk    setup                 58.7       58.7        +0.0             54.0                    +4.8
-ahb_haddr      hclk   setup                 42.3       42.3        +0.0             42.3                    +0.0
-ahb_hready     hclk   setup                 95.6       95.6        +0.0             94.8                    +0.8
-ahb_hsel       hclk   setup                 98.2       98.2        +0.0             97.4                    +0.8
-ahb_hsize      hclk   setup                 35.2       35.5        +0.3             35.3                    +0.3
-ahb_htrans     hclk   setup                 96.4       96.4        +0.0             95.6                    +0.8
-ahb_hwdata     hclk   setup                 54.7       54.7        +0.0             54.5                    +0.3
-ahb_hwrite     hclk   setup                 25.9       25.9        +0.0             25.9                    +0.0
-hresetn        hclk   setup                 165.1      165.1       +0.0             163.1                   +1.9
-scan_en        hclk   setup                 crossing   111.7                        missing
-scan_in        hclk   setup                 21.5       21.5        +0.0             22.5                    -1.0
-hresetn        clk    hold                  crossing   94.4                         missing
-m_axis_tready  clk    hold                  86.3       86.3        +0.0             87.2                    -0.9
-s_axis_tdata   clk    hold                  79.3       79.3        +0.0             79.8                    -0.5
-s_axis_tlast   clk    hold                  78.3       78.3        +0.0             78.8                    -0.5
-s_axis_tvalid  clk    hold                  74.8       74.8        +0.0             75.4                    -0.7
-scan_en        clk    hold                  72.5       72.5        +0.0             73.2                    -0.7
-scan_in        clk    hold                  88.0       88.0        +0.0             87.6                    +0.5
-test_mode      clk    hold                  21.1       21.1        +0.0             24.1                    -3.0
-ahb_haddr      hclk   hold                  5.2        5.2         +0.0             5.1                     +0.1
-ahb_hready     hclk   hold                  -9.9       -9.9        +0.0             -9.6                    -0.3
-ahb_hsel       hclk   hold                  -11.8      -11.8       +0.0             -11.5                   -0.3
-ahb_hsize      hclk   hold                  1.4        1.4         +0.0             1.4                     +0.1
-ahb_htrans     hclk   hold                  -11.2      -11.2       +0.0             -10.9                   -0.3
-ahb_hwdata     hclk   hold                  5.2        5.2         +0.0             5.2                     +0.0
-ahb_hwrite     hclk   hold                  4.2        4.2         +0.0             4.2                     +0.0
-hresetn        hclk   hold                  -5.7       -5.7        +0.0             -5.8                    +0.0
-scan_en        hclk   hold                  crossing   -37.4                        missing
-scan_in        hclk   hold                  4.7        4.7         +0.0             3.8                     +0.9
-m_axis_tdata   clk    clock to output, max  216.3      216.5       +0.2             215.0                   +1.5
-m_axis_tlast   clk    clock to output, max  201.9      202.0       +0.2             201.7                   +0.4
-m_axis_tvalid  clk    clock to output, max  285.5      286.0       +0.4             284.1                   +1.8
-s_axis_tready  clk    clock to output, max  319.4      319.8       +0.4             317.5                   +2.3
-scan_out       clk    clock to output, max  303.5      303.7       +0.2             301.2                   +2.4
-ahb_hrdata     hclk   clock to output, max  220.8      220.9       +0.1             219.5                   +1.4
-irq            hclk   clock to output, max  97.4       97.6        +0.1             97.0                    +0.5
-scan_out       hclk   clock to output, max  117.7      117.7       -0.0             117.5                   +0.2
-m_axis_tdata   clk    clock to output, min  169.4      169.4       -0.0             169.9                   -0.5
-m_axis_tlast   clk    clock to output, min  173.7      173.7       +0.0             173.4                   +0.2
-m_axis_tvalid  clk    clock to output, min  184.7      184.7       +0.0             184.9                   -0.2
-s_axis_tready  clk    clock to output, min  178.5      178.4       -0.0             178.4                   +0.1
-scan_out       clk    clock to output, min  192.7      192.6       -0.1             194.6                   -2.0
-ahb_hrdata     hclk   clock to output, min  99.6       99.3        -0.3             98.1                    +1.1
-irq            hclk   clock to output, min  84.2       84.2        -0.0             83.9                    +0.3
-scan_out       hclk   clock to output, min  101.6      101.5       -0.1             101.5                   +0.0
+hresetn        clk    setup                 crossing   -30.0                        missing
+m_axis_tready  clk    setup                 74.8       74.8        +0.0             73.0                    +1.8
+rst_n          clk    setup                 crossing   -83.6                        missing
+s_axis_tdata   clk    setup                 -17.2      -17.2       +0.0             -18.7                   +1.5
+s_axis_tlast   clk    setup                 -36.0      -36.0       +0.0             -37.1                   +1.1
+s_axis_tvalid  clk    setup                 101.2      101.2       +0.0             98.6                    +2.6
+scan_en        clk    setup                 116.6      116.6       +0.0             117.3                   -0.7
+scan_in        clk    setup                 -20.5      -20.5       +0.0             -21.8                   +1.3
+test_mode      clk    setup                 53.1       53.1        +0.0             50.6                    +2.5
+ahb_haddr      hclk   setup                 25.3       25.3        +0.0             25.2                    +0.0
+ahb_hready     hclk   setup                 78.3       78.3        +0.0             77.9                    +0.3
+ahb_hsel       hclk   setup                 81.3       81.3        +0.0             81.0                    +0.3
+ahb_hsize      hclk   setup                 31.0       31.3        +0.3             30.7                    +0.6
+ahb_htrans     hclk   setup                 79.4       79.4        +0.0             79.0                    +0.4
+ahb_hwdata     hclk   setup                 50.3       50.3        +0.0             50.1                    +0.2
+ahb_hwrite     hclk   setup                 20.6       20.6        +0.0             20.4                    +0.1
+hresetn        hclk   setup                 152.7      152.7       +0.0             150.3                   +2.4
+scan_en        hclk   setup                 crossing   109.8                        missing
+scan_in        hclk   setup                 16.2       16.2        +0.0             16.5                    -0.3
+hresetn        clk    hold                  crossing   85.9                         missing
+m_axis_tready  clk    hold                  68.8       68.8        +0.0             71.3                    -2.5
+s_axis_tdata   clk    hold                  74.3       74.3        +0.0             75.7                    -1.4
+s_axis_tlast   clk    hold                  84.9       84.9        +0.0             86.2                    -1.3
+s_axis_tvalid  clk    hold                  77.6       77.6        +0.0             79.1                    -1.5
+scan_en        clk    hold                  59.8       59.8        +0.0             61.7                    -2.0
+scan_in        clk    hold                  86.0       86.0        +0.0             85.9                    +0.1
+test_mode      clk    hold                  58.7       58.7        +0.0             60.5                    -1.8
+ahb_haddr      hclk   hold                  10.1       10.1        +0.0             10.1                    +0.0
+ahb_hready     hclk   hold                  -2.5       -2.5        +0.0             -2.5                    -0.1
+ahb_hsel       hclk   hold                  -4.9       -4.9        +0.0             -4.8                    -0.1
+ahb_hsize      hclk   hold                  6.2        6.2         +0.0             6.3                     -0.2
+ahb_htrans     hclk   hold                  -4.1       -4.1        +0.0             -3.9                    -0.1
+ahb_hwdata     hclk   hold                  9.7        9.7         +0.0             9.8                     -0.1
+ahb_hwrite     hclk   hold                  9.9        9.9         +0.0             10.0                    -0.1
+hresetn        hclk   hold                  -1.0       -1.0        +0.0             -0.6                    -0.4
+scan_en        hclk   hold                  crossing   -36.2                        missing
+scan_in        hclk   hold                  10.3       10.3        +0.0             10.1                    +0.2
+m_axis_tdata   clk    clock to output, max  211.0      211.2       +0.2             210.1                   +1.1
+m_axis_tlast   clk    clock to output, max  218.6      218.8       +0.2             217.2                   +1.6
+m_axis_tvalid  clk    clock to output, max  268.5      268.7       +0.2             267.2                   +1.5
+s_axis_tready  clk    clock to output, max  283.1      283.4       +0.2             282.2                   +1.1
+scan_out       clk    clock to output, max  291.3      291.5       +0.2             289.8                   +1.7
+ahb_hrdata     hclk   clock to output, max  221.9      221.9       +0.0             220.6                   +1.3
+irq            hclk   clock to output, max  100.2      100.3       +0.1             100.1                   +0.3
+scan_out       hclk   clock to output, max  166.4      166.5       +0.1             168.8                   -2.3
+m_axis_tdata   clk    clock to output, min  165.1      165.1       -0.0             165.7                   -0.7
+m_axis_tlast   clk    clock to output, min  187.9      187.9       -0.0             186.6                   +1.3
+m_axis_tvalid  clk    clock to output, min  181.5      181.5       +0.0             182.0                   -0.5
+s_axis_tready  clk    clock to output, min  194.7      194.6       -0.1             194.8                   -0.2
+scan_out       clk    clock to output, min  189.5      189.3       -0.1             191.6                   -2.2
+ahb_hrdata     hclk   clock to output, min  102.3      102.3       -0.0             101.7                   +0.6
+irq            hclk   clock to output, min  86.8       86.9        +0.0             86.7                    +0.2
+scan_out       hclk   clock to output, min  144.0      143.9       -0.1             146.0                   -2.2
 =============  =====  ====================  =========  ==========  ===============  ======================  =================
 
 4. Limits of the models
