@@ -14,3 +14,4 @@ eco-release,b7ba389,eco,2,22.8,0.0,9.8,,,8637.1,56352,make gds with the ECO stag
 handoff1-signoff,b7ba389,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,whole sign-off of the final2 layout rebuilt for the hand-off views; SIGNOFF PASS with figures equal to final2
 trial-release,59c964d,signoff,2,28.0,0.0,8.6,0,0,8631.6,56064,signoff --release on the lone end queue before the ECO stage and the new bench runs; SIGNOFF PASS with 29 checks; the release bars added no failure
 release-1.0,d8c3f4a,signoff,2,28.0,0.0,9.9,0,0,8631.9,56066,make signoff-release and make handoff from a clean checkout at 4 threads; SIGNOFF PASS at the release bars with 30 checks; own checks 6 passed; 18 hand-off files
+release-1.0-record,d8c3f4a,signoff,2,28.0,0.0,9.9,0,0,8631.9,56066,whole sign-off with --record on the database of release-1.0 (the command records no release run); SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv
