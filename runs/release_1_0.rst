@@ -24,7 +24,8 @@ signoff-release`` without ``--record`` in the same checkout, found every
 stage's content hash unchanged, so it reran no stage, and it ran the
 sign-off command at the release bars and the own checks again. ``make
 handoff`` followed. The figures were then recorded by a separate whole
-run with ``--record`` on the same database (run release-1.0-record in
+run with ``--record`` on the same database, which ended SIGNOFF PASS with
+29 checks (run release-1.0-record in
 ``runs/runs.csv``).
 
 The final DEF has the SHA-256 sum ``fd6bc4ed...abf2ad3e``, the same as the
