@@ -4,6 +4,12 @@
 
 .DEFAULT_GOAL := ci
 
+# Groups in flight (K) of the simulation targets: make SLOTS=3 unit bench-runs
+# builds the benches at K = 3 through the design define CBF_SLOTS. The
+# default, 2, is the released design, and the flow builds only that.
+SLOTS        ?= 2
+SLOTS_DEFINE  = $(if $(filter-out 2,$(SLOTS)),+define+CBF_SLOTS=$(SLOTS))
+
 include flow/flow.mk
 include flow/reports.mk
 include flow/handoff.mk

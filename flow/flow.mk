@@ -9,6 +9,13 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
+# The flow builds the released design, K = 2; SLOTS serves simulation only
+ifneq ($(or $(SLOTS),2),2)
+ifneq ($(filter synth floorplan place cts route final gds signoff% handoff% views equivalence ci,$(MAKECMDGOALS)),)
+$(error SLOTS=$(SLOTS) applies to simulation targets; the flow builds K = 2)
+endif
+endif
+
 # ==================================================================
 # Sources and folders
 # ==================================================================

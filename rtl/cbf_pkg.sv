@@ -1,11 +1,18 @@
 // ----------------------------------------------------------------
 // cbf_pkg.sv  Shared parameters and constants
 // ----------------------------------------------------------------
+
+// Groups in flight, chosen by the build with the design define CBF_SLOTS (2, 3 or 4).
+// Two slots come nearest the planned 48,000 placed cells (runs/k_choice.rst) and are
+// the default, the released design.
+`ifndef CBF_SLOTS
+`define CBF_SLOTS 2
+`endif
+
 package cbf_pkg;
 
   // Groups in flight and slot grid
-  // Two slots come nearest the planned 48,000 placed cells (runs/k_choice.rst).
-  localparam int SLOTS            = 2;
+  localparam int SLOTS            = `CBF_SLOTS;
   localparam int SLOT_INTERVAL    = (SLOTS == 2) ? 27 : (SLOTS == 3) ? 18 : 13;
   localparam int STEP_PERIOD      = SLOTS * SLOT_INTERVAL;
 
