@@ -5,17 +5,18 @@ module cbf_feedback_unit (
   input  logic                clk,
   input  logic                rst,
 
-  // Closed tiles
-  input  logic [1:0]          tile_ready,
-  input  logic [1:0][4:0]     tile_groups,
-  input  logic [1:0]          tile_has_end,
-  input  logic [1:0][23:0]    tile_end,
-  output logic [1:0]          tile_release,
+  // Groups in their places
+  input  logic [1:0][15:0]    group_landed,
+  output logic                place_release,
+  output logic                place_bank,
+  output logic [3:0]          place_index,
 
-  // End records that close no tile
-  input  logic                lone_end_ready,
-  input  logic [23:0]         lone_end,
-  output logic                lone_end_release,
+  // End records
+  input  logic                end_ready,
+  input  logic [23:0]         end_record,
+  input  logic [4:0]          end_groups,
+  input  logic [1:0]          end_tile,
+  output logic                end_release,
 
   // Bank access
   output logic                access_request,
@@ -109,7 +110,7 @@ module cbf_feedback_unit (
   } tag_t;
 
   typedef enum logic [4:0] {
-    WAIT_TILE,
+    WAIT_GROUP,
     READ_HEAD,
     HEAD_DATA,
     SORT,
@@ -120,6 +121,7 @@ module cbf_feedback_unit (
     RUN,
     RECORD,
     WRITE_SNR,
+    END_SNR,
     TILE_DONE,
     DIVIDE_START,
     DIVIDE_WAIT,
@@ -289,11 +291,11 @@ module cbf_feedback_unit (
   logic             bank;
   logic             start_bank;
   logic [5:0]       tile_index;
+  logic [1:0]       tile_number;
   logic [3:0]       group;
-  logic [4:0]       group_total;
+  logic             end_due;
   logic             tile_closes_sounding;
   logic             lone;
-  logic [23:0]      end_record;
   logic [9:0]       count;
   logic [3:0][16:0] sums;
   logic [1:0]       summary_codebook;
@@ -349,11 +351,11 @@ module cbf_feedback_unit (
   logic [31:0]       delta_codes;
 
   logic              snr_write_due;
-  logic              last_group;
   logic              last_delta;
 
-  assign last_group    = {1'b0, group} == group_total - 5'd1;
-  assign snr_write_due = (group[2:0] == 3'd7) || last_group;
+  // The next end record is due when it follows the groups of this tile taken so far
+  assign end_due       = end_ready && end_tile == tile_number && end_groups == {1'b0, group};
+  assign snr_write_due = group[2:0] == 3'd7;
   assign last_delta    = delta_index == count - 10'd1;
 
   // ----------------------------------------------------------------
@@ -362,12 +364,12 @@ module cbf_feedback_unit (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state                <= WAIT_TILE;
+      state                <= WAIT_GROUP;
       bank                 <= 1'b0;
       start_bank           <= 1'b0;
       tile_index           <= 6'd0;
+      tile_number          <= 2'd0;
       group                <= 4'd0;
-      group_total          <= 5'd0;
       tile_closes_sounding <= 1'b0;
       lone                 <= 1'b0;
       count                <= 10'd0;
@@ -375,19 +377,13 @@ module cbf_feedback_unit (
       delta_index          <= 10'd0;
     end else begin
       case (state)
-        WAIT_TILE: begin
-          if (lone_end_ready) begin
-            group                <= 4'd0;
-            group_total          <= 5'd0;
+        WAIT_GROUP: begin
+          if (end_due) begin
             tile_closes_sounding <= 1'b1;
-            lone                 <= 1'b1;
-            state                <= TILE_DONE;
-          end else if (tile_ready[bank]) begin
-            group                <= 4'd0;
-            group_total          <= tile_groups[bank];
-            tile_closes_sounding <= tile_has_end[bank];
-            lone                 <= 1'b0;
-            state                <= READ_HEAD;
+            lone                 <= group == 4'd0;
+            state                <= (group[2:0] != 3'd0) ? END_SNR : TILE_DONE;
+          end else if (group_landed[bank][group]) begin
+            state <= READ_HEAD;
           end
         end
 
@@ -438,25 +434,35 @@ module cbf_feedback_unit (
               state <= WRITE_SNR;
             end else begin
               group <= group + 4'd1;
-              state <= READ_HEAD;
+              state <= WAIT_GROUP;
             end
           end
         end
 
         WRITE_SNR: begin
           if (access_grant) begin
-            group <= group + 4'd1;
-            state <= last_group ? TILE_DONE : READ_HEAD;
+            group                <= group + 4'd1;
+            tile_closes_sounding <= 1'b0;
+            lone                 <= 1'b0;
+            state                <= (group == 4'd15) ? TILE_DONE : WAIT_GROUP;
+          end
+        end
+
+        END_SNR: begin
+          if (access_grant) begin
+            state <= TILE_DONE;
           end
         end
 
         TILE_DONE: begin
           divide_stream <= 2'd0;
+          group         <= 4'd0;
           if (!lone) begin
-            bank       <= ~bank;
-            tile_index <= tile_index + 6'd1;
+            bank        <= ~bank;
+            tile_index  <= tile_index + 6'd1;
+            tile_number <= tile_number + 2'd1;
           end
-          state <= tile_closes_sounding ? DIVIDE_START : WAIT_TILE;
+          state <= tile_closes_sounding ? DIVIDE_START : WAIT_GROUP;
         end
 
         DIVIDE_START: begin
@@ -508,22 +514,23 @@ module cbf_feedback_unit (
           count      <= 10'd0;
           tile_index <= 6'd0;
           start_bank <= bank;
-          state      <= WAIT_TILE;
+          state      <= WAIT_GROUP;
         end
 
         default: begin
-          state <= WAIT_TILE;
+          state <= WAIT_GROUP;
         end
       endcase
     end
   end
 
-  assign tile_release     = (state == TILE_DONE && !lone) ? (bank ? 2'b10 : 2'b01) : 2'b00;
-  assign lone_end_release = state == TILE_DONE && lone;
+  // A place is free once the group's second word has been read
+  assign place_release = state == HIGH_DATA;
+  assign place_bank    = bank;
+  assign place_index   = group;
+  assign end_release   = state == TILE_DONE && tile_closes_sounding;
 
   // End record of the sounding
-  assign end_record = lone ? lone_end : tile_end[bank];
-
   always_ff @(posedge clk) begin
     if (state == TILE_DONE && tile_closes_sounding) begin
       summary_overflow <= end_record[10];
@@ -550,7 +557,7 @@ module cbf_feedback_unit (
         access_request = 1'b1;
         access_address = {1'b0, group, 1'b1};
       end
-      WRITE_SNR: begin
+      WRITE_SNR, END_SNR: begin
         access_request = 1'b1;
         access_write   = 1'b1;
         access_address = {1'b1, tile_index[4:1], group[3]};

@@ -23,6 +23,10 @@ module cbf_gram_buffer (
   logic         read_pending;
   logic         read_pair;
   logic         pop;
+  logic         spare_valid;
+  logic [255:0] spare_data;
+  logic [255:0] read_record;
+  logic [1:0]   held;
   logic [1:0]   pair_write;
   logic [1:0]   pair_enable;
   logic [7:0]   pair_address [2];
@@ -33,9 +37,11 @@ module cbf_gram_buffer (
 
   // Arbitration
   // Each pair is one port. A write always goes ahead, and a read of
-  // the pair being written waits one cycle. Reads are prefetches, so
-  // the delay costs no record.
-  assign read_issue = (read_pointer != write_pointer) & ~out_valid & ~read_pending
+  // the pair being written waits one cycle. Reads are prefetches into
+  // the head and a spare behind it, so the delay costs no record, and a
+  // record follows a pop in the next cycle.
+  assign held       = {1'b0, out_valid && !pop} + {1'b0, spare_valid} + {1'b0, read_pending};
+  assign read_issue = (read_pointer != write_pointer) & (held < 2'd2)
                       & ~(write_fire & (write_pointer[8] == read_pointer[8]));
 
   always_comb begin
@@ -67,27 +73,39 @@ module cbf_gram_buffer (
     end
   end
 
-  // Head register
+  // Head and spare
+  // Read data lands in the head when the head is free or being popped
+  // with no spare, else in the spare. A pop moves the spare up.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
       out_valid    <= 1'b0;
+      spare_valid  <= 1'b0;
     end else begin
       read_pending <= read_issue;
-      if (read_pending) begin
-        out_valid <= 1'b1;
-      end else if (pop) begin
-        out_valid <= 1'b0;
+      if (pop) begin
+        out_valid   <= spare_valid | read_pending;
+        spare_valid <= spare_valid & read_pending;
+      end else if (read_pending) begin
+        out_valid   <= 1'b1;
+        spare_valid <= out_valid;
       end
     end
   end
+
+  assign read_record = read_pair ? {read_word[3], read_word[2]} : {read_word[1], read_word[0]};
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
       read_pair <= read_pointer[8];
     end
-    if (read_pending) begin
-      out_data <= read_pair ? {read_word[3], read_word[2]} : {read_word[1], read_word[0]};
+    if (pop) begin
+      out_data <= spare_valid ? spare_data : read_record;
+    end else if (read_pending && !out_valid) begin
+      out_data <= read_record;
+    end
+    if (read_pending && (pop ? spare_valid : out_valid)) begin
+      spare_data <= read_record;
     end
   end
 
@@ -137,6 +155,10 @@ module cbf_gram_buffer (
   // Slots in use never exceed the ring
   ring_within_slots: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     occupancy <= SLOTS);
+
+  // The spare fills only behind a valid head
+  spare_behind_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    spare_valid |-> out_valid);
 
   // A record is only written into a free slot
   write_into_free_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)

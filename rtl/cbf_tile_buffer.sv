@@ -17,17 +17,18 @@ module cbf_tile_buffer (
   input  logic [255:0]        res_word1,
   input  logic [23:0]         res_end,
 
-  // Closed tiles
-  output logic [1:0]          tile_ready,
-  output logic [1:0][4:0]     tile_groups,
-  output logic [1:0]          tile_has_end,
-  output logic [1:0][23:0]    tile_end,
-  input  logic [1:0]          tile_release,
+  // Groups in their places
+  output logic [1:0][15:0]    group_landed,
+  input  logic                place_release,
+  input  logic                place_bank,
+  input  logic [3:0]          place_index,
 
-  // End records that close no tile
-  output logic                lone_end_ready,
-  output logic [23:0]         lone_end,
-  input  logic                lone_end_release,
+  // End records
+  output logic                end_ready,
+  output logic [23:0]         end_record,
+  output logic [4:0]          end_groups,
+  output logic [1:0]          end_tile,
+  input  logic                end_release,
 
   // Feedback unit access
   input  logic                access_request,
@@ -39,24 +40,26 @@ module cbf_tile_buffer (
   output logic [255:0]        read_data
 );
 
+  // End queue: one entry for every slot plus two, as in the sequencer
+  localparam int END_DEPTH = cbf_pkg::SLOTS + 2;
+  localparam int END_BITS  = $clog2(END_DEPTH + 1);
+
   // Reservation side
-  logic       reserve_open;
-  logic       reserve_bank;
-  logic [3:0] reserve_count;
-  logic [1:0] bank_busy;
-  logic       reserve;
-  logic       reserve_closes;
-  logic       reserve_lone_end;
-  logic [2:0] lone_reserved;
+  logic                 reserve_bank;
+  logic [3:0]           reserve_count;
+  logic [1:0][15:0]     place_reserved;
+  logic                 reserve;
+  logic                 reserve_group;
+  logic [END_BITS-1:0]  ends_reserved;
 
   // Writer side
   logic         write_bank;
   logic [3:0]   write_count;
+  logic [1:0]   write_tile;
   logic         pending_valid;
   logic         pending_bank;
-  logic [5:0]   pending_address;
+  logic [3:0]   pending_index;
   logic [191:0] pending_data;
-  logic         pending_closes;
   logic         group_write;
   logic         end_write;
 
@@ -65,15 +68,9 @@ module cbf_tile_buffer (
   logic [5:0]   writer_address;
   logic [255:0] writer_data;
 
-  // Lone end queue
-  localparam int LONE_DEPTH = 4;
-
-  logic                        lone_write;
-  logic                        tile_closes;
-  logic [1:0]                  tiles_closed;
-  logic [1:0]                  tiles_released;
-  logic [LONE_DEPTH-1:0][25:0] lone_queue;
-  logic [2:0]                  lone_count;
+  // End queue
+  logic [END_DEPTH-1:0][30:0] end_queue;
+  logic [END_BITS-1:0]        end_count;
 
   // Bank ports
   logic [1:0]            bank_enable;
@@ -83,27 +80,24 @@ module cbf_tile_buffer (
   logic [1:0][255:0]     bank_read_data;
   logic                  read_bank;
 
-  // A reservation is granted only when its tile has a bank of its own, so every result finds
-  // its words free. An end record with no group in its tile takes no bank but a place in the
-  // lone end queue, so a sounding of a multiple of 16 groups, or of none, holds no bank.
-  assign reserve_lone_end = rsv_is_end && !reserve_open;
-  assign rsv_ready        = reserve_lone_end ? (lone_reserved != 3'(LONE_DEPTH))
-                                             : (reserve_open || !bank_busy[reserve_bank]);
-  assign reserve          = rsv_valid && rsv_ready;
-  assign reserve_closes   = rsv_is_end || (reserve_count == 4'd15);
+  // Reservations
+  // A group reserves the place of its tile in its bank, which is free once the feedback
+  // unit has read the group that held it before, so a tile's places are released group
+  // by group and a sounding boundary waits for no whole tile. An end record takes no place
+  // but an entry of the end queue, and closes the open tile if it holds a group.
+  assign reserve_group = !place_reserved[reserve_bank][reserve_count];
+  assign rsv_ready     = rsv_is_end ? (ends_reserved != END_BITS'(END_DEPTH)) : reserve_group;
+  assign reserve       = rsv_valid && rsv_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserve_open  <= 1'b0;
       reserve_bank  <= 1'b0;
       reserve_count <= 4'd0;
-    end else if (reserve && !reserve_lone_end) begin
-      if (reserve_closes) begin
-        reserve_open  <= 1'b0;
+    end else if (reserve) begin
+      if ((rsv_is_end && reserve_count != 4'd0) || (!rsv_is_end && reserve_count == 4'd15)) begin
         reserve_bank  <= ~reserve_bank;
         reserve_count <= 4'd0;
-      end else begin
-        reserve_open  <= 1'b1;
+      end else if (!rsv_is_end) begin
         reserve_count <= reserve_count + 4'd1;
       end
     end
@@ -111,33 +105,28 @@ module cbf_tile_buffer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_busy <= 2'b00;
+      place_reserved <= '0;
     end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (tile_release[bank]) begin
-          bank_busy[bank] <= 1'b0;
-        end
-        if (reserve && !reserve_lone_end && !reserve_open && reserve_bank == 1'(bank)) begin
-          bank_busy[bank] <= 1'b1;
-        end
+      if (place_release) begin
+        place_reserved[place_bank][place_index] <= 1'b0;
+      end
+      if (reserve && !rsv_is_end) begin
+        place_reserved[reserve_bank][reserve_count] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lone_reserved <= 3'd0;
-    end else if (reserve && reserve_lone_end && !lone_end_release) begin
-      lone_reserved <= lone_reserved + 3'd1;
-    end else if (lone_end_release && !(reserve && reserve_lone_end)) begin
-      lone_reserved <= lone_reserved - 3'd1;
+      ends_reserved <= '0;
+    end else begin
+      ends_reserved <= ends_reserved + END_BITS'(reserve && rsv_is_end) - END_BITS'(end_release);
     end
   end
 
   // Tile writer
   assign group_write = res_valid && !res_is_end;
-  assign end_write   = res_valid && res_is_end && write_count != 4'd0;
-  assign lone_write  = res_valid && res_is_end && write_count == 4'd0;
+  assign end_write   = res_valid && res_is_end;
 
   // Word 1 of a group is written in the cycle after word 0, so group results must be at least
   // two cycles apart. Bits 255:192 of word 1 are zero and are not kept.
@@ -145,23 +134,21 @@ module cbf_tile_buffer (
     if (rst) begin
       write_bank    <= 1'b0;
       write_count   <= 4'd0;
+      write_tile    <= 2'd0;
       pending_valid <= 1'b0;
     end else begin
       pending_valid <= group_write;
       if (group_write) begin
-        pending_bank    <= write_bank;
-        pending_address <= {1'b0, write_count, 1'b1};
-        pending_data    <= res_word1[191:0];
-        pending_closes  <= write_count == 4'd15;
+        pending_bank  <= write_bank;
+        pending_index <= write_count;
+        pending_data  <= res_word1[191:0];
       end
-      if (group_write && write_count == 4'd15) begin
+      if ((group_write && write_count == 4'd15) || (end_write && write_count != 4'd0)) begin
         write_bank  <= ~write_bank;
         write_count <= 4'd0;
+        write_tile  <= write_tile + 2'd1;
       end else if (group_write) begin
         write_count <= write_count + 4'd1;
-      end else if (end_write) begin
-        write_bank  <= ~write_bank;
-        write_count <= 4'd0;
       end
     end
   end
@@ -170,7 +157,7 @@ module cbf_tile_buffer (
     writer_active = group_write || pending_valid;
     if (pending_valid) begin
       writer_bank    = pending_bank;
-      writer_address = pending_address;
+      writer_address = {1'b0, pending_index, 1'b1};
       writer_data    = {64'd0, pending_data};
     end else begin
       writer_bank    = write_bank;
@@ -179,62 +166,44 @@ module cbf_tile_buffer (
     end
   end
 
-  // Tile status
+  // A group has landed once its second word is written
   always_ff @(posedge clk) begin
     if (rst) begin
-      tile_ready   <= 2'b00;
-      tile_has_end <= 2'b00;
+      group_landed <= '0;
     end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (tile_release[bank]) begin
-          tile_ready[bank] <= 1'b0;
-        end
-        if (pending_valid && pending_closes && pending_bank == 1'(bank)) begin
-          tile_ready[bank]   <= 1'b1;
-          tile_has_end[bank] <= 1'b0;
-          tile_groups[bank]  <= 5'd16;
-        end
-        if (end_write && write_bank == 1'(bank)) begin
-          tile_ready[bank]   <= 1'b1;
-          tile_has_end[bank] <= 1'b1;
-          tile_groups[bank]  <= {1'b0, write_count};
-          tile_end[bank]     <= res_end;
-        end
+      if (place_release) begin
+        group_landed[place_bank][place_index] <= 1'b0;
+      end
+      if (pending_valid) begin
+        group_landed[pending_bank][pending_index] <= 1'b1;
       end
     end
   end
 
-  // Lone ends
-  // Each lone end keeps the count of tiles closed before it, and is offered only once the
-  // feedback unit has released all of them, so it is reported between the right tiles.
-  assign tile_closes = (pending_valid && pending_closes) || end_write;
-
+  // End queue
+  // Each end keeps its tile's number and the groups before it in that tile, so the feedback
+  // unit takes it at the right place among the groups. A tile number of two bits is enough,
+  // because the writer is never more than two tiles ahead of the feedback unit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      tiles_closed   <= 2'd0;
-      tiles_released <= 2'd0;
-      lone_count     <= 3'd0;
+      end_count <= '0;
     end else begin
-      if (tile_closes) begin
-        tiles_closed <= tiles_closed + 2'd1;
-      end
-      if (tile_release != 2'b00) begin
-        tiles_released <= tiles_released + 2'd1;
-      end
-      if (lone_end_release) begin
-        for (int entry = 0; entry < LONE_DEPTH - 1; entry++) begin
-          lone_queue[entry] <= lone_queue[entry + 1];
+      if (end_release) begin
+        for (int entry = 0; entry < END_DEPTH - 1; entry++) begin
+          end_queue[entry] <= end_queue[entry + 1];
         end
       end
-      if (lone_write) begin
-        lone_queue[lone_count - 3'(lone_end_release)] <= {tiles_closed + 2'(tile_closes), res_end};
+      if (end_write) begin
+        end_queue[end_count - END_BITS'(end_release)] <= {write_tile, {1'b0, write_count}, res_end};
       end
-      lone_count <= lone_count + 3'(lone_write) - 3'(lone_end_release);
+      end_count <= end_count + END_BITS'(end_write) - END_BITS'(end_release);
     end
   end
 
-  assign lone_end_ready = lone_count != 3'd0 && lone_queue[0][25:24] == tiles_released;
-  assign lone_end       = lone_queue[0][23:0];
+  assign end_ready  = end_count != '0;
+  assign end_tile   = end_queue[0][30:29];
+  assign end_groups = end_queue[0][28:24];
+  assign end_record = end_queue[0][23:0];
 
   // Arbitration: the writer always wins, a feedback access to the same bank retries
   assign access_grant = access_request && !(writer_active && writer_bank == access_bank);
@@ -290,14 +259,16 @@ module cbf_tile_buffer (
     if (!rst) begin
       assert (!(group_write && pending_valid))
         else $error("group results in consecutive cycles");
-      assert (!(group_write || end_write) || bank_busy[write_bank])
+      assert (!group_write || place_reserved[write_bank][write_count])
         else $error("result without a reservation");
-      assert (!(tile_release[0] && !tile_ready[0]) && !(tile_release[1] && !tile_ready[1]))
-        else $error("release of a bank that holds no tile");
-      assert (!lone_end_release || lone_end_ready)
-        else $error("release of a lone end that is not offered");
-      assert (!lone_write || lone_count != 3'(LONE_DEPTH))
-        else $error("lone end without a reservation");
+      assert (!group_write || !group_landed[write_bank][write_count])
+        else $error("result over a group that was not read");
+      assert (!place_release || group_landed[place_bank][place_index])
+        else $error("release of a place that holds no group");
+      assert (!end_release || end_ready)
+        else $error("release of an end record that is not offered");
+      assert (!end_write || end_count != END_BITS'(END_DEPTH))
+        else $error("end record without a reservation");
     end
   end
 

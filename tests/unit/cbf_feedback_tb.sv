@@ -34,14 +34,15 @@ module cbf_feedback_tb;
   logic [255:0]    res_word1 = '0;
   logic [23:0]     res_end = '0;
 
-  logic [1:0]      tile_ready;
-  logic [1:0][4:0] tile_groups;
-  logic [1:0]      tile_has_end;
-  logic [1:0][23:0] tile_end;
-  logic [1:0]      tile_release;
-  logic            lone_end_ready;
-  logic [23:0]     lone_end;
-  logic            lone_end_release;
+  logic [1:0][15:0] group_landed;
+  logic            place_release;
+  logic            place_bank;
+  logic [3:0]      place_index;
+  logic            end_ready;
+  logic [23:0]     end_record;
+  logic [4:0]      end_groups;
+  logic [1:0]      end_tile;
+  logic            end_release;
 
   logic            access_request;
   logic            access_write;
@@ -79,14 +80,15 @@ module cbf_feedback_tb;
     .res_word0        (res_word0),
     .res_word1        (res_word1),
     .res_end          (res_end),
-    .tile_ready       (tile_ready),
-    .tile_groups      (tile_groups),
-    .tile_has_end     (tile_has_end),
-    .tile_end         (tile_end),
-    .tile_release     (tile_release),
-    .lone_end_ready   (lone_end_ready),
-    .lone_end         (lone_end),
-    .lone_end_release (lone_end_release),
+    .group_landed     (group_landed),
+    .place_release    (place_release),
+    .place_bank       (place_bank),
+    .place_index      (place_index),
+    .end_ready        (end_ready),
+    .end_record       (end_record),
+    .end_groups       (end_groups),
+    .end_tile         (end_tile),
+    .end_release      (end_release),
     .access_request   (access_request),
     .access_write     (access_write),
     .access_bank      (access_bank),
@@ -99,14 +101,15 @@ module cbf_feedback_tb;
   cbf_feedback_unit u_feedback (
     .clk              (clk),
     .rst              (rst),
-    .tile_ready       (tile_ready),
-    .tile_groups      (tile_groups),
-    .tile_has_end     (tile_has_end),
-    .tile_end         (tile_end),
-    .tile_release     (tile_release),
-    .lone_end_ready   (lone_end_ready),
-    .lone_end         (lone_end),
-    .lone_end_release (lone_end_release),
+    .group_landed     (group_landed),
+    .place_release    (place_release),
+    .place_bank       (place_bank),
+    .place_index      (place_index),
+    .end_ready        (end_ready),
+    .end_record       (end_record),
+    .end_groups       (end_groups),
+    .end_tile         (end_tile),
+    .end_release      (end_release),
     .access_request   (access_request),
     .access_write     (access_write),
     .access_bank      (access_bank),
@@ -477,7 +480,8 @@ module cbf_feedback_tb;
       if (rst) begin
         group_start = -1;
       end else begin
-        if (state_name == "READ_HEAD" && state_before != "READ_HEAD" || state_name == "TILE_DONE") begin
+        if ((state_name == "READ_HEAD" || state_name == "WAIT_GROUP") && state_before != state_name ||
+            state_name == "TILE_DONE") begin
           if (group_start >= 0) begin
             groups_measured++;
             if (cycle - group_start - group_stalls > group_cycles_max) begin
