@@ -20,7 +20,7 @@ CORDIC_BENCHES  = cbf_angle_unit_tb:angle_vectors.txt \
 # Verilator starts every register at a random value and checks the
 # RTL assertions.
 CORDIC_VERILATOR       ?= verilator
-CORDIC_VERILATOR_FLAGS  = --binary --timing --timescale 1ps/1ps --assert \
+CORDIC_VERILATOR_FLAGS  = $(SLOTS_DEFINE) --binary --timing --timescale 1ps/1ps --assert \
                           --x-initial unique --x-assign unique -j 4
 CORDIC_VERILATOR_RUN    = +verilator+rand+reset+2 +verilator+seed+
 

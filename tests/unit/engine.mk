@@ -30,7 +30,7 @@ ENGINE_BENCHES = cbf_register_file_tb cbf_jacobi_engine_tb
 # Verilator starts every register at a random value.
 ENGINE_VERILATOR       ?= verilator
 ENGINE_JOBS            ?= 4
-ENGINE_VERILATOR_FLAGS  = --binary --timing --timescale 1ps/1ps \
+ENGINE_VERILATOR_FLAGS  = $(SLOTS_DEFINE) --binary --timing --timescale 1ps/1ps \
                           --x-initial unique --x-assign unique -j $(ENGINE_JOBS)
 ENGINE_VERILATOR_RUN    = +verilator+rand+reset+2 +verilator+seed+
 

@@ -16,7 +16,7 @@ FEEDBACK_PYTHON  ?= python3
 
 # Verilator starts every register at a random value.
 FEEDBACK_VERILATOR       ?= verilator
-FEEDBACK_VERILATOR_FLAGS  = --binary --timing --timescale 1ps/1ps \
+FEEDBACK_VERILATOR_FLAGS  = $(SLOTS_DEFINE) --binary --timing --timescale 1ps/1ps \
                             --x-initial unique --x-assign unique -j 4
 FEEDBACK_VERILATOR_RUN    = +verilator+rand+reset+2 +verilator+seed+
 

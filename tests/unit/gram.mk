@@ -17,7 +17,7 @@ GRAM_PYTHON  ?= python3
 
 # Verilator starts every register at a random value.
 GRAM_VERILATOR       ?= verilator
-GRAM_VERILATOR_FLAGS  = --binary --timing --assert --timescale 1ps/1ps \
+GRAM_VERILATOR_FLAGS  = $(SLOTS_DEFINE) --binary --timing --assert --timescale 1ps/1ps \
                         --x-initial unique --x-assign unique -j 4
 GRAM_VERILATOR_RUN    = +verilator+rand+reset+2 +verilator+seed+
 

@@ -27,7 +27,7 @@ UNIT_INFRA_BENCHES = tb_cbf_sram tb_cbf_clock_gate tb_cbf_reset_sync tb_cbf_fabr
 
 # Verilator starts every register at a random value.
 UNIT_VERILATOR       ?= verilator
-UNIT_VERILATOR_FLAGS  = --binary --timing --timescale 1ps/1ps -Wno-INITIALDLY \
+UNIT_VERILATOR_FLAGS  = $(SLOTS_DEFINE) --binary --timing --timescale 1ps/1ps -Wno-INITIALDLY \
                         --x-initial unique --x-assign unique -j 4
 UNIT_VERILATOR_RUN    = +verilator+rand+reset+2 +verilator+seed+
 
