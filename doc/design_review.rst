@@ -19,7 +19,9 @@ Rows R18 to R22 come from a second review of the architecture as it
 changed after the first: the iterative angle unit, the schedule derived
 from the built latencies, the feedback program, the six built read ports and
 the synchronized compute reset. It was worked with the requirements and the
-specification only.
+specification only. Rows R23 to R25 come from a review of the planned
+derivative at K = 3, worked with the requirements, the plan, the
+specification and the RTL of release 1.0. R23 also holds at K = 2.
 
 The names in the last column are of four kinds. Bench runs of the top-level
 testbench are named by their plusargs (``+test=workload``). Model tests are
@@ -295,6 +297,54 @@ command and the project's own floorplan check.
      - ``cbf_jacobi_engine_tb`` at K = 2, 3 and 4 on vectors whose pair
        angles differ from slot to slot, and the mutant that shares theta
        between slots, caught at K = 4.
+   * - R23
+     - Back-to-back soundings of 500 groups (31 full tiles and 4 groups).
+       The next sounding's group 0 needs the bank of tile 30, which was
+       freed only when the feedback unit had processed all 16 of its groups,
+       about 1,584 cycles after the tile closed, while the load came about
+       (r - 2) groups after it. At K = 3 every r of 5 or less stalls (975.9
+       cycles per group times K for 500-group soundings), at K = 2 every r of
+       3 or less and r = 4 in one slot alignment. No earlier run had 1 <= r
+       <= 9.
+     - high
+     - Tile places are reserved and released group by group, and the
+       feedback unit starts on each group as it lands. End records wait in a
+       queue of K + 2 entries with their tile number and group count. The
+       specification gives the feedback unit's deadline for releasing a
+       place at K = 2, 3 and 4 (*Torrevieja-CBF Specification*, section 4.2).
+     - ``+test=tile_boundaries``, case ``short_soundings``: soundings of
+       16 + r groups for r = 1 to 15, and r up to 7 in every slot position,
+       with the per-tile drift check and the span figure, at K = 2 and (with
+       ``make SLOTS=3 bench-runs``) at K = 3. On the RTL of release 1.0 it
+       fails at both (492.86 and 342.65 cycles per group).
+   * - R24
+     - At K = 3 the register file and the logic that feeds only it grow by
+       about 513 um2, and the centre region, 61.3% in release 1.0, would
+       reach about 65.7% against its limit of 65% with the outline sized by
+       the 56% rule.
+     - medium
+     - None in this design, which stays at K = 2. The derivative at K = 3
+       sizes its outline or the centre region's boundary from the centre's
+       demand, at or below about 63%.
+     - The floorplan check on the derivative's first global placement,
+       before its outline is frozen.
+   * - R25
+     - At K = 3 a load commits at step cycle 39 and the next slot's load
+       starts at 55, leaving 16 cycles. Each record took 4 cycles from pop
+       to reservation in the Gram buffer, plus one on a collision with a ring
+       write, so group, end, empty, empty, group reserved the last group at
+       17 or 18 cycles and lost a step period (972.2 for 250, empty, empty,
+       512). At K = 2 the window is 25 cycles.
+     - low
+     - The Gram buffer prefetches a spare record behind its head, so the
+       next record follows a pop in the next cycle (*Torrevieja-CBF
+       Specification*, section 4.1).
+     - ``+test=tile_boundaries``, cases ``short_soundings`` (Gram ring
+       full) and ``empty_runs`` (ring draining): runs of two and three empty
+       soundings after data soundings that end in every slot position, at
+       K = 2 and 3. On the RTL of release 1.0 ``empty_runs`` fails at K = 3
+       (two soundings late) and passes at K = 2. ``make bench-empty-report``
+       prints the loss of longer runs.
 
 One point was noted without a change. K is chosen by its cell-count rule
 (*Torrevieja-CBF Specification*, section 1) and not by throughput. The sum of the estimates (50,900 cells at K = 3, 46,000 at K = 2)

@@ -346,8 +346,11 @@ fourth column of X (index 3) is left out of the program, the last-row step
 included. The reference model rotates it with the others, but no angle depends
 on it, so the codes are the same. The averages come from a sequential divider
 that gives one quotient bit a cycle, for one stream after another. The feedback
-unit bench (``make unit-feedback``) measured at most 99 cycles for a group over
-750 groups, with report backpressure excluded, against the limit above.
+unit bench (``make unit-feedback``) measured at most 127 cycles for a group over
+750 groups at commit d0f5fd7, with report backpressure excluded, against the
+limit above. The figure was 99 cycles while the unit waited for closed tiles.
+It now reads each group as it lands, while the tile writer may be writing the
+next group into the same bank, and a read that meets a write retries.
 
 3 Number formats
 ================
@@ -398,8 +401,12 @@ in its output register and the sums of one more group, and then holds
 ``s_axis_tready`` low before the next group.
 
 Each pair has one port. A write always goes ahead. The reader prefetches the
-record at the ring head into a head register, and it issues the next read only
-after the sequencer has popped that register. A read of the pair that is being
+records at the ring head into a head register and a spare register behind it.
+It issues a read whenever the head, the spare and a read in flight hold fewer
+than two records once the pop of the current cycle is counted, so the spare
+moves up in the cycle after a pop and the sequencer can take one record every
+two cycles. Two empty soundings in a row then cost no step period at K = 3
+(section 6). A read of the pair that is being
 written in the same cycle is not issued, and it goes out in the first cycle
 without a write to that pair. A read of one pair and a write of the other are
 served in the same cycle. The delay loses and repeats no record.
@@ -444,10 +451,11 @@ Bits         Field
 ---------------
 
 The tile buffer is two ``fakeram7_64x256`` banks used as a ping-pong. A tile is
-up to 16 groups of one sounding. An end record closes the current tile when that
-tile holds a group. An end record that finds the current tile empty, after a full
-tile or in a sounding of no groups, is a lone end and takes no bank. The words of
-a bank are used as follows.
+up to 16 groups of one sounding, and group g of a tile takes place g of its
+bank. An end record closes the current tile when that tile holds a group, and
+the next tile takes the other bank. An end record that finds the current tile
+empty, after a full tile or in a sounding of no groups, closes no tile and is
+called a lone end. The words of a bank are used as follows.
 
 ===========  ==============================================================
 Words        Contents
@@ -480,14 +488,40 @@ field. Tiles alternate between the banks, so a 512-group sounding fills words
 32 to 63 of both. The delta readout at the end of the sounding reads them back
 in tile and group order.
 
-Lone ends wait in a queue of four entries beside the banks. Each entry keeps
-the number of tiles closed before it, and the feedback unit takes it once it has
-released all of those tiles, so the end is reported after the last tile of its
-sounding and before the first tile of the next. The next sounding's first tile
-takes the bank that follows in the ping-pong order, so a sounding whose group
-count is a multiple of 16, or zero, holds no bank with its end. A reservation
-of a lone end waits while the queue is full, which only a run of more than four
-soundings without groups behind a busy feedback unit can cause.
+Places are reserved and released one group at a time. The sequencer reserves
+a group's place when it takes the group's record, and the reservation waits
+while the place still holds a group that the feedback unit has not read. The
+feedback unit starts on a group as soon as its second word is written, and it
+releases the place when it has read that word. No sounding boundary therefore
+waits for a whole tile to be processed.
+
+End records take no place. They wait in a queue of K + 2 entries beside the
+banks, each with the number of its tile (two bits, counted over all tiles) and
+the number of groups before it in that tile. The feedback unit takes the end at
+the head of the queue when its current tile and group count match it, before it
+looks for the next group, so every end is reported after the last group of its
+sounding. A reservation of an end waits while the queue is full. With the
+sequencer's own queue of K + 2 ends, up to K + 1 soundings without groups can
+follow a data sounding without a lost step period.
+
+The feedback unit must release a place before the group that takes it next is
+loaded. With soundings of 16 groups or more, a tile and the next one together
+hold at least 17 groups, so that group is loaded at least 17 groups later. At
+the engine's full rate the deadline for releasing a place, counted from the
+group's result, is therefore 17 x 972 / K - 972 cycles less one slot interval,
+the lead of the reservation before the load. The table below gives the
+deadline and the longest release time measured in the top-level testbench
+runs at commit d0f5fd7, with report backpressure absent. Soundings of fewer
+than 16 groups can come back to the same place sooner, and they may then cost
+step periods. Report backpressure delays the releases in the same way.
+
+===  =================  ===========================================
+K    Deadline (cycles)  Longest release measured (cycles, run)
+===  =================  ===========================================
+2    7,263              503 (``+test=full_tiles``)
+3    4,518              1,367 (``+test=full_tiles``)
+4    3,146              1,411 (``+test=workload``)
+===  =================  ===========================================
 
 Each bank has one port, shared by the tile writer and the feedback unit (tile
 reads, SNR writes and delta reads). The tile writer has priority. A feedback
@@ -832,13 +866,16 @@ group in 24 cycles at 160 Mbeat/s), and the feedback unit stays within its
 limit of 150 cycles per group (section 2.5).
 
 At K = 2 and 3 the goal has no margin, so no step slot may be lost at a
-sounding boundary. The design makes boundaries free in four ways:
+sounding boundary. The design makes boundaries free in five ways:
 
 - A Gram slot is freed when the sequencer loads it, so the next sounding's
   records enter the ring while the previous report is still being built.
 - End records pass through the ring, the sequencer and the tile path without
-  taking a step slot, and an end that closes no tile takes no tile bank
-  (section 4.2).
+  taking a step slot or a tile place, and the Gram buffer's spare record lets
+  several of them pass in one slot interval (section 4.1).
+- Tile places are released group by group as the feedback unit reads them, so
+  the next sounding's first groups never wait for the last tile of the one
+  before (section 4.2).
 - A slot changes group without a lost period. The final step's results are
   copied to the tile writer as they are written, the next group's Gram words
   are written in free write ports of the final step (section 5.1), and V
@@ -861,12 +898,59 @@ figure is the engine's own rate. Timed from the first to the last angle record,
 the figure would read about 7.6 cycles per group low, and a loss of 100 step
 periods at a boundary would still pass.
 
+Every timed run also times each full tile. The K slots finish their groups at
+offsets within the 18 step periods that are whole slot intervals apart, and a
+lost period can change these offsets. The last angle record of a full tile is
+therefore timed against that of the last full tile in the same slot position,
+whose group index is the same modulo K. The drift is the number of cycles
+between the two records less 972 / K for each group between them. It is
+exactly 0 without a loss. A lost step period costs the slots 54 cycles
+together, spread over the slot positions in steps of the slot interval I, so a
+drift of I cycles or more fails the run. The testbench prints the drift of each
+sounding with the group counts of the soundings that it spans.
+
+The span figure is free of the slot offsets only when both its ends lie in the
+same slot position. The workload's span of 746 groups meets this at K = 2. At
+K = 3 it does not, and the figure reads 323.18 (``make SLOTS=3 bench-runs``),
+so a loss of up to 612 cycles would pass the limit there. The tile check does
+not depend on the span, and the cases below make their spans a multiple of 12
+groups.
+
 The runs ``+test=full_tiles`` (three 512-group soundings) and
-``+test=tile_boundaries`` (a 256-group sounding followed by another, and an
-empty sounding between two others) apply the same figure and limit to the
-boundaries of section 4.2. ``make bench-stall-test`` builds the testbench with
-a stall that refuses tile places for 20 step periods at the workload's
-sounding boundary, and passes only if the throughput check then fails.
+``+test=tile_boundaries`` apply both checks to the boundaries of section 4.2.
+The timed cases of ``+test=tile_boundaries`` are listed below. After the first
+two it runs six lone ends behind a stalled MAC, untimed. A data sounding in the
+last two cases holds 24 to 47 groups with at least 8 in its last tile. Each of
+these cases starts with soundings of 57 and 16 groups, which give every slot
+position a full tile to time against.
+
+===================  ===========================================  ================================
+Case                 Soundings                                    Boundaries
+===================  ===========================================  ================================
+``tile_256``         256 groups, then 100                         A lone end after a full tile
+``empty_sounding``   40 groups, an empty sounding, 40 groups      One lone end after a short tile
+``short_soundings``  Runs of two and of three empty soundings,    Lone ends while the Gram ring is
+                     each after a data sounding that ends on 0,   full, as in steady operation.
+                     1 and 2 modulo 6. Then 16 + r groups for     Last tiles of 1 to 15 groups,
+                     r = 1 to 15, and twice more for r = 1 to 7,  in every slot position at K = 2
+                     each pass one group further on               and 3 for r up to 7
+``empty_runs``       Runs of two and of three empty soundings in  Lone ends while the Gram ring
+                     the same three positions                     drains
+===================  ===========================================  ================================
+
+Up to K + 1 empty soundings in a row cost no step period (section 4.2). Longer
+runs wait for the end queues. ``make bench-empty-report`` runs a case with runs
+of four and five empty soundings in the same three positions and one run of
+eight. The case is checked bit-exact, and its figure and drifts are printed but
+not held to the limit. With the RTL of commit d0f5fd7 the runs of four to
+eight lose up to 1,620 cycles at K = 2, and at K = 3 the runs of four lose
+nothing while those of five and eight lose up to 2,376 cycles.
+
+``make bench-stall-test`` builds the testbench with a stall that refuses tile
+places for 20 step periods at the workload's sounding boundary, and passes only
+if both throughput checks then fail and nothing else does. ``make bench-runs``
+runs every entry of the testbench in the simulator, at the K that ``SLOTS``
+selects, and prints the result, the time and the figures of each.
 
 7 Clocks and resets
 ===================

@@ -67,6 +67,78 @@ def special_groups():
     return [zero, diagonal, exponent_case, negative_pivot, full_scale, maximum, equal_diagonal]
 
 
+# ==================================================================
+# Sounding boundaries
+# ==================================================================
+
+# The first soundings give every slot position a full tile that later
+# tiles are timed against. 57 groups close tiles on groups 15, 31 and 47,
+# one in each position at K = 3, and the 16 after them reach the other
+# position at K = 2.
+TIMING_START = [57, 16]
+
+# Data soundings leave at least 8 groups in their last tile, so that short
+# last tiles are met only where the runs place them. The counts cover every
+# residue modulo 12.
+DATA_COUNTS = [count for count in range(24, 48) if count % model.TILE_GROUPS >= 8]
+
+
+def data_count(total, residue, modulus):
+    return min(count for count in DATA_COUNTS if (total + count) % modulus == residue)
+
+
+def close_timing(counts):
+    """The throughput span runs from group 15 to the last group of the
+    closing 16. One data sounding before it makes the span a multiple of
+    12 groups, so both ends lie in the same slot position at K = 2, 3
+    and 4."""
+    counts.append(data_count(sum(counts), 0, 12))
+    counts.append(model.TILE_GROUPS)
+    return counts
+
+
+def add_empty_runs(counts, lengths):
+    """Runs of empty soundings (count 0) between data soundings. The data
+    sounding before each run ends on 0, 1 and 2 modulo 6, every slot
+    position at K = 2 and 3."""
+    for length in lengths:
+        for position in range(3):
+            counts.append(data_count(sum(counts), position, 6))
+            counts.extend([0] * length)
+    return counts
+
+
+def add_partial_tiles(counts):
+    """Soundings of 16 + r groups, r = 1 to 15 and then twice more r = 1
+    to 7. A data sounding before each pass moves it on, so that each r
+    up to 7 ends on 0, 1 and 2 modulo 6."""
+    for shift, last in ((0, 15), (1, 7), (2, 7)):
+        counts.append(data_count(sum(counts), shift, 6))
+        counts.extend(model.TILE_GROUPS + size for size in range(1, last + 1))
+    return counts
+
+
+def short_sounding_counts():
+    """The runs of two and three empty soundings come first, while the PHY
+    is still sending and the Gram ring is full, as in steady operation."""
+    return close_timing(add_partial_tiles(add_empty_runs(list(TIMING_START), [2, 3])))
+
+
+def empty_run_counts():
+    """Runs of two and three empty soundings, met while the Gram ring
+    drains."""
+    return close_timing(add_empty_runs(list(TIMING_START), [2, 3]))
+
+
+def long_empty_run_counts():
+    """Runs of four and five empty soundings and one of eight, longer than
+    the K + 1 that cost no step period at K = 2."""
+    counts = add_empty_runs(list(TIMING_START), [4, 5])
+    counts.append(data_count(sum(counts), 0, 6))
+    counts.extend([0] * 8)
+    return close_timing(counts)
+
+
 class Case:
     def __init__(self, name):
         self.name = name
@@ -103,6 +175,14 @@ class Case:
         for position, value in enumerate(expected):
             last = position == len(expected) - 1
             self.lines.append("R %x %016x\n" % (int(last), value))
+
+    def add_soundings(self, generator, counts):
+        """Mixed channels, and an empty sounding as one row with tlast."""
+        for count in counts:
+            if count:
+                self.sounding(channel_mix(generator, count))
+            else:
+                self.sounding([], tail=[random_group(generator, 100)[0]])
 
     def write(self, folder):
         with open(os.path.join(folder, self.name + ".vec"), "w") as handle:
@@ -196,6 +276,22 @@ def main():
     lone_ends.config(2, -80)
     lone_ends.sounding(channel_mix(generator, 3))
     lone_ends.write(folder)
+
+    # Timed runs of sounding boundaries, drawn after every case above
+    short_soundings = Case("short_soundings")
+    short_soundings.config(1, -120)
+    short_soundings.add_soundings(generator, short_sounding_counts())
+    short_soundings.write(folder)
+
+    empty_runs = Case("empty_runs")
+    empty_runs.config(3, 37)
+    empty_runs.add_soundings(generator, empty_run_counts())
+    empty_runs.write(folder)
+
+    long_empty_runs = Case("long_empty_runs")
+    long_empty_runs.config(2, 5)
+    long_empty_runs.add_soundings(generator, long_empty_run_counts())
+    long_empty_runs.write(folder)
 
 
 if __name__ == "__main__":

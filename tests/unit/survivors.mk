@@ -66,11 +66,11 @@ endef
 
 unit-survivors: unit-survivors-bench unit-survivors-feedback
 
-# Lone-end count decremented in idle cycles, and the configuration left
-# valid through a fabric reset
+# End reservations counted down in idle cycles, and the configuration
+# left valid through a fabric reset
 unit-survivors-bench:
 	$(call survivor_bench,lone_release,rtl/cbf_tile_buffer.sv,\
-	  s/else if (lone_end_release && !(reserve && reserve_lone_end))/else if (!(lone_end_release \&\& !(reserve \&\& reserve_lone_end)))/,\
+	  /ends_reserved <= ends_reserved/s/- END_BITS'\''(end_release)/- END_BITS'\''(!end_release)/,\
 	  +test=tile_boundaries,lone_ends sounding [0-9]* beat)
 	$(call survivor_bench,valid_in_fabric_reset,rtl/cbf_config_crossing.sv,\
 	  /end else if (hrst_seen_clk) begin/{n;s/1'\''b0/1'\''b1/},\

@@ -147,7 +147,9 @@ DEF and the floorplan and scan check. It takes about 20 minutes.
 | `make handoff` | the hand-off views of the signed-off database into `build/handoff/`, after `make signoff` |
 | `make views` | copies the rebuilt LEF and timing models into `views/` |
 | `make worst-paths images` | worst paths at SS and FF, layout pictures and the congestion map |
-| `make bench-stall-test` | the throughput check seen to fail on 20 lost step periods |
+| `make bench-stall-test` | the throughput checks seen to fail on 20 lost step periods |
+| `make bench-runs` | every testbench run in the simulator, one line each; `make SLOTS=3 bench-runs` at K = 3 |
+| `make bench-empty-report` | runs of four, five and eight empty soundings, with their drift printed only |
 | `make checks` | the own checks on the latest layout stage |
 | `make model-test` | the reference model's self-tests |
 
