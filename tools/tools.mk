@@ -64,30 +64,57 @@ define run_layout_script
 	    || { tail -30 $(2); exit 1; }
 endef
 
+# Timer settings of the hand-off views' sessions
+PNR_VIEW_TIMER = $(abspath tools/handoff_timer.tcl)
+
 # The router's hold repair also pads ends that already meet the margin.
 # The ECO stage pads only the ends under it, to keep a routed block's
 # changes to the nets that need them.
 ECO_TOOL_VARS = ECO_HOLD_ARGS=-hold_missed_only
 
 # ==================================================================
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout netlist with the RTL
 # ==================================================================
 
-EQUIV_DIR = build/flow/equiv
+EQUIV_DIR       = build/flow/equiv
+EQUIV_FINAL_DIR = build/flow/equiv_final
 
-# Prove a placed netlist equal to the RTL: $(1) netlist. The checker
-# refuses links and inputs in its own folder, so the job runs in the
-# real folder with its inputs one level down. Scan is held off, and the
-# scan outputs, which the RTL ties low, are compared in neither design.
+# Prove a layout netlist equal to the RTL: $(1) netlist, $(2) job folder.
+# The checker refuses links and inputs in its own folder, so the job runs
+# in the real folder with its inputs one level down. Scan is held off, and
+# the scan outputs, which the RTL ties low, are compared in neither design.
 define run_equivalence
-	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(2)/in $(2)/report.json $(2)/points.txt && mkdir -p $(2)/in
 	@echo "equivalence: reference of $(words $(RTL_FILES)) RTL files against $(1)"
 	@$(SYNTH_EXE) ref --top cbf_top --threads $(TOOL_THREADS) \
 	    $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
-	    $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/' $(1) > $(EQUIV_DIR)/in/netlist.v
-	@tools/equiv_job.sh $(EQUIV_DIR) $(SYNTH_DIR)/stages "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
-	    status=$$?; grep -E 'Verdict|diagnosis' equiv.log | cut -c1-400; test $$status -eq 0
+	    --remove-port scan_out --findings $(2)/in/ref.found -o $(2)/in/ref.v \
+	    $(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/' $(1) > $(2)/in/netlist.v
+	@tools/equiv_job.sh $(2) $(SYNTH_DIR)/stages "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|diagnosis' equiv.log | cut -c1-400; \
+	    $(PYTHON) $(CURDIR)/tools/equiv_report.py report.json > points.txt; points=$$?; cat points.txt; \
+	    test $$status -eq 0 && test $$points -eq 0
 endef
+
+# The summary must refuse a report without an answer and one that
+# leaves compare points open, however its verdict reads.
+EQUIV_REPORT_TEST = build/flow/equiv_report_test
+
+.PHONY: equivalence-report-test
+equivalence-report-test:
+	test -f $(EQUIV_FINAL_DIR)/report.json || { echo "equivalence-report-test: run make equivalence-final first"; exit 1; }
+	rm -rf $(EQUIV_REPORT_TEST) && mkdir -p $(EQUIV_REPORT_TEST)
+	$(PYTHON) tools/equiv_report.py $(EQUIV_FINAL_DIR)/report.json > $(EQUIV_REPORT_TEST)/as_run.log
+	grep -x 'equivalence: PASS, full proof' $(EQUIV_REPORT_TEST)/as_run.log
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r.update(verdict="UNKNOWN", exit_code=2, \
+	    why="budget"); json.dump(r, open(sys.argv[2], "w"))' $(EQUIV_FINAL_DIR)/report.json $(EQUIV_REPORT_TEST)/no_answer.json
+	! $(PYTHON) tools/equiv_report.py $(EQUIV_REPORT_TEST)/no_answer.json > $(EQUIV_REPORT_TEST)/no_answer.log
+	grep -E '^equivalence: UNDECIDED, 0 proved, [0-9]+ undecided \(budget\)$$' $(EQUIV_REPORT_TEST)/no_answer.log
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    [d["compare_points"].update(open=3) for d in r["designs"] if d["role"] == "golden"]; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(EQUIV_FINAL_DIR)/report.json $(EQUIV_REPORT_TEST)/open.json
+	! $(PYTHON) tools/equiv_report.py $(EQUIV_REPORT_TEST)/open.json > $(EQUIV_REPORT_TEST)/open.log
+	grep -E '^equivalence: [0-9]+ proved, 3 undecided' $(EQUIV_REPORT_TEST)/open.log
+	grep -x 'equivalence: FAIL, not a full proof' $(EQUIV_REPORT_TEST)/open.log
