@@ -10,7 +10,10 @@ Torrevieja-CBF Integration Notes
 supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
 views below come from the routed and filled layout that the whole sign-off
 run passed. Every figure names the run that made it. The figures are
-those of run release-1.0 unless another run is named.
+those of run release-1.0 unless another run is named. The timing models
+were rebuilt after release 1.0 on the sign-off's extraction and with the
+footprint as their area, and their figures are those of the trial run on
+the 1.0 RTL, whose final DEF equals that of release 1.0.
 
 1 Views
 =======
@@ -19,34 +22,74 @@ those of run release-1.0 unless another run is named.
 database that ``make signoff`` judged, and never from a second layout run.
 It stops unless the last whole sign-off report says SIGNOFF PASS and its
 SHA-256 sums of the DEF and the GDS equal those of the files handed off.
-``build/handoff/MANIFEST`` then lists every file with its SHA-256, the
-commit and whether the tree was dirty, and the sign-off verdict. The views
-are listed below.
+It also stops unless that run extracted the same parasitics as the run
+that the views were built from. ``build/handoff/MANIFEST`` then lists
+every file with its SHA-256, the commit and whether the tree was dirty,
+and the sign-off verdict. The views are listed below.
 
 =============  ================================  =============================================  =================
 View           Files                             Source                                         Target
 =============  ================================  =============================================  =================
 Layout         ``gds/cbf_top.gds`` and its sum   the signed-off GDS, copied                     ``handoff``
 Abstract       ``lef/cbf_top.lef``               routed database, checked by reading it back    ``handoff-views``
-Timing models  ``lib/cbf_top_{SS,TT,FF}.lib``    routed database and its extraction, mode func  ``handoff-views``
+Timing models  ``lib/cbf_top_{SS,TT,FF}.lib``    routed database, sign-off's SPEF, mode func    ``handoff-views``
 Netlists       ``verilog/cbf_top.v``,            routed database, taps, fill and decaps left    ``handoff-views``
                ``verilog/cbf_top_pg.v``          out, the second with supply connections
-Parasitics     ``spef/cbf_top_{SS,TT,FF}.spef``  the sign-off's own extraction, per corner      ``handoff``
+Parasitics     ``spef/cbf_top_{SS,TT,FF}.spef``  the sign-off's SPEF of the models, per corner  ``handoff``
 Constraints    ``sdc/cbf_{func,shift}_*.sdc``    the signed-off SDC, expanded, per corner       ``handoff-views``
 =============  ================================  =============================================  =================
 
 The LEF and the three timing models are also committed in ``views/``.
 Every whole sign-off run rebuilds them first and proves them equal to the
-committed copies, the timing models within 1%. The ASAP7 kit has one set
-of extraction rules, so the three SPEF files hold the same parasitics.
+committed copies, the timing models within 1%.
+
+The timing models, the SPEF and the signed-off timing rest on one
+extraction. Before the views are built, the sign-off command extracts
+the DEF that it will judge and times it at every corner. The models and
+the stand-alone SDC files are read on that SPEF, and the same SPEF is
+handed off. The whole sign-off run extracts the DEF again, and ``make
+handoff`` stops unless its SPEF equals the views' in every line but the
+date. The ASAP7 kit has one set of extraction rules, so the three SPEF
+files hold the same parasitics.
 
 Each timing model is written in a session of its own corner, from the
 functional constraints without ``set_driving_cell``, so that no driver is
 counted into the arcs. It has setup and hold at every input against
 ``clk`` or ``hclk``, clock-to-output at every output, the insertion delay
 of both clock pins, pin capacitances, area and leakage. Mode ``shift`` has
-no model. The models agree with the flat timing of the same database within
-0.7 ps (run record "Hand-off views").
+no model.
+
+The area of each model is the footprint of the block, 192.348 x 129.330
+um = 24,876.4 um2, because a top level counts a hard block by its
+Liberty area. The placed cell area without fill, which the model writer
+gives, is 17,170.4 um2.
+
+1.1 Agreement of the models
+---------------------------
+
+Each model was held to two flat timings of the same database, SPEF and
+constraints: that of the session that wrote it, and that of OpenROAD, the
+sign-off's timer. All of them, and the sign-off's own timing, read one
+SPEF (SHA-256 ``1fbf1f68...bcc1aade`` without its date line, at every
+corner). OpenROAD's slack equalled the sign-off's within 0.001 ps at
+every one of the 62,293 endpoints of each corner, so its figures stand
+for the sign-off's. The largest differences over the 48
+bus figures of each corner in the trial run on the 1.0 RTL are given
+below (run record "Hand-off views" has every bus).
+
+======  ==================  ======================  ===================================
+Corner  Model - flat (ps)   Model - sign-off (ps)   Figure
+======  ==================  ======================  ===================================
+SS      +0.9                +0.9                    ``scan_out`` (clk), clock to output
+TT      +0.5                +0.5                    ``ahb_hsize`` setup
+FF      +0.3                +0.3                    ``ahb_hsize`` setup
+======  ==================  ======================  ===================================
+
+No figure of a model is optimistic against the sign-off by more than
+0.1 ps. The release 1.0 models, built on the router's extraction and
+timed by the router's defaults, were up to 5.2 ps optimistic
+(``m_axis_tlast`` early output at SS) and 16.7 ps pessimistic
+(``s_axis_tvalid`` hold at SS) against the same sign-off figures.
 
 2 Outline and pins
 ==================
@@ -130,28 +173,30 @@ section 7.1. Every crossing between them is inside the block.
 
 Each clock has its own tree. The insertion delay is the late arrival at the
 register clock pins, derates included, from an ideal edge at the block's
-clock pin, and the skew is the spread of those arrivals. The figures of run
-release-1.0 follow.
+clock pin, and the skew is the spread of those arrivals. The figures below
+were read in the sessions that wrote the timing models, on the sign-off's
+extraction, in the trial run on the 1.0 RTL.
 
 ======  ======  =================  =========  ===================
 Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
 ======  ======  =================  =========  ===================
-clk     SS      172.6 to 191.7     19.1       102.9 to 105.2
-clk     TT      132.6 to 146.9     14.3       80.2 to 84.0
-clk     FF      109.1 to 123.7     14.6       68.2 to 73.0
-hclk    SS      45.2 to 45.9       0.7
+clk     SS      174.0 to 192.0     18.1       104.3 to 109.3
+clk     TT      134.2 to 148.2     14.0       81.6 to 87.9
+clk     FF      110.7 to 125.1     14.4       69.6 to 76.8
+hclk    SS      45.1 to 45.8       0.7
 hclk    TT      35.0 to 35.7       0.7
-hclk    FF      29.8 to 30.6       0.7
+hclk    FF      29.8 to 30.6       0.8
 ======  ======  =================  =========  ===================
 
 With the ``BUFx4_ASAP7_75t_R`` driver of the constraints at the clock pins
 the SS insertion is 215.8 ps for ``clk`` and 53.7 ps for ``hclk``
-(own clock tree check). The SRAM
+(own clock tree check, run release-1.0). The SRAM
 clock pins lead the registers by about 80 ps at SS on purpose, so that the
 SRAM inputs meet their 50 ps hold by skew. The timing models give the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 clock pin. The top-level tree must balance to those figures, not to zero.
-The clock pins load ``clk`` with 10.1 fF and ``hclk`` with 3.1 fF at SS.
+The clock pins load ``clk`` with 9.9 fF and ``hclk`` with 1.7 fF at SS in
+the timing models (trial run on the 1.0 RTL).
 
 5 Resets
 ========
@@ -281,13 +326,18 @@ The following limits apply to the views and to the sign-off behind them:
 - The timing models leave out mode ``shift`` and write five crossing
   paths (``rst_n`` to clk, ``hresetn`` to clk, ``scan_en`` to hclk) as
   plain checks, which the top must bound or disable.
-- The models are built from the router's extraction. Against the
-  sign-off's extraction they are up to 8.9 ps pessimistic on setup and
-  4.8 ps optimistic on hold at an input (run handoff1), so hold at the
-  block's inputs should keep 5 ps of margin.
-- The model's area is the placed cell area without fill (17,175.6 um2),
-  and its leakage the block total at the corner (1.19 mW at SS, 0.83 mW at
-  TT, 0.81 mW at FF, run release-1.0).
+- The models agree with the sign-off's timing within 0.9 ps (section
+  1.1). The release 1.0 models in ``v1.0`` were built on the router's
+  extraction and are up to 5.2 ps optimistic against it, so a top level
+  that still reads them should keep 6 ps of margin on hold at the
+  block's ports.
+- The model's area is the footprint (24,876.4 um2), not the placed cell
+  area, and its leakage is the block total at the corner (1.19 mW at SS,
+  0.83 mW at TT, 0.81 mW at FF, trial run on the 1.0 RTL).
+- The stand-alone SDC files name, for ``clk``, another register near the
+  mean arrival than the sign-off picks. Its late arrival differs from
+  that of the sign-off's register by at most 1.0 ps (trial run on the
+  1.0 RTL).
 
 10 Deviations from the requirements
 ===================================

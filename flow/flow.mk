@@ -11,7 +11,7 @@ include tools/tools.mk
 
 # The flow builds the released design, K = 2; SLOTS serves simulation only
 ifneq ($(or $(SLOTS),2),2)
-ifneq ($(filter synth floorplan place cts route final gds signoff% handoff% views equivalence ci,$(MAKECMDGOALS)),)
+ifneq ($(filter synth floorplan place cts route final gds signoff% handoff% views equivalence equivalence-final ci,$(MAKECMDGOALS)),)
 $(error SLOTS=$(SLOTS) applies to simulation targets; the flow builds K = 2)
 endif
 endif
@@ -202,7 +202,7 @@ $(RESULTS)/6_final.gds: $(DEFS)/6_final.def
 # Own checks of the placed design
 # ==================================================================
 
-.PHONY: equivalence check-design-test check-floorplan check-floorplan-test utilization vt-share
+.PHONY: equivalence equivalence-final check-design-test check-floorplan check-floorplan-test utilization vt-share
 
 # The design check must reject constraints that name a port the design
 # lacks and leave the MAC stream outputs without a delay.
@@ -222,7 +222,16 @@ equivalence: $(DEFS)/3_place.def
 	CBF_DB=$(abspath $(RESULTS))/3_place.odb CBF_NETLIST=$(abspath $(EQUIV_DIR))/placed.v \
 	    $(PNR_EXE) -no_init -exit flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
-	$(call run_equivalence,$(EQUIV_DIR)/placed.v)
+	$(call run_equivalence,$(EQUIV_DIR)/placed.v,$(EQUIV_DIR))
+
+# The same proof on the netlist of the final layout, with its clock
+# trees, hold buffers and ECO changes
+equivalence-final: $(DEFS)/6_final.def
+	mkdir -p $(EQUIV_FINAL_DIR)
+	CBF_DB=$(abspath $(RESULTS))/6_final.odb CBF_NETLIST=$(abspath $(EQUIV_FINAL_DIR))/final.v \
+	    $(PNR_EXE) -no_init -exit flow/write_netlist.tcl > $(EQUIV_FINAL_DIR)/write_netlist.log 2>&1 \
+	    || { tail -20 $(EQUIV_FINAL_DIR)/write_netlist.log; exit 1; }
+	$(call run_equivalence,$(EQUIV_FINAL_DIR)/final.v,$(EQUIV_FINAL_DIR))
 
 CHECK_FLOORPLAN = CBF_FLOW_CONFIG=$(FLOW_CONFIG) CBF_CORE_FILE=$(CORE_FILE) \
                   $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl

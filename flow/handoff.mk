@@ -12,8 +12,29 @@ HANDOFF_MODES   = func shift
 # The views come from the database that the sign-off judges, through
 # the DEF and GDS written beside it.
 HANDOFF_DB     = $(RESULTS)/6_final.odb
-HANDOFF_SPEF   = $(RESULTS)/6_final.spef
 HANDOFF_JUDGED = $(DEFS)/6_final.def $(RESULTS)/6_final.gds
+
+# ==================================================================
+# Sign-off extraction
+# ==================================================================
+
+# The timing models, the SDC files and the SPEF handed off all rest on
+# one extraction, the sign-off command's own, of the DEF that it judges.
+# The router's SPEF puts about 9% more capacitance on the nets. The same
+# run times the block, and handoff-compare holds the models to it.
+HANDOFF_RC        = $(HANDOFF)/signoff-parasitics
+HANDOFF_RC_REPORT = $(HANDOFF_RC)/report.json
+handoff_spef      = $(HANDOFF_RC)/parasitics/$(1).spef
+
+# A run of some checks ends PARTIAL, or FAIL where the slack fails, so
+# its exit status is not used. Its extraction check must pass on this
+# DEF, with a SPEF and the timing of mode func at every corner.
+$(HANDOFF_RC_REPORT): $(DEFS)/6_final.def $(FUNC_SDC) constraints/cbf_shift.sdc signoff/cbf.toml
+	mkdir -p $(HANDOFF)
+	signoff run signoff/cbf.toml --only parasitics,slack -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) \
+	    -j $(SIGNOFF_CORES) --out $(HANDOFF_RC) > $(HANDOFF)/signoff-parasitics.log 2>&1; \
+	    grep -E '^(PASS|FAIL|SIGNOFF)' $(HANDOFF)/signoff-parasitics.log
+	$(PYTHON) scripts/handoff.py extraction --folder $(HANDOFF_RC) --corners $(HANDOFF_CORNERS) -- $(DEFS)/6_final.def
 
 # ==================================================================
 # Libraries by corner
@@ -44,11 +65,12 @@ HANDOFF_VIEWS   = $(HANDOFF_LEF) $(HANDOFF)/lef/check.log $(HANDOFF_LIBERTY) $(H
 
 handoff-views: $(HANDOFF_VIEWS)
 
-# One timing session: $(1) corner, $(2) SDC, $(3) log, $(4) outputs
+# One timing session a corner, so that no corner's figures leak into
+# another's view: $(1) corner, $(2) SDC, $(3) log, $(4) outputs
 define handoff_timing
 	mkdir -p $(dir $(3)) $(dir $@)
 	CBF_CORNER=$(1) CBF_LIBS="$(call handoff_libs,$(1))" CBF_DB=$(abspath $(HANDOFF_DB)) \
-	CBF_SPEF=$(abspath $(HANDOFF_SPEF)) CBF_SDC=$(2) $(4) \
+	CBF_SPEF=$(abspath $(call handoff_spef,$(1))) CBF_SDC=$(2) CBF_TIMER=$(PNR_VIEW_TIMER) $(4) \
 	    $(call run_layout_script,flow/handoff_timing.tcl,$(3))
 	grep '^handoff:' $(3)
 endef
@@ -70,14 +92,14 @@ $(HANDOFF_WORK)/cbf_func_model.sdc: $(FUNC_SDC)
 	mkdir -p $(dir $@)
 	grep -v 'set_driving_cell' $< > $@
 
-$(HANDOFF)/lib/cbf_top_%.lib: $(HANDOFF_JUDGED) $(HANDOFF_WORK)/cbf_func_model.sdc flow/handoff_timing.tcl
+$(HANDOFF)/lib/cbf_top_%.lib: $(HANDOFF_JUDGED) $(HANDOFF_RC_REPORT) $(HANDOFF_WORK)/cbf_func_model.sdc flow/handoff_timing.tcl
 	$(call handoff_timing,$*,$(abspath $(HANDOFF_WORK))/cbf_func_model.sdc,$(HANDOFF_WORK)/model_$*.log, \
 	    CBF_MODEL=$(abspath $@) CBF_FLAT=$(abspath $(HANDOFF_WORK))/flat_$*.tsv)
 
-$(HANDOFF)/sdc/cbf_func_%.sdc: $(HANDOFF_JUDGED) constraints/cbf_func.sdc flow/handoff_timing.tcl
+$(HANDOFF)/sdc/cbf_func_%.sdc: $(HANDOFF_JUDGED) $(HANDOFF_RC_REPORT) constraints/cbf_func.sdc flow/handoff_timing.tcl
 	$(call handoff_timing,$*,$(abspath constraints/cbf_func.sdc),$(HANDOFF_WORK)/sdc_func_$*.log,CBF_SDC_OUT=$(abspath $@))
 
-$(HANDOFF)/sdc/cbf_shift_%.sdc: $(HANDOFF_JUDGED) constraints/cbf_shift.sdc flow/handoff_timing.tcl
+$(HANDOFF)/sdc/cbf_shift_%.sdc: $(HANDOFF_JUDGED) $(HANDOFF_RC_REPORT) constraints/cbf_shift.sdc flow/handoff_timing.tcl
 	$(call handoff_timing,$*,$(abspath constraints/cbf_shift.sdc),$(HANDOFF_WORK)/sdc_shift_$*.log,CBF_SDC_OUT=$(abspath $@))
 
 # The views are rebuilt before every sign-off run, which compares them
@@ -88,15 +110,18 @@ signoff: handoff-views
 # Package of the signed-off run
 # ==================================================================
 
-# Only a layout that the last whole sign-off run passed is handed off.
-# The SPEF of each timing corner is the sign-off's own extraction.
+# Only a layout that the last whole sign-off run passed is handed off,
+# and only if that run extracted the same parasitics as the views' run.
+# The SPEF handed off is the one that the models were built from.
+HANDOFF_GATE = --report $(HANDOFF_REPORT) --extraction $(HANDOFF_RC) --corners $(HANDOFF_CORNERS) -- $(HANDOFF_JUDGED)
+
 handoff: handoff-views
-	$(PYTHON) scripts/handoff.py check --report $(HANDOFF_REPORT) $(HANDOFF_JUDGED)
+	$(PYTHON) scripts/handoff.py check $(HANDOFF_GATE)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/spef
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/gds/cbf_top.gds
 	cd $(HANDOFF)/gds && sha256sum cbf_top.gds > cbf_top.gds.sha256
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF)/spef/cbf_top_$(corner).spef &&) true
-	$(PYTHON) scripts/handoff.py manifest --report $(HANDOFF_REPORT) --folder $(HANDOFF) $(HANDOFF_JUDGED)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$(corner)) $(HANDOFF)/spef/cbf_top_$(corner).spef &&) true
+	$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --skip work --skip $(notdir $(HANDOFF_RC)) $(HANDOFF_GATE)
 
 # Commit-ready copies of the LEF and the timing models
 views: $(HANDOFF_LEF) $(HANDOFF)/lef/check.log $(HANDOFF_LIBERTY)
@@ -107,21 +132,44 @@ views: $(HANDOFF_LEF) $(HANDOFF)/lef/check.log $(HANDOFF_LIBERTY)
 # Models against flat timing
 # ==================================================================
 
-# The flat figures are read twice: with the parasitics that the models
-# were built from, and with the sign-off's own extraction.
-$(HANDOFF_WORK)/flat_signoff_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_WORK)/cbf_func_model.sdc flow/handoff_timing.tcl
-	$(call handoff_timing,$*,$(abspath $(HANDOFF_WORK))/cbf_func_model.sdc,$(HANDOFF_WORK)/flat_signoff_$*.log, \
-	    CBF_SPEF=$(abspath $<) CBF_FLAT=$(abspath $@))
+# The flat port figures come from the model's own session, and again
+# from OpenROAD, the sign-off's timer, on the judged DEF. The router's
+# timer reads an output delay against its -reference_pin differently
+# (run record "Hand-off views"), so it cannot stand for the sign-off.
+# OpenROAD's slack at every endpoint, with the constraints as signed
+# off, must equal the sign-off's own: $(1) corner, $(2) SDC, $(3) log,
+# $(4) outputs.
+define handoff_signoff_timing
+	mkdir -p $(dir $(3)) $(dir $@)
+	CBF_CORNER=$(1) CBF_LIBS="$(call handoff_libs,$(1))" CBF_DEF=$(abspath $(DEFS))/6_final.def \
+	CBF_SPEF=$(abspath $(call handoff_spef,$(1))) CBF_SDC=$(2) FLOW_HOME=$(FLOW_HOME) $(4) \
+	    openroad -no_init -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl > $(3) 2>&1 \
+	    || { tail -30 $(3); exit 1; }
+	grep '^handoff:' $(3)
+endef
+
+$(HANDOFF_WORK)/flat_signoff_%.tsv: $(HANDOFF_RC_REPORT) $(HANDOFF_WORK)/cbf_func_model.sdc flow/handoff_timing.tcl
+	$(call handoff_signoff_timing,$*,$(abspath $(HANDOFF_WORK))/cbf_func_model.sdc,$(HANDOFF_WORK)/flat_signoff_$*.log, \
+	    CBF_FLAT=$(abspath $@))
+
+$(HANDOFF_WORK)/slack_signoff_%.tsv: $(HANDOFF_RC_REPORT) constraints/cbf_func.sdc flow/handoff_timing.tcl
+	$(call handoff_signoff_timing,$*,$(abspath constraints/cbf_func.sdc),$(HANDOFF_WORK)/slack_signoff_$*.log, \
+	    CBF_SLACK=$(abspath $@))
 
 # The model keeps these crossings as plain checks, because it drops the
 # exceptions on them. The flat timing bounds them by set_max_delay alone.
 HANDOFF_CROSSINGS = rst_n:clk hresetn:clk scan_en:hclk
 
-handoff-compare: $(HANDOFF_LIBERTY) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_signoff_$(corner).tsv)
+HANDOFF_SIGNOFF_FLAT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_signoff_$(corner).tsv \
+                           $(HANDOFF_WORK)/slack_signoff_$(corner).tsv)
+
+handoff-compare: $(HANDOFF_LIBERTY) $(HANDOFF_SIGNOFF_FLAT)
 	@failed=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(PYTHON) scripts/handoff.py compare --corner $$corner --model $(HANDOFF)/lib/cbf_top_$$corner.lib \
 	        --flat $(HANDOFF_WORK)/flat_$$corner.tsv --signoff-flat $(HANDOFF_WORK)/flat_signoff_$$corner.tsv \
+	        --signoff-slack $(HANDOFF_WORK)/slack_signoff_$$corner.tsv \
+	        --signoff-timing $(HANDOFF_RC)/timing/func/$$corner/sta.tsv \
 	        $(foreach crossing,$(HANDOFF_CROSSINGS),--crossing $(crossing)) || failed=1; \
 	done; \
 	exit $$failed
@@ -132,26 +180,69 @@ handoff-compare: $(HANDOFF_LIBERTY) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOF
 
 HANDOFF_TEST = build/handoff_test
 
-# The gate must refuse a missing report, a report that did not pass and
-# a report of another DEF, and the LEF check a pin that went missing.
-handoff-test: $(HANDOFF_LEF)
+# The gate must refuse a missing report, a report that did not pass, a
+# report of another DEF and a judged extraction that differs from the
+# views' own, and it must pass the views' extraction itself. The views'
+# extraction must be refused if it is of another DEF or did not pass,
+# and the LEF check a pin that went missing. The reports are doctored
+# copies of the views' extraction run.
+handoff-test: $(HANDOFF_LEF) $(HANDOFF_RC_REPORT)
 	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
-	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/none.json $(HANDOFF_JUDGED) \
+	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/none.json -- $(HANDOFF_JUDGED) \
 	    > $(HANDOFF_TEST)/missing.log
 	grep -x 'handoff: FAIL no sign-off report at $(HANDOFF_TEST)/none.json' $(HANDOFF_TEST)/missing.log
-	test -f $(HANDOFF_REPORT) || { echo "handoff-test: needs a report of a run with --only"; exit 1; }
-	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["verdict"] = "PARTIAL"; \
-	    json.dump(r, open(sys.argv[2], "w"))' $(HANDOFF_REPORT) $(HANDOFF_TEST)/partial.json
-	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/partial.json $(HANDOFF_JUDGED) \
+	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_RC_REPORT) -- $(HANDOFF_JUDGED) \
 	    > $(HANDOFF_TEST)/partial.log
 	grep -x 'handoff: FAIL verdict is PARTIAL, not PASS' $(HANDOFF_TEST)/partial.log
-	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["verdict"] = "PASS"; \
+	grep -x 'handoff: FAIL $(RESULTS)/6_final.gds is not among the judged inputs' $(HANDOFF_TEST)/partial.log
+
+# A passing report of this layout, beside a copy of the views' SPEF
+	mkdir -p $(HANDOFF_TEST)/passed/parasitics $(HANDOFF_TEST)/changed/parasitics
+	$(PYTHON) -c 'import json, sys, hashlib; r = json.load(open(sys.argv[1])); r["verdict"] = "PASS"; \
+	    r["inputs"][sys.argv[3]] = hashlib.sha256(open(sys.argv[3], "rb").read()).hexdigest(); \
+	    json.dump(r, open(sys.argv[2], "w"))' $(HANDOFF_RC_REPORT) $(HANDOFF_TEST)/passed/report.json $(RESULTS)/6_final.gds
+	$(foreach corner,$(HANDOFF_CORNERS),sed '3s/.*/*DATE "another day"/' $(call handoff_spef,$(corner)) \
+	    > $(HANDOFF_TEST)/passed/parasitics/$(corner).spef &&) true
+	$(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/passed/report.json --extraction $(HANDOFF_RC) \
+	    --corners $(HANDOFF_CORNERS) -- $(HANDOFF_JUDGED) > $(HANDOFF_TEST)/passed.log
+	grep -x 'handoff: sign-off PASS on $(DEFS)/6_final.def, $(RESULTS)/6_final.gds' $(HANDOFF_TEST)/passed.log
+
+# The same with one capacitance of the SS extraction changed
+	cp $(HANDOFF_TEST)/passed/report.json $(HANDOFF_TEST)/changed/report.json
+	$(foreach corner,$(filter-out SS,$(HANDOFF_CORNERS)),ln -s $(abspath $(HANDOFF_TEST))/passed/parasitics/$(corner).spef \
+	    $(HANDOFF_TEST)/changed/parasitics/$(corner).spef &&) true
+	awk '/^\*CAP/ { capacitances = 1 } capacitances && !done && /^1 / { $$NF = $$NF * 2; done = 1 } { print }' \
+	    $(HANDOFF_TEST)/passed/parasitics/SS.spef > $(HANDOFF_TEST)/changed/parasitics/SS.spef
+	! cmp -s $(HANDOFF_TEST)/passed/parasitics/SS.spef $(HANDOFF_TEST)/changed/parasitics/SS.spef
+	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/changed/report.json --extraction $(HANDOFF_RC) \
+	    --corners $(HANDOFF_CORNERS) -- $(HANDOFF_JUDGED) > $(HANDOFF_TEST)/changed.log
+	grep -x 'handoff: FAIL SS.spef of the views differs from the extraction that was judged' $(HANDOFF_TEST)/changed.log
+	! grep -q 'FAIL [TF][TF].spef' $(HANDOFF_TEST)/changed.log
+
+# A passing report of another DEF
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	    r["inputs"][sys.argv[3]] = "0" * 64; json.dump(r, open(sys.argv[2], "w"))' \
-	    $(HANDOFF_REPORT) $(HANDOFF_TEST)/other_def.json $(DEFS)/6_final.def
-	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/other_def.json $(HANDOFF_JUDGED) \
+	    $(HANDOFF_TEST)/passed/report.json $(HANDOFF_TEST)/other_def.json $(DEFS)/6_final.def
+	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/other_def.json -- $(HANDOFF_JUDGED) \
 	    > $(HANDOFF_TEST)/other_def.log
 	grep -x 'handoff: FAIL $(DEFS)/6_final.def differs from the file that was judged' $(HANDOFF_TEST)/other_def.log
 	! grep -q 'verdict is' $(HANDOFF_TEST)/other_def.log
+
+# An extraction run of another DEF, and one whose extraction failed
+	mkdir -p $(HANDOFF_TEST)/other_rc $(HANDOFF_TEST)/failed_rc
+	$(foreach folder,other_rc failed_rc,ln -s $(abspath $(HANDOFF_RC))/parasitics $(abspath $(HANDOFF_RC))/timing \
+	    $(HANDOFF_TEST)/$(folder)/ &&) true
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["inputs"][sys.argv[3]] = "0" * 64; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(HANDOFF_RC_REPORT) $(HANDOFF_TEST)/other_rc/report.json $(DEFS)/6_final.def
+	! $(PYTHON) scripts/handoff.py extraction --folder $(HANDOFF_TEST)/other_rc --corners $(HANDOFF_CORNERS) \
+	    -- $(DEFS)/6_final.def > $(HANDOFF_TEST)/other_rc.log
+	grep -x 'handoff: FAIL $(DEFS)/6_final.def differs from the file that was judged' $(HANDOFF_TEST)/other_rc.log
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["checks"]["parasitics"]["status"] = "fail"; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(HANDOFF_RC_REPORT) $(HANDOFF_TEST)/failed_rc/report.json
+	! $(PYTHON) scripts/handoff.py extraction --folder $(HANDOFF_TEST)/failed_rc --corners $(HANDOFF_CORNERS) \
+	    -- $(DEFS)/6_final.def > $(HANDOFF_TEST)/failed_rc.log
+	grep -x 'handoff: FAIL extraction check is fail, not pass, in $(HANDOFF_TEST)/failed_rc' $(HANDOFF_TEST)/failed_rc.log
+
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_LEF) \
 	    > $(HANDOFF_TEST)/no_irq.lef
 	! CBF_DB=$(abspath $(HANDOFF_DB)) CBF_LEF=$(abspath $(HANDOFF_TEST))/no_irq.lef \

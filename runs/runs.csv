@@ -15,3 +15,4 @@ handoff1-signoff,b7ba389,signoff,2,22.8,0.0,9.5,0,0,8637.1,56351,whole sign-off 
 trial-release,59c964d,signoff,2,28.0,0.0,8.6,0,0,8631.6,56064,signoff --release on the lone end queue before the ECO stage and the new bench runs; SIGNOFF PASS with 29 checks; the release bars added no failure
 release-1.0,d8c3f4a,signoff,2,28.0,0.0,9.9,0,0,8631.9,56066,make signoff-release and make handoff from a clean checkout at 4 threads; SIGNOFF PASS at the release bars with 30 checks; own checks 6 passed; 18 hand-off files
 release-1.0-record,d8c3f4a,signoff,2,28.0,0.0,9.9,0,0,8631.9,56066,whole sign-off with --record on the database of release-1.0 (the command records no release run); SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv
+handoff-trial,6d1c202,handoff,2,28.0,0.0,9.9,,,,56066,trial run on the 1.0 RTL for the hand-off views; flow from an empty build folder at 4 threads gave the release-1.0 final DEF; sign-off parasitics and slack only (PASS); models from that extraction within 0.9 ps of the sign-off's timer; final netlist proved equal to the RTL (1533 of 1533 points); tree dirty

@@ -26,20 +26,19 @@ def sha256(path):
 # Sign-off gate
 # ==================================================================
 
-def gate(report, judged):
-    """Faults that bar a hand-off, empty when the report passes."""
+def read_report(report):
+    """The report's data, or the fault that stops its use."""
     path = pathlib.Path(report)
     if not path.is_file():
-        return [f"no sign-off report at {report}"]
+        return None, f"no sign-off report at {report}"
     try:
-        data = json.loads(path.read_text())
+        return json.loads(path.read_text()), None
     except ValueError as error:
-        return [f"{report} cannot be read: {error}"]
+        return None, f"{report} cannot be read: {error}"
+
+
+def judged_faults(inputs, judged):
     faults = []
-    verdict = data.get("verdict")
-    if verdict != "PASS":
-        faults.append(f"verdict is {verdict}, not PASS")
-    inputs = data.get("inputs", {})
     for name in judged:
         if name not in inputs:
             faults.append(f"{name} is not among the judged inputs")
@@ -50,8 +49,70 @@ def gate(report, judged):
     return faults
 
 
+def spef_sum(path):
+    """SHA-256 of a SPEF without its date line."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for line in stream:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
+
+
+def extraction_faults(folder, corners, judged):
+    """Faults of the sign-off run that extracted the views' parasitics."""
+    data, fault = read_report(pathlib.Path(folder) / "report.json")
+    if fault:
+        return [fault]
+    faults = []
+    status = data.get("checks", {}).get("parasitics", {}).get("status")
+    if status != "pass":
+        faults.append(f"extraction check is {status}, not pass, in {folder}")
+    inputs = data.get("inputs", {})
+    faults += judged_faults(inputs, [name for name in judged if name.endswith(".def")])
+    for corner in corners:
+        if not (pathlib.Path(folder) / "parasitics" / f"{corner}.spef").is_file():
+            faults.append(f"no {corner}.spef in {folder}/parasitics")
+        if not (pathlib.Path(folder) / "timing" / "func" / corner / "sta.tsv").is_file():
+            faults.append(f"no timing of mode func at {corner} in {folder}")
+    return faults
+
+
+def gate(report, judged, extraction=None, corners=()):
+    """Faults that bar a hand-off, empty when the report passes."""
+    data, fault = read_report(report)
+    if fault:
+        return [fault]
+    faults = []
+    verdict = data.get("verdict")
+    if verdict != "PASS":
+        faults.append(f"verdict is {verdict}, not PASS")
+    faults += judged_faults(data.get("inputs", {}), judged)
+    if extraction:
+        faults += extraction_faults(extraction, corners, judged)
+        judged_rc = pathlib.Path(report).parent / "parasitics"
+        for corner in corners:
+            views = pathlib.Path(extraction) / "parasitics" / f"{corner}.spef"
+            signed = judged_rc / f"{corner}.spef"
+            if not signed.is_file():
+                faults.append(f"no {corner}.spef in {judged_rc}")
+            elif views.is_file() and spef_sum(views) != spef_sum(signed):
+                faults.append(f"{corner}.spef of the views differs from the extraction that was judged")
+    return faults
+
+
+def extraction(args):
+    faults = extraction_faults(args.folder, args.corners, args.judged)
+    for fault in faults:
+        print(f"handoff: FAIL {fault}")
+    if faults:
+        return 1
+    print(f"handoff: sign-off extraction of {', '.join(args.judged)} at {' '.join(args.corners)} in {args.folder}")
+    return 0
+
+
 def check(args):
-    faults = gate(args.report, args.judged)
+    faults = gate(args.report, args.judged, args.extraction, args.corners)
     for fault in faults:
         print(f"handoff: FAIL {fault}")
     if faults:
@@ -65,7 +126,7 @@ def check(args):
 # ==================================================================
 
 def manifest(args):
-    faults = gate(args.report, args.judged)
+    faults = gate(args.report, args.judged, args.extraction, args.corners)
     if faults:
         for fault in faults:
             print(f"handoff: FAIL {fault}")
@@ -76,11 +137,15 @@ def manifest(args):
                            capture_output=True, text=True, check=True).stdout.strip()
     root = pathlib.Path(args.folder)
     out = root / "MANIFEST"
-    files = sorted(path for path in root.rglob("*") if path.is_file() and path != out and args.skip not in path.parts)
+    skipped = [root / name for name in args.skip]
+    files = sorted(path for path in root.rglob("*")
+                   if path.is_file() and path != out and not any(folder in path.parents for folder in skipped))
     lines = [
         f"commit   {commit}{' (tree dirty)' if dirty else ' (tree clean)'}",
         f"signoff  SIGNOFF {report['verdict']} {report.get('name', '')} (signoff {report.get('version', '')}, {args.report})",
     ]
+    if args.extraction:
+        lines.append(f"spef     models and SPEF from the sign-off extraction in {args.extraction}, equal to the judged one")
     lines += [f"judged   {sha256(name)}  {name}" for name in args.judged]
     lines.append("")
     lines += [f"{sha256(path)}  {path.relative_to(root)}" for path in files]
@@ -215,11 +280,15 @@ def flat_figures(path):
     return found
 
 
+def bus(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
 def by_bus(figures):
     """Worst figure of each bus: the latest requirement, the latest and the earliest output."""
     worst = {}
     for (port, clock, kind), value in figures.items():
-        key = (re.sub(r"\[\d+\]$", "", port), clock, kind)
+        key = (bus(port), clock, kind)
         pick = min if kind == "output_min" else max
         worst[key] = pick(worst[key], value) if key in worst else value
     return worst
@@ -229,40 +298,82 @@ NAMES = {"setup": "setup", "hold": "hold", "output_max": "clock to output, max",
 ORDER = ["setup", "hold", "output_max", "output_min"]
 
 
+def flat_slack(path):
+    """{(side, endpoint): ps}, the slack of the worst path at each endpoint."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("side\t"):
+        raise ValueError(f"{path} has no header line")
+    found = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ValueError(f"{path}:{number} has {len(fields)} fields, not 4")
+        side, end, _, value = fields
+        found[(side, end)] = min(found.get((side, end), float("inf")), float(value))
+    return found
+
+
+def signoff_slack(path):
+    """{(side, endpoint): (startpoint, check, ps)} of the sign-off's timing facts, which are in ns."""
+    found = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) != 7:
+                raise ValueError(f"{path}:{number} is a slack line of {len(fields)} fields, not 7")
+            _, side, check, _, value, end, start = fields
+            entry = (start, check, float(value) * 1000.0)
+            if (side, end) not in found or entry[2] < found[(side, end)][2]:
+                found[(side, end)] = entry
+    if not found:
+        raise ValueError(f"{path} holds no slack")
+    return found
+
+
 def compare(args):
     model = by_bus(model_figures(args.model, args.load))
     flat = by_bus(flat_figures(args.flat))
-    extra = by_bus(flat_figures(args.signoff_flat)) if args.signoff_flat else {}
+    signoff = by_bus(flat_figures(args.signoff_flat))
     crossings = {tuple(item.split(":")) for item in args.crossing}
-    keys = sorted(set(model) | set(flat), key=lambda key: (ORDER.index(key[2]), key[1], key[0]))
-    header = ["Bus", "Clock", "Figure", "Flat (ps)", "Model (ps)", "Difference (ps)"]
-    if extra:
-        header += ["Flat, sign-off RC (ps)", "Model - that (ps)"]
+    keys = sorted(set(model) | set(flat) | set(signoff), key=lambda key: (ORDER.index(key[2]), key[1], key[0]))
+    header = ["Bus", "Clock", "Figure", "Flat (ps)", "Model (ps)", "Model - flat (ps)",
+              "Sign-off (ps)", "Model - sign-off (ps)"]
     rows, over, lost, crossed = [], 0, 0, 0
     for key in keys:
-        flat_value, model_value = flat.get(key), model.get(key)
-        row = [key[0], key[1], NAMES[key[2]],
-               "missing" if flat_value is None else f"{flat_value:.1f}",
-               "missing" if model_value is None else f"{model_value:.1f}"]
-        if flat_value is None and (key[0], key[1]) in crossings:
-            row[3] = "crossing"
-            row.append("")
+        values = [flat.get(key), model.get(key), signoff.get(key)]
+        cells = ["missing" if value is None else f"{value:.1f}" for value in values]
+        row = [key[0], key[1], NAMES[key[2]], cells[0], cells[1], "", cells[2], ""]
+        if values[0] is None and values[2] is None and (key[0], key[1]) in crossings:
+            row[3] = row[6] = "crossing"
             crossed += 1
-        elif flat_value is None or model_value is None:
-            row.append("")
+        elif None in values:
             lost += 1
         else:
-            difference = model_value - flat_value
-            over += abs(difference) > args.limit
-            row.append(f"{difference:+.1f}" + (" *" if abs(difference) > args.limit else ""))
-        if extra:
-            other = extra.get(key)
-            row += ["missing", ""] if other is None else \
-                [f"{other:.1f}", "" if model_value is None else f"{model_value - other:+.1f}"]
+            beyond = False
+            for column, other in ((5, values[0]), (7, values[2])):
+                difference = values[1] - other
+                beyond |= abs(difference) > args.limit
+                row[column] = f"{difference:+.1f}" + (" *" if abs(difference) > args.limit else "")
+            over += beyond
         rows.append(row)
+
+    # The sign-off's timer must reproduce the sign-off's own slack at
+    # every endpoint, or its figures do not stand for the sign-off's.
+    timer = flat_slack(args.signoff_slack)
+    facts = signoff_slack(args.signoff_timing)
+    absent = [key for key in facts if key not in timer]
+    extra = [key for key in timer if key not in facts]
+    differences = sorted(((facts[key][2] - timer[key], key) for key in facts if key in timer),
+                         key=lambda item: abs(item[0]))
+    worst = differences[-1] if differences else (0.0, ("", ""))
+    disagree = sum(abs(difference) > args.agree for difference, _ in differences)
+
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
-    print(f"{args.corner}: model {pathlib.Path(args.model).name} against flat timing, load {args.load} fF, ideal edges")
+    print(f"{args.corner}: model {pathlib.Path(args.model).name} against flat timing and the sign-off's timer,"
+          f" load {args.load} fF, ideal edges")
     print(rule)
     print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
     print(rule)
@@ -270,8 +381,11 @@ def compare(args):
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(rule)
     print(f"{args.corner}: {len(rows) - over - lost - crossed} within {args.limit} ps, {over} over,"
-          f" {lost} on one side only, {crossed} crossings in the model only")
-    return 0 if not over and not lost else 1
+          f" {lost} not on every side, {crossed} crossings in the model only")
+    print(f"{args.corner}: the sign-off's timer against the sign-off at {len(differences)} endpoints,"
+          f" worst difference {worst[0]:+.3f} ps ({' '.join(worst[1])}), {disagree} over {args.agree} ps,"
+          f" {len(absent)} not timed, {len(extra)} not in the sign-off")
+    return 0 if not (over or lost or disagree or absent or extra) else 1
 
 
 def main():
@@ -280,13 +394,23 @@ def main():
 
     gate_command = commands.add_parser("check", help="fail unless the sign-off report passed on these files")
     gate_command.add_argument("--report", required=True)
+    gate_command.add_argument("--extraction", help="run folder of the views' extraction, which must equal the judged one")
+    gate_command.add_argument("--corners", nargs="+", default=[])
     gate_command.add_argument("judged", nargs="+", help="files the sign-off must have judged")
     gate_command.set_defaults(run=check)
 
+    extraction_command = commands.add_parser("extraction", help="fail unless the views' extraction run is of these files")
+    extraction_command.add_argument("--folder", required=True)
+    extraction_command.add_argument("--corners", nargs="+", required=True)
+    extraction_command.add_argument("judged", nargs="+")
+    extraction_command.set_defaults(run=extraction)
+
     manifest_command = commands.add_parser("manifest", help="write FOLDER/MANIFEST")
     manifest_command.add_argument("--report", required=True)
+    manifest_command.add_argument("--extraction")
+    manifest_command.add_argument("--corners", nargs="+", default=[])
     manifest_command.add_argument("--folder", required=True)
-    manifest_command.add_argument("--skip", default="work", help="subfolder left out")
+    manifest_command.add_argument("--skip", action="append", default=[], help="subfolder left out")
     manifest_command.add_argument("judged", nargs="+")
     manifest_command.set_defaults(run=manifest)
 
@@ -294,7 +418,10 @@ def main():
     compare_command.add_argument("--corner", required=True)
     compare_command.add_argument("--model", required=True)
     compare_command.add_argument("--flat", required=True)
-    compare_command.add_argument("--signoff-flat")
+    compare_command.add_argument("--signoff-flat", required=True, help="port figures in the sign-off's timer")
+    compare_command.add_argument("--signoff-slack", required=True, help="slack at each endpoint in the sign-off's timer")
+    compare_command.add_argument("--signoff-timing", required=True, help="the sign-off's timing of the same extraction")
+    compare_command.add_argument("--agree", type=float, default=0.5, help="ps allowed between the two timings of the sign-off")
     compare_command.add_argument("--load", type=float, default=5.0)
     compare_command.add_argument("--limit", type=float, default=5.0)
     compare_command.add_argument("--crossing", action="append", default=[],
