@@ -910,11 +910,15 @@ drift of I cycles or more fails the run. The testbench prints the drift of each
 sounding with the group counts of the soundings that it spans.
 
 The span figure is free of the slot offsets only when both its ends lie in the
-same slot position. The workload's span of 746 groups meets this at K = 2. At
-K = 3 it does not, and the figure reads 323.18 (``make SLOTS=3 bench-runs``),
-so a loss of up to 612 cycles would pass the limit there. The tile check does
-not depend on the span, and the cases below make their spans a multiple of 12
-groups.
+same slot position, that is, when the number of groups in the span is a
+multiple of K. The span therefore ends on the latest full tile of the last
+timed sounding that makes it so, and on the last full tile where none does.
+The workload's span is 746 groups at K = 2 (486.00) and 714 groups at K = 3
+(324.00, ``make SLOTS=3 bench-runs`` at commit d0f5fd7). A tile is 16 groups,
+so at K = 2 and 4 a span of the wrong length cannot be mended this way, and at
+K = 3 a short last sounding may leave too few tiles (the ``empty_sounding``
+case reads 315.96). The tile check does not depend on the span, and the cases
+below make their spans a multiple of 12 groups.
 
 The runs ``+test=full_tiles`` (three 512-group soundings) and
 ``+test=tile_boundaries`` apply both checks to the boundaries of section 4.2.
