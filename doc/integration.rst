@@ -106,8 +106,12 @@ layers' preferred direction.
 -----------
 
 Signal pins are on the die edge, each a single rectangle of 0.024 x 0.084
-um on M4 or M5 or of 0.032 x 0.069 um on M6 or M7. Their place by edge in
-run release-1.0 is given below.
+um on M4 or M5 or of 0.032 x 0.070 um on M6 or M7. Every pin stays where
+release 1.0 put it. The floorplan places each pin from the pin plan, which
+is generated from the LEF of release 1.0, so the pins no longer follow the
+netlist. A pin on M6 or M7 reaches 1 nm further into the block than in
+release 1.0 (0.069 um then), because a pin is centred on the 1 nm grid, and
+it still covers the shape of release 1.0. The place by edge is given below.
 
 ======  ===============================================  ==========  =====================
 Edge    Pins                                             Layers      Span (um)

@@ -1152,7 +1152,9 @@ center of congestion, and their region is held below 65% local density.
 Utilization is measured overall and per region by the project's own script.
 Signals route on M1 to M7.
 
-The pins are placed by interface as follows.
+The pins are placed by interface as follows. From release 1.1 on, every pin
+is fixed at its position in the LEF of release 1.0 by a pin plan generated
+from that LEF, so that a new netlist moves no port under the top level.
 
 ======  ================================================================
 Edge    Pins

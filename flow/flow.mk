@@ -75,7 +75,7 @@ $(HASHES)/synth.sha: flow_always
 
 $(HASHES)/floorplan.sha: $(SYNTH_NETLIST) flow_always
 	$(call content_hash,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) flow/core_size.tcl flow/scan_swap.tcl \
-	    flow/pins.tcl flow/macros.tcl flow/pdn.tcl,$(FLOW_DONT_USE) $(ORFS_TOOL_VARS))
+	    flow/pins.tcl flow/pin_plan.tcl flow/macros.tcl flow/pdn.tcl,$(FLOW_DONT_USE) $(ORFS_TOOL_VARS))
 
 $(HASHES)/global_place.sha: $(HASHES)/floorplan.sha flow_always
 	$(call content_hash,$(HASHES)/floorplan.sha flow/scan_stitch.tcl,)

@@ -41,3 +41,7 @@ set_io_pin_constraint -pin_names [ports {ahb_* irq hclk hresetn}] -region top:$a
 
 # Scan, test, compute clock and reset, south below the register file
 set_io_pin_constraint -pin_names [ports {scan_* test_mode clk rst_n}] -region bottom:$center_left-$center_right
+
+# Pin positions of the released views, so that a new release keeps every
+# port where the top level already connects to it
+source [file join [file dirname [info script]] pin_plan.tcl]
