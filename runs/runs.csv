@@ -16,3 +16,10 @@ trial-release,59c964d,signoff,2,28.0,0.0,8.6,0,0,8631.6,56064,signoff --release 
 release-1.0,d8c3f4a,signoff,2,28.0,0.0,9.9,0,0,8631.9,56066,make signoff-release and make handoff from a clean checkout at 4 threads; SIGNOFF PASS at the release bars with 30 checks; own checks 6 passed; 18 hand-off files
 release-1.0-record,d8c3f4a,signoff,2,28.0,0.0,9.9,0,0,8631.9,56066,whole sign-off with --record on the database of release-1.0 (the command records no release run); SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv
 handoff-trial,6d1c202,handoff,2,28.0,0.0,9.9,,,,56066,trial run on the 1.0 RTL for the hand-off views; flow from an empty build folder at 4 threads gave the release-1.0 final DEF; sign-off parasitics and slack only (PASS); models from that extraction within 0.9 ps of the sign-off's timer; final netlist proved equal to the RTL (1533 of 1533 points); tree dirty
+dev1,d0f5fd7,signoff,2,18.5,0.0,9.8,,,,,sign-off slack and electrical checks only on the layout of the place release and Gram spare before the pins were fixed (PASS)
+func1,d0f5fd7,signoff,2,,,,,,,,sign-off design bench coverage and mutants on the new RTL with the testbench of release 1.0: 30 of 30 and 20 of 20 mutants; 99.1% lines 97.8% branches
+bench3,eee7743,signoff,2,,,,,,,,sign-off design and bench checks on the new testbench: twelve runs PASS in 32.5 s of Verilator
+pins1,b19f65d,signoff,2,14.8,0.0,9.8,,,,,sign-off slack and electrical checks on the layout with every pin fixed at its release-1.0 position (PASS); the same final DEF as release-1.1
+release-1.1,761598d,signoff,2,14.8,0.0,9.8,0,0,8855.4,57683,make signoff-release from a clean checkout at 4 threads; SIGNOFF FAIL with 29 passed and record failed (cell area and timed endpoints against the release-1.0 record); own checks 5 of 6 with clk insertion 318.5 ps over 300; make handoff not run
+cts-bufx12,761598d,cts,2,,,,,,,,tree step with BUFx12 tree buffers (CTS_ARGS): 7 levels and 223.9 to 317.8 ps against 8 levels and 230.3 to 316.5 ps; not kept
+cts-cluster32,761598d,cts,2,,,,,,,,tree step with 32 sinks per leaf cluster (CTS_ARGS): 6 levels and 210.0 to 291.0 ps; not kept

@@ -16,27 +16,34 @@ The picture is the placed design of the run named in the results table
 ## Results
 
 The table compares the targets with the measured figures of run
-release-1.0, which built commit d8c3f4a from a clean checkout (run record
+release-1.1, which built the current tree at commit 761598d from a clean
+checkout and did not pass (run record
+[runs/release_1_1.rst](runs/release_1_1.rst)), and with those of run
+release-1.0, which built the released commit d8c3f4a (run record
 [runs/release_1_0.rst](runs/release_1_0.rst)). Figures of other runs name
 their run.
 
-| Target | Measured | Run |
+| Target | release-1.1 (761598d, not passed) | release-1.0 (d8c3f4a, released) |
 |---|---|---|
-| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +28.0 ps, TNS 0 | release-1.0 |
-| Hold, 8 ps uncertainty, at every corner | worst +9.9 ps (FF) | release-1.0 |
-| Scan shift at 100 MHz, `shift` | setup WNS +5,534 ps, hold as `func` | release-1.0 |
-| Cycles per group x K at most 972 | 486.00 x 2 = 972.0, no margin (figure taken at one pipeline point) | release-1.0 (`test=workload`) |
-| About 48,000 placed cells, K nearest it | K = 2; 56,066 placed cells (K = 3 gave 60,713 at placement) | release-1.0; [K choice](runs/k_choice.rst) |
-| Starting utilization 56%, 3:2 | 56.0%, core 188.028 x 125.010 um; 59.0% routed, centre region 61.3% (limit 65%) | release-1.0 (`make checks`) |
-| Insertion at most 300 ps, skew at most 40 ps at SS | clk 215.8 ps / 18.8 ps; hclk 53.7 ps / 0.7 ps | release-1.0 (`make checks`) |
-| Static IR drop at most 3% per rail | 2.36% (16.5 mV) on VSS, 1.90% on VDD, macro powers as specified | release-1.0 |
-| SLVT on at most 25% of instances | 7.6% | release-1.0 (`make checks`) |
-| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC and LVS pass (DRC on 52 of 260 windows; six more draws covered 152, no marker) | release-1.0; [sampled checks](runs/sampled_checks.rst) |
-| Register file: worst read and write slack, share of cell area | read +473.2 ps, write +172.8 ps; 6.2% of cell area (11.9% with the logic that feeds only it) | release-1.0 (`make checks`) |
-| Coverage at least 90% of lines and branches | 99.1% lines, 97.9% branches | release-1.0 |
-| Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (two more draws: 29 and 28 of 30, 18 and 16 of 20) | release-1.0; [sampled checks](runs/sampled_checks.rst) |
-| Power on the sustained workload | 54.2 mW at 1.041 ns (TT, SRAMs as specified) | release-1.0 |
-| Hand-off views from the signed-off run | GDS, LEF, timing models at SS, TT and FF, netlists, SPEF, SDC; models within 5 ps of flat timing | release-1.0 (`make handoff`) |
+| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +14.8 ps, TNS 0 | +28.0 ps |
+| Hold, 8 ps uncertainty, at every corner | worst +9.8 ps (FF) | +9.9 ps (FF) |
+| Scan shift at 100 MHz, `shift` | setup WNS +5,505 ps, hold as `func` | +5,534 ps |
+| Cycles per group x K at most 972 | 486.00 x 2 = 972.0, no margin; no step period lost at any boundary of the boundary cases (`test=tile_boundaries`) | 972.0 (boundary cases with few groups in the last tile not run) |
+| About 48,000 placed cells, K nearest it | K = 2; 57,683 placed cells | 56,066 ([K choice](runs/k_choice.rst)) |
+| Starting utilization 56%, 3:2 | core 188.028 x 125.010 um (frozen); 60.5% routed, centre region 63.0% (limit 65%) | 59.0%, centre 61.3% |
+| Insertion at most 300 ps, skew at most 40 ps at SS | **clk 318.5 ps (fails)** / 12.2 ps; hclk 77.4 ps / 1.6 ps | clk 215.8 / 18.8 ps; hclk 53.7 / 0.7 ps |
+| Static IR drop at most 3% per rail | 2.32% (16.2 mV) on VSS, 1.91% on VDD | 2.36%, 1.90% |
+| SLVT on at most 25% of instances | 8.0% | 7.6% |
+| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (52 of 260 windows) and LVS pass | pass; six more DRC draws covered 152 windows ([sampled checks](runs/sampled_checks.rst)) |
+| Register file: worst read and write slack, share of cell area | read +413.0 ps, write +205.7 ps; 6.0% (11.6% with the logic that feeds only it) | +473.2, +172.8 ps; 6.2% (11.9%) |
+| Coverage at least 90% of lines and branches | 99.1% lines, 97.8% branches | 99.1%, 97.9% |
+| Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Power on the sustained workload | 54.5 mW at 1.041 ns (TT, SRAMs as specified) | 54.2 mW |
+| Hand-off views from the signed-off run | views rebuilt and equal to `views/`; not packaged, since the run did not pass | packaged by `make handoff` |
+
+The sign-off record check, which compares a release with `runs/signoff.csv`,
+failed in run release-1.1 because the record still held release 1.0 (see
+Status).
 
 ## Deviations from the requirements
 
@@ -48,7 +55,8 @@ its reason and figure in *Torrevieja-CBF Specification*, section 10:
 - K = 2 groups are in flight, not the planned 3, since K = 2 comes nearest
   the planned cell count; a 250-group sounding then takes 126.5 us at
   1.041 ns, against 84.3 us (about 85 us) at K = 3;
-- 56,066 cells are placed against about 48,000, because the plan's
+- 56,066 cells are placed in release 1.0 and 57,683 in the release 1.1
+  candidate, against about 48,000, because the plan's
   estimates were low for the rotation lanes (about 8,300 cells each against
   5,400) and the feedback unit (10,200 against 6,000); the planned size is
   corrected, and the design is neither padded nor cut;
@@ -59,18 +67,32 @@ its reason and figure in *Torrevieja-CBF Specification*, section 10:
 
 ## Status
 
-**Release 1.0** is commit d8c3f4a (tag `v1.0`). Run release-1.0 built it
-in a clean checkout with an empty `build/` at 4 threads: the whole flow to
-GDS, the sign-off command at the release bars in both modes at SS, TT and
-FF, the own checks and `make handoff`. It ended **SIGNOFF PASS** with 30
-checks passed (frozen, antenna, levels and faults not applicable) and the
-own checks 6 of 6, and the views were packaged from that database (run
-record [runs/release_1_0.rst](runs/release_1_0.rst), with the
-[excerpt](runs/release_1_0_excerpt.txt) and the
-[manifest](runs/release_1_0_manifest.txt)). The sign-off command refuses
-to record a release run, so the first attempt with `--record` stopped
-after the flow and the own checks; the release ran without it on the same
-database, and a separate whole run recorded the figures.
+**Release 1.1 is not made.** Its candidate is commit 761598d. Run
+release-1.1 built it in a clean checkout with an empty `build/` at 4
+threads: the whole flow to GDS, the hand-off views on the sign-off's own
+extraction, the sign-off command at the release bars in both modes at SS,
+TT and FF, and the own checks. It ended **SIGNOFF FAIL** with 29 checks
+passed and one failed, `record`, and the own checks 5 of 6 (run record
+[runs/release_1_1.rst](runs/release_1_1.rst), with the
+[excerpt](runs/release_1_1_excerpt.txt)):
+
+- the record still held release 1.0, and the cell area (+2.6%) and the
+  timed endpoints (+2.5%) of the changed RTL moved by more than it allows;
+  the record must be written for the changed design before the release
+  run, and a whole `--record` run on the same database followed
+  (release-1.1-record, see `runs/runs.csv`);
+- the `clk` insertion at SS is 318.5 ps against the 300 ps of the
+  requirements (215.8 ps in release 1.0); the tree has two more levels and
+  starts about 100 ps later, and the cause is not yet found.
+
+`make handoff` was not run for the candidate. The views in `views/` are
+those of the candidate layout, which every whole sign-off run holds them
+to.
+
+**Release 1.0** is the current release, commit d8c3f4a (run record
+[runs/release_1_0.rst](runs/release_1_0.rst)). A clone carries no tags;
+the owner of the repository can name the release with
+`git tag -a v1.0 d8c3f4a -m "Release 1.0"`.
 
 The hand-off views are rebuilt by `make handoff` into `build/handoff/`
 from the database that the last whole sign-off run judged, and only if
@@ -86,12 +108,18 @@ failing test gives, named in the commit.
 
 Closed:
 
-- specification, interface, hand-off notes and review table (R1 to R22,
-  R18 to R22 from the review of the changed architecture);
+- specification, interface, hand-off notes and review table (R1 to R25,
+  R18 to R22 from the review of the changed architecture, R23 to R25 from
+  the review of the derivative at K = 3, whose R24 belongs to the
+  derivative);
 - bit-exact reference model with its self-tests, vectors in `tests/cases`;
-- full-size RTL at K = 2, unit benches for every block, top-level
-  testbench with twelve runs (sounding boundaries of the tile path among
-  them), the throughput stall self-test, mutants and coverage in CI;
+- full-size RTL at K = 2, K chosen at build time, unit benches for every
+  block, top-level testbench with twelve runs (sounding boundaries of the
+  tile path, soundings of 16 + r groups for r = 1 to 15 and runs of empty
+  soundings among them, with a per-tile drift check), the throughput stall
+  self-test, mutants and coverage in CI;
+- the whole testbench, the unit benches and the schedule table bench run
+  once at K = 3 ([run record](runs/k3_testbench.rst));
 - constraints by mode, floorplan, grid, scan (8 chains), clock trees,
   routing, the post-route ECO stage ([run record](runs/eco_stage.rst)),
   GDS and the release run;
@@ -99,23 +127,41 @@ Closed:
   utilization, SLVT share, floorplan and scan targets;
 - worst paths and congestion of the release layout
   ([run record](runs/worst_paths.rst), `doc/images/congestion.png`);
-- DRC and mutants drawn again ([run record](runs/sampled_checks.rst)).
+- DRC and mutants drawn again ([run record](runs/sampled_checks.rst));
+- hand-off views on the sign-off's own extraction, the footprint as the
+  models' area, and the final netlist proved equal to the RTL
+  (`make equivalence-final`, [run record](runs/handoff_views.rst)).
 
-**RTL freeze** was declared at commit 9c39cc0. Two changes followed, each
-from a finding of the review of the changed architecture: the lone end
-queue of the tile buffer (commit 59c964d), and the schedule search capped
-at the six built read ports (commit 3fe9c94, which leaves the K = 2
-netlist unchanged). The outline is fixed: die 192.348 x 129.330 um, core
-188.028 x 125.010 um at (2.16, 2.16), set in `flow/config.mk`
-(`CBF_FROZEN_CORE`) and held by the die-area goal of the limits and the
-core-area goal of `signoff/cbf.toml`.
+**RTL freeze** was declared at commit 9c39cc0. The changes since, each
+from a review finding and named in its commit, are listed below.
+
+| Commit | Change | Reason |
+|---|---|---|
+| 59c964d | lone end queue of the tile buffer (release 1.0) | an end-only tile held the second tile bank (R18) |
+| 3fe9c94 | schedule search capped at the six built read ports, K = 2 netlist unchanged (release 1.0) | the fallback would have built ports 6 and 7 (R20) |
+| 6d1c202 | K chosen at build time by the define `CBF_SLOTS`, default 2, netlist unchanged | the derivative at K = 3 is the same RTL |
+| d0f5fd7 | tile places released group by group, feedback unit starts on groups as they land, one end queue of K + 2 entries | a sounding of 16m + r groups with small r stalled the next sounding's first load (R23) |
+| d0f5fd7 | spare record behind the Gram buffer's head | two empty soundings in a row lost a step period at K = 3 (R25) |
+
+The outline is fixed: die 192.348 x 129.330 um, core 188.028 x 125.010 um
+at (2.16, 2.16), set in `flow/config.mk` (`CBF_FROZEN_CORE`) and held by
+the die-area goal of the limits and the core-area goal of
+`signoff/cbf.toml`. From release 1.1 every signal pin is also fixed where
+release 1.0 put it (`flow/pin_plan.tcl`, generated by
+`scripts/pin_plan.py` from the LEF of release 1.0).
 
 Open:
 
 - the throughput goal holds with no margin (972.0 against 972), so any
   lost step period fails it;
-- nine mutants of the two extra draws still survive the top-level
-  testbench: two are caught only by unit bench checks, and seven cannot
+- runs of more than K + 1 empty soundings in a row lose step periods (up
+  to 1,620 cycles at K = 2); the specification allows it, and
+  `make bench-empty-report` prints them without a limit;
+- the testbench at K = 3 ran in the simulator only, not in Verilator, at
+  gate level or under mutants ([run record](runs/k3_testbench.rst));
+- `make equivalence-final` is not part of CI or of `make signoff`;
+- nine mutants of the two extra draws on the RTL of release 1.0 survive
+  the top-level testbench: two are caught only by unit bench checks, and seven cannot
   change what the RTL testbench sees ([run record](runs/sampled_checks.rst));
 - the ECO stage reduced, but did not close, a clk period tightened to
   960 ps for its demonstration (-67.2 to -4.9 ps);
@@ -146,6 +192,8 @@ DEF and the floorplan and scan check. It takes about 20 minutes.
 | `make signoff-release` | the same at the release bars, on which nothing may stay open |
 | `make handoff` | the hand-off views of the signed-off database into `build/handoff/`, after `make signoff` |
 | `make views` | copies the rebuilt LEF and timing models into `views/` |
+| `make handoff-compare` | the timing models against flat timing and the sign-off's slack at every corner |
+| `make equivalence-final` | the final layout's netlist proved equal to the RTL, with its compare points |
 | `make worst-paths images` | worst paths at SS and FF, layout pictures and the congestion map |
 | `make bench-stall-test` | the throughput checks seen to fail on 20 lost step periods |
 | `make bench-runs` | every testbench run in the simulator, one line each; `make SLOTS=3 bench-runs` at K = 3 |
