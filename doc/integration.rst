@@ -9,11 +9,12 @@ Torrevieja-CBF Integration Notes
 ``cbf_top`` is delivered as a hard block of 192.348 x 129.330 um with its
 supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
 views below come from the routed and filled layout that the whole sign-off
-run passed. Every figure names the run that made it. The figures are
-those of run release-1.0 unless another run is named. The timing models
-were rebuilt after release 1.0 on the sign-off's extraction and with the
-footprint as their area, and their figures are those of the trial run on
-the 1.0 RTL, whose final DEF equals that of release 1.0.
+run passed. Every figure names the run that made it. Release 1.0 (commit
+d8c3f4a) is the release handed off. The notes describe the views of the
+current tree, commit 761598d, whose release run (release-1.1) did not pass
+(README, Status), so that views of it are not handed off yet. Its figures
+are those of run release-1.1 and of the views built in that run unless
+another run is named.
 
 1 Views
 =======
@@ -62,7 +63,7 @@ no model.
 The area of each model is the footprint of the block, 192.348 x 129.330
 um = 24,876.4 um2, because a top level counts a hard block by its
 Liberty area. The placed cell area without fill, which the model writer
-gives, is 17,170.4 um2.
+gives, is 17,394.0 um2 (17,170.4 um2 in release 1.0).
 
 1.1 Agreement of the models
 ---------------------------
@@ -70,23 +71,23 @@ gives, is 17,170.4 um2.
 Each model was held to two flat timings of the same database, SPEF and
 constraints: that of the session that wrote it, and that of OpenROAD, the
 sign-off's timer. All of them, and the sign-off's own timing, read one
-SPEF (SHA-256 ``1fbf1f68...bcc1aade`` without its date line, at every
+SPEF (SHA-256 ``59b1c6a3...7dde32fa97`` without its date line, at every
 corner). OpenROAD's slack equalled the sign-off's within 0.001 ps at
-every one of the 62,293 endpoints of each corner, so its figures stand
-for the sign-off's. The largest differences over the 48
-bus figures of each corner in the trial run on the 1.0 RTL are given
-below (run record "Hand-off views" has every bus).
+every one of the 63,865 endpoints of each corner, so its figures stand
+for the sign-off's. The largest differences over the 48 bus figures of
+each corner in run release-1.1 (``make handoff-compare`` in its checkout)
+are given below (run record "Hand-off views" has the trial run's tables).
 
 ======  ==================  ======================  ===================================
 Corner  Model - flat (ps)   Model - sign-off (ps)   Figure
 ======  ==================  ======================  ===================================
-SS      +0.9                +0.9                    ``scan_out`` (clk), clock to output
-TT      +0.5                +0.5                    ``ahb_hsize`` setup
-FF      +0.3                +0.3                    ``ahb_hsize`` setup
+SS      +1.0                +1.1                    ``s_axis_tready``, clock to output
+TT      +0.3                +0.4                    ``m_axis_tvalid``, clock to output
+FF      +0.3                +0.4                    ``m_axis_tvalid``, clock to output
 ======  ==================  ======================  ===================================
 
 No figure of a model is optimistic against the sign-off by more than
-0.1 ps. The release 1.0 models, built on the router's extraction and
+0.3 ps (``scan_out`` minimum clock to output at SS). The release 1.0 models, built on the router's extraction and
 timed by the router's defaults, were up to 5.2 ps optimistic
 (``m_axis_tlast`` early output at SS) and 16.7 ps pessimistic
 (``s_axis_tvalid`` hold at SS) against the same sign-off figures.
@@ -160,7 +161,8 @@ VSS    46.36, 89.56, 100.36, 143.56                          15, 20, 25, 65, 70,
 =====  ====================================================  =======================
 
 The worst static drop was 2.36% (16.5 mV) on ``VSS`` and 1.90% (13.3 mV)
-on ``VDD`` in run release-1.0, against the limit of 3% per rail. The
+on ``VDD`` in run release-1.0, and 2.32% (16.2 mV) and 1.91% (13.4 mV) in
+run release-1.1, against the limit of 3% per rail. The
 sign-off computes it at the typical corner, as a share of its 0.70 V
 supply, with the workload's power at TT. The limit counts from the M9
 pins. The drop in the SoC's grid up to those pins adds to it and must be
@@ -179,28 +181,29 @@ Each clock has its own tree. The insertion delay is the late arrival at the
 register clock pins, derates included, from an ideal edge at the block's
 clock pin, and the skew is the spread of those arrivals. The figures below
 were read in the sessions that wrote the timing models, on the sign-off's
-extraction, in the trial run on the 1.0 RTL.
+extraction, in run release-1.1.
 
 ======  ======  =================  =========  ===================
 Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
 ======  ======  =================  =========  ===================
-clk     SS      174.0 to 192.0     18.1       104.3 to 109.3
-clk     TT      134.2 to 148.2     14.0       81.6 to 87.9
-clk     FF      110.7 to 125.1     14.4       69.6 to 76.8
-hclk    SS      45.1 to 45.8       0.7
-hclk    TT      35.0 to 35.7       0.7
-hclk    FF      29.8 to 30.6       0.8
+clk     SS      271.8 to 284.3     12.6       193.3 to 198.6
+clk     TT      195.4 to 207.2     11.8       140.0 to 145.9
+clk     FF      151.1 to 163.9     12.8       109.5 to 115.7
+hclk    SS      61.0 to 62.6       1.6
+hclk    TT      43.9 to 45.5       1.6
+hclk    FF      34.2 to 35.9       1.7
 ======  ======  =================  =========  ===================
 
 With the ``BUFx4_ASAP7_75t_R`` driver of the constraints at the clock pins
-the SS insertion is 215.8 ps for ``clk`` and 53.7 ps for ``hclk``
-(own clock tree check, run release-1.0). The SRAM
+the SS insertion is 318.5 ps for ``clk`` and 77.4 ps for ``hclk``
+(own clock tree check, run release-1.1), over the 300 ps of the
+requirements for ``clk``, against 215.8 ps and 53.7 ps in release 1.0. The SRAM
 clock pins lead the registers by about 80 ps at SS on purpose, so that the
 SRAM inputs meet their 50 ps hold by skew. The timing models give the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 clock pin. The top-level tree must balance to those figures, not to zero.
-The clock pins load ``clk`` with 9.9 fF and ``hclk`` with 1.7 fF at SS in
-the timing models (trial run on the 1.0 RTL).
+The clock pins load ``clk`` with 11.7 fF and ``hclk`` with 3.1 fF at SS in
+the timing models (run release-1.1).
 
 5 Resets
 ========
@@ -255,14 +258,15 @@ hresetn   4 hclk and 8 clk cycles
 
 The design is full scan with eight chains, stitched by location. In shift
 both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
-The chains of run release-1.0 are listed below.
+The chains of run release-1.1 are listed below (release 1.0 had 1,415 or
+1,416 flops on each ``clk`` chain).
 
 =====  =======================  =====  =================================
 Chain  Ports                    Clock  Length (flops)
 =====  =======================  =====  =================================
 0      ``scan_in[0]``,          hclk   58
        ``scan_out[0]``
-1-7    ``scan_in[1:7]``,        clk    1,415 (chains 1 and 4), 1,416
+1-7    ``scan_in[1:7]``,        clk    1,453 (chains 1 to 6), 1,454
        ``scan_out[1:7]``
 =====  =======================  =====  =================================
 
@@ -330,18 +334,30 @@ The following limits apply to the views and to the sign-off behind them:
 - The timing models leave out mode ``shift`` and write five crossing
   paths (``rst_n`` to clk, ``hresetn`` to clk, ``scan_en`` to hclk) as
   plain checks, which the top must bound or disable.
-- The models agree with the sign-off's timing within 0.9 ps (section
-  1.1). The release 1.0 models in ``v1.0`` were built on the router's
-  extraction and are up to 5.2 ps optimistic against it, so a top level
-  that still reads them should keep 6 ps of margin on hold at the
-  block's ports.
+- The models agree with the sign-off's timing within 1.1 ps (section
+  1.1). The models of release 1.0 (commit d8c3f4a) were built on the
+  router's extraction and are up to 5.2 ps optimistic against it, so a
+  top level that still reads them should keep 6 ps of margin on hold at
+  the block's ports.
+- The final netlist was proved equal to the RTL by the project's own
+  equivalence job (``make equivalence-final``, run release-1.1): all 1,533
+  compare points of the reference (102 outputs, 1,086 macro pins and 345
+  register inputs) proved, none undecided, with ``scan_en`` at 0. The
+  sign-off's own rtl check leaves 524 of 31,902 of the final netlist's compare
+  points on random simulation instead of a proof (the angle unit's
+  ``real_x`` and ``scaled`` registers). The project's proof does not pair
+  registers, so it settles those points only as far as the block's outputs
+  and SRAM pins see them.
 - The model's area is the footprint (24,876.4 um2), not the placed cell
-  area, and its leakage is the block total at the corner (1.19 mW at SS,
-  0.83 mW at TT, 0.81 mW at FF, trial run on the 1.0 RTL).
+  area, and its leakage is the block total at the corner (1.17 mW at SS,
+  0.83 mW at TT, 0.81 mW at FF, run release-1.1).
 - The stand-alone SDC files name, for ``clk``, another register near the
   mean arrival than the sign-off picks. Its late arrival differs from
   that of the sign-off's register by at most 1.0 ps (trial run on the
   1.0 RTL).
+- The ``clk`` insertion at SS with the constraints' driver is 318.5 ps,
+  over the 300 ps of the requirements (run release-1.1); the top-level
+  tree must allow for it until it is closed.
 
 10 Deviations from the requirements
 ===================================

@@ -485,3 +485,28 @@ The following items were not checked in the trial run:
   sign-off, with a late arrival up to 1.0 ps apart (section 4);
 - ``make equivalence-final`` is in neither CI nor ``make signoff`` and
   runs only when it is called.
+
+10. Views of the release 1.1 candidate
+=======================================
+
+The same targets ran in the checkout of run release-1.1 (commit 761598d,
+final DEF ``f1d09c65...bfe0deae``) at 4 threads, after the whole sign-off
+run of that checkout: ``make handoff-views`` as part of ``make
+signoff-release``, then ``make handoff-compare`` and ``make
+equivalence-final``. The committed views equalled the rebuilt ones
+(``rebuilt`` check PASS). The results are summarized below.
+
+- The three SPEF files are equal without their date lines (SHA-256
+  ``59b1c6a3...7dde32fa97``).
+- OpenROAD's slack equalled the sign-off's within 0.001 ps at all 63,865
+  endpoints of each corner.
+- All 48 bus figures of each corner are within 5 ps of flat timing. The
+  largest differences between model and sign-off are +1.1 ps at SS
+  (``s_axis_tready`` clock to output), +0.4 ps at TT and FF
+  (``m_axis_tvalid``), and the most optimistic is -0.3 ps (``scan_out``
+  minimum clock to output at SS).
+- The final netlist is proved equal to the RTL at all 1,533 compare
+  points, none undecided.
+
+The run did not pass the sign-off (run record "Release 1.1 attempt"), so
+``make handoff`` did not package these views.

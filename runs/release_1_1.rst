@@ -53,13 +53,24 @@ to the 300 ps of the requirements. It reads 318.5 ps, against 215.8 ps in
 release 1.0, with the skew still 12.2 ps. The tree builder's log shows
 where it comes from: release 1.0 had 9,922 ``clk`` sinks in 6 levels with a
 latency of 127.5 to 213.4 ps at the tree step, and the candidate has 10,184
-sinks in 8 levels at 230.3 to 316.5 ps. The layout before the pins were
-fixed read 271.8 to 284.3 ps in the views' sessions, so about 95 ps came
-with the RTL change and about 37 ps with the fixed pins. Two trials at the
-tree step did not bring it back: BUFx12 tree buffers gave 7 levels and
-223.9 to 317.8 ps, and 32 sinks per leaf cluster gave 6 levels and 210.0 to
-291.0 ps. Since the earliest sink is also about 100 ps later, the extra
-levels are not the whole cause, and the cause is not yet found.
+sinks in 8 levels at 230.3 to 316.5 ps. The views' sessions, which read
+the tree with the clock driver of the constraints, give 218.8 to 232.9 ps
+for the first layout of the new RTL, before the pins were fixed, and 309.0
+to 321.6 ps for the candidate. Three trials at the tree step did not bring
+it back or show a single cause:
+
+- BUFx12 tree buffers gave 7 levels and 223.9 to 317.8 ps;
+- 32 sinks per leaf cluster gave 6 levels and 210.0 to 291.0 ps;
+- the Gram buffer of release 1.0 alone, without the spare record of R25,
+  with the pins fixed, gave 9,973 sinks in 7 levels and 137.1 to 220.5 ps
+  (at 3 threads).
+
+Neither the spare record's 211 clock sinks nor the fixed pins alone bring
+the late tree, while both together do. This points to the tree builder's
+clustering, whose levels and latency jump with small changes, rather than
+to a physical cause, and it is left open. A spare that holds the record in
+the SRAM's own output would add no clock sinks; a tree built from the
+block's own trunk is the other way to try.
 
 The main figures are given below with those of release 1.0.
 

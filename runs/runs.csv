@@ -23,3 +23,4 @@ pins1,b19f65d,signoff,2,14.8,0.0,9.8,,,,,sign-off slack and electrical checks on
 release-1.1,761598d,signoff,2,14.8,0.0,9.8,0,0,8855.4,57683,make signoff-release from a clean checkout at 4 threads; SIGNOFF FAIL with 29 passed and record failed (cell area and timed endpoints against the release-1.0 record); own checks 5 of 6 with clk insertion 318.5 ps over 300; make handoff not run
 cts-bufx12,761598d,cts,2,,,,,,,,tree step with BUFx12 tree buffers (CTS_ARGS): 7 levels and 223.9 to 317.8 ps against 8 levels and 230.3 to 316.5 ps; not kept
 cts-cluster32,761598d,cts,2,,,,,,,,tree step with 32 sinks per leaf cluster (CTS_ARGS): 6 levels and 210.0 to 291.0 ps; not kept
+cts-no-spare,761598d,cts,2,,,,,,,,Gram buffer of release 1.0 put back alone (no spare record) with the pins fixed at 3 threads to the tree step: 9973 sinks in 7 levels and 137.1 to 220.5 ps; not kept

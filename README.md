@@ -83,7 +83,10 @@ passed and one failed, `record`, and the own checks 5 of 6 (run record
   (release-1.1-record, see `runs/runs.csv`);
 - the `clk` insertion at SS is 318.5 ps against the 300 ps of the
   requirements (215.8 ps in release 1.0); the tree has two more levels and
-  starts about 100 ps later, and the cause is not yet found.
+  starts about 100 ps later; the new RTL before the pins were fixed, and
+  the fixed pins without the Gram buffer's spare record, each gave a tree
+  within the target, so the cause lies in the tree builder's clustering
+  and is open.
 
 `make handoff` was not run for the candidate. The views in `views/` are
 those of the candidate layout, which every whole sign-off run holds them
