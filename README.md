@@ -10,8 +10,9 @@ SRAM macros, closing at 960 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of the run named in the results table
-(`make images` writes it and the routed one, `doc/images/routed.png`).
+The picture is the placed design of run release-1.1, commit 761598d
+(`make images` in that run's checkout writes it, the routed one,
+`doc/images/routed.png`, and the congestion map).
 
 ## Results
 
