@@ -65,6 +65,14 @@ it back or show a single cause:
   with the pins fixed, gave 9,973 sinks in 7 levels and 137.1 to 220.5 ps
   (at 3 threads).
 
+Three more trials changed the leaf clusters, since release 1.0 had 412
+leaf buffers mostly at their fanout of 32 and the candidate 458 at 27 to 30:
+a cluster diameter of 80 or 120 um gave 513 leaves and 214.3 to 300.5 ps,
+40 sinks a leaf on BUFx16f gave 366 leaves but a depth of 5 to 8 and 238.3
+to 321.8 ps, and 48 sinks a leaf on BUFx24 gave 6 levels and 198.7 to
+287.1 ps. None came near release 1.0's 127.5 to 213.4 ps, so the trials
+were stopped (rows cts-* in ``runs.csv``).
+
 Neither the spare record's 211 clock sinks nor the fixed pins alone bring
 the late tree, while both together do. This points to the tree builder's
 clustering, whose levels and latency jump with small changes, rather than

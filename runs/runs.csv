@@ -24,3 +24,6 @@ release-1.1,761598d,signoff,2,14.8,0.0,9.8,0,0,8855.4,57683,make signoff-release
 cts-bufx12,761598d,cts,2,,,,,,,,tree step with BUFx12 tree buffers (CTS_ARGS): 7 levels and 223.9 to 317.8 ps against 8 levels and 230.3 to 316.5 ps; not kept
 cts-cluster32,761598d,cts,2,,,,,,,,tree step with 32 sinks per leaf cluster (CTS_ARGS): 6 levels and 210.0 to 291.0 ps; not kept
 cts-no-spare,761598d,cts,2,,,,,,,,Gram buffer of release 1.0 put back alone (no spare record) with the pins fixed at 3 threads to the tree step: 9973 sinks in 7 levels and 137.1 to 220.5 ps; not kept
+cts-diameter,761598d,cts,2,,,,,,,,tree step with a sink cluster diameter of 80 and of 120 um: 513 leaf buffers in 8 levels and 214.3 to 300.5 ps (both alike); not kept
+cts-leaf40,761598d,cts,2,,,,,,,,tree step with 40 sinks per leaf on BUFx16f: 366 leaf buffers in 8 levels (depth 5 to 8) and 238.3 to 321.8 ps; not kept
+cts-leaf48,761598d,cts,2,,,,,,,,tree step with 48 sinks per leaf on BUFx24: 423 leaf buffers in 6 levels and 198.7 to 287.1 ps; not kept
