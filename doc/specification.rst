@@ -1313,7 +1313,7 @@ a second stage for each vectoring of the angle unit.
 10 Deviations from the requirements
 ===================================
 
-The built design differs from the requirements in the four places listed
+The built design differs from the requirements in the five places listed
 below. Each was chosen for the reason given, and none relaxes a sign-off limit.
 The figures are those of the run named in the README's results table.
 
@@ -1347,4 +1347,10 @@ Static IR drop basis   3% per rail                 16.5 mV, 2.36% of the TT     
                                                    (0.63 V)                     18.9 mV of section 8.2 on either basis.
                                                                                 The drop at SS with the SS currents was
                                                                                 not computed.
+Starting utilization   56%                         57.6% in the frozen          The outline was fixed at the RTL freeze
+                                                   outline with the RTL of      at 56.0% of the area then synthesized.
+                                                   release 1.1; 56.0% in        The place release and the Gram spare
+                                                   release 1.0                  (R23, R25) added about 2.6% of cell
+                                                                                area, and the outline stays frozen, so
+                                                                                the floorplan check fails on it.
 =====================  ==========================  ===========================  ==========================================
