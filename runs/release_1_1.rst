@@ -46,7 +46,9 @@ more than the record allows: the cell area is 8,855.4 um2 against 8,631.9
 the Gram buffer and the place and end bookkeeping of the tile buffer. The
 record must be written for the changed design before the release run, the
 other way round from release 1.0. A whole ``--record`` run on this database
-(release-1.1-record) was started after the release run.
+(release-1.1-record) followed the release run and ended SIGNOFF PASS with
+29 checks, and ``runs/signoff.csv`` now holds its figures, so a repeated
+release run of this design compares with them.
 
 **Clock insertion.** The own clock tree check holds ``clk`` insertion at SS
 to the 300 ps of the requirements. It reads 318.5 ps, against 215.8 ps in

@@ -27,3 +27,4 @@ cts-no-spare,761598d,cts,2,,,,,,,,Gram buffer of release 1.0 put back alone (no 
 cts-diameter,761598d,cts,2,,,,,,,,tree step with a sink cluster diameter of 80 and of 120 um: 513 leaf buffers in 8 levels and 214.3 to 300.5 ps (both alike); not kept
 cts-leaf40,761598d,cts,2,,,,,,,,tree step with 40 sinks per leaf on BUFx16f: 366 leaf buffers in 8 levels (depth 5 to 8) and 238.3 to 321.8 ps; not kept
 cts-leaf48,761598d,cts,2,,,,,,,,tree step with 48 sinks per leaf on BUFx24: 423 leaf buffers in 6 levels and 198.7 to 287.1 ps; not kept
+release-1.1-record,761598d,signoff,2,14.8,0.0,9.8,0,0,8855.4,57683,whole sign-off with --record on the database of run release-1.1 in the same checkout; SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv so that the next release run compares with the changed design

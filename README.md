@@ -82,8 +82,9 @@ passed and one failed, `record`, and the own checks 5 of 6 (run record
 - the record still held release 1.0, and the cell area (+2.6%) and the
   timed endpoints (+2.5%) of the changed RTL moved by more than it allows;
   the record must be written for the changed design before the release
-  run, and a whole `--record` run on the same database followed
-  (release-1.1-record, see `runs/runs.csv`);
+  run; a whole `--record` run on the same database followed and ended
+  SIGNOFF PASS with 29 checks (release-1.1-record), so `runs/signoff.csv`
+  now holds the candidate's figures;
 - the `clk` insertion at SS is 318.5 ps against the 300 ps of the
   requirements (215.8 ps in release 1.0); the tree has two more levels and
   starts about 100 ps later; the new RTL before the pins were fixed, and
