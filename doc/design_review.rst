@@ -337,8 +337,9 @@ command and the project's own floorplan check.
        512). At K = 2 the window is 25 cycles.
      - low
      - The Gram buffer prefetches a spare record behind its head, so the
-       next record follows a pop in the next cycle (*Torrevieja-CBF
-       Specification*, section 4.1).
+       next record follows a pop in the next cycle. The spare is held at
+       the SRAM outputs and read again after a write to its pair
+       (*Torrevieja-CBF Specification*, section 4.1).
      - ``+test=tile_boundaries``, cases ``short_soundings`` (Gram ring
        full) and ``empty_runs`` (ring draining): runs of two and three empty
        soundings after data soundings that end in every slot position, at

@@ -401,15 +401,18 @@ in its output register and the sums of one more group, and then holds
 ``s_axis_tready`` low before the next group.
 
 Each pair has one port. A write always goes ahead. The reader prefetches the
-records at the ring head into a head register and a spare register behind it.
-It issues a read whenever the head, the spare and a read in flight hold fewer
-than two records once the pop of the current cycle is counted, so the spare
-moves up in the cycle after a pop and the sequencer can take one record every
-two cycles. Two empty soundings in a row then cost no step period at K = 3
-(section 6). A read of the pair that is being
-written in the same cycle is not issued, and it goes out in the first cycle
-without a write to that pair. A read of one pair and a write of the other are
-served in the same cycle. The delay loses and repeats no record.
+records at the ring head into a head register and a spare behind it. The spare
+is the last word read, left at the SRAM outputs of its pair, which hold their
+data while the pair is idle. The reader issues a read whenever the head, the
+spare and a read in flight hold fewer than two records once the pop of the
+current cycle is counted, so the spare moves up in the cycle after a pop and
+the sequencer can take one record every two cycles. Two empty soundings in a
+row then cost no step period at K = 3 (section 6). A write to the spare's pair
+replaces the SRAM outputs, so the spare is dropped and its slot is read again.
+A read of the pair that is being written in the same cycle is not issued, and
+it goes out in the first cycle without a write to that pair. A read of one
+pair and a write of the other are served in the same cycle. The delays lose
+and repeat no record.
 
 A group record has bit 255 at 0 and the fields below.
 
@@ -1313,7 +1316,7 @@ a second stage for each vectoring of the angle unit.
 10 Deviations from the requirements
 ===================================
 
-The built design differs from the requirements in the five places listed
+The built design differs from the requirements in the four places listed
 below. Each was chosen for the reason given, and none relaxes a sign-off limit.
 The figures are those of the run named in the README's results table.
 
@@ -1347,10 +1350,4 @@ Static IR drop basis   3% per rail                 16.5 mV, 2.36% of the TT     
                                                    (0.63 V)                     18.9 mV of section 8.2 on either basis.
                                                                                 The drop at SS with the SS currents was
                                                                                 not computed.
-Starting utilization   56%                         57.6% in the frozen          The outline was fixed at the RTL freeze
-                                                   outline with the RTL of      at 56.0% of the area then synthesized.
-                                                   release 1.1; 56.0% in        The place release and the Gram spare
-                                                   release 1.0                  (R23, R25) added about 2.6% of cell
-                                                                                area, and the outline stays frozen, so
-                                                                                the floorplan check fails on it.
 =====================  ==========================  ===========================  ==========================================

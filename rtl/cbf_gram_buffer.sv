@@ -24,7 +24,8 @@ module cbf_gram_buffer (
   logic         read_pair;
   logic         pop;
   logic         spare_valid;
-  logic [255:0] spare_data;
+  logic         spare_next;
+  logic         spare_lost;
   logic [255:0] read_record;
   logic [1:0]   held;
   logic [1:0]   pair_write;
@@ -40,6 +41,10 @@ module cbf_gram_buffer (
   // the pair being written waits one cycle. Reads are prefetches into
   // the head and a spare behind it, so the delay costs no record, and a
   // record follows a pop in the next cycle.
+  //
+  // The spare is the last read word, held at the SRAM outputs of its pair
+  // while that pair is idle. A write to the pair replaces it, so the spare
+  // is then dropped and its slot read again.
   assign held       = {1'b0, out_valid && !pop} + {1'b0, spare_valid} + {1'b0, read_pending};
   assign read_issue = (read_pointer != write_pointer) & (held < 2'd2)
                       & ~(write_fire & (write_pointer[8] == read_pointer[8]));
@@ -67,6 +72,8 @@ module cbf_gram_buffer (
       end
       if (read_issue) begin
         read_pointer <= read_pointer + 10'd1;
+      end else if (spare_lost) begin
+        read_pointer <= read_pointer - 10'd1;
       end
       occupancy <= occupancy_next;
       rec_ready <= (occupancy_next != SLOTS);
@@ -74,8 +81,12 @@ module cbf_gram_buffer (
   end
 
   // Head and spare
-  // Read data lands in the head when the head is free or being popped
-  // with no spare, else in the spare. A pop moves the spare up.
+  // Read data lands in the head when the head is free or being popped,
+  // else it stays at the SRAM outputs as the spare. A pop moves the
+  // spare up.
+  assign spare_next = !pop && (spare_valid || (read_pending && out_valid));
+  assign spare_lost = spare_next && pair_write[read_pair];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
@@ -83,12 +94,11 @@ module cbf_gram_buffer (
       spare_valid  <= 1'b0;
     end else begin
       read_pending <= read_issue;
+      spare_valid  <= spare_next && !spare_lost;
       if (pop) begin
-        out_valid   <= spare_valid | read_pending;
-        spare_valid <= spare_valid & read_pending;
+        out_valid <= spare_valid | read_pending;
       end else if (read_pending) begin
-        out_valid   <= 1'b1;
-        spare_valid <= out_valid;
+        out_valid <= 1'b1;
       end
     end
   end
@@ -99,13 +109,8 @@ module cbf_gram_buffer (
     if (read_issue) begin
       read_pair <= read_pointer[8];
     end
-    if (pop) begin
-      out_data <= spare_valid ? spare_data : read_record;
-    end else if (read_pending && !out_valid) begin
+    if (pop || (read_pending && !out_valid)) begin
       out_data <= read_record;
-    end
-    if (read_pending && (pop ? spare_valid : out_valid)) begin
-      spare_data <= read_record;
     end
   end
 
@@ -159,6 +164,14 @@ module cbf_gram_buffer (
   // The spare fills only behind a valid head
   spare_behind_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     spare_valid |-> out_valid);
+
+  // No read is in flight behind a spare, so the spare is the last read
+  spare_is_last_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    spare_valid |-> !read_pending);
+
+  // A lost spare is read again before any later slot
+  no_read_on_lost_spare: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    spare_lost |-> !read_issue);
 
   // A record is only written into a free slot
   write_into_free_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
