@@ -481,6 +481,32 @@ module cbf_gram_tb;
       next_cycle();
       release u_buffer.rec_ready;
     end
+    if ($test$plusargs("fault=spare_alone")) begin
+      wait (!rst && !u_buffer.out_valid);
+      @(posedge clk);
+      #0.1;
+      force u_buffer.spare_valid = 1'b1;
+      next_cycle();
+      release u_buffer.spare_valid;
+    end
+    if ($test$plusargs("fault=read_behind_spare")) begin
+      wait (!rst && u_buffer.spare_valid);
+      @(posedge clk);
+      #0.1;
+      force u_buffer.read_pending = 1'b1;
+      next_cycle();
+      release u_buffer.read_pending;
+    end
+    if ($test$plusargs("fault=read_on_lost")) begin
+      wait (!rst && u_buffer.spare_valid);
+      @(posedge clk);
+      #0.1;
+      force u_buffer.spare_lost = 1'b1;
+      force u_buffer.read_issue = 1'b1;
+      next_cycle();
+      release u_buffer.spare_lost;
+      release u_buffer.read_issue;
+    end
   end
 
 endmodule

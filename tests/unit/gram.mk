@@ -109,7 +109,10 @@ GRAM_FAULTS = \
   ring:fault=waiting:sums_drained_in_time \
   ring:fault=overwrite:record_register_free \
   ring:fault=full:write_into_free_slot \
-  ring:fault=slots:ring_within_slots
+  ring:fault=slots:ring_within_slots \
+  ring:fault=spare_alone:spare_behind_head \
+  ring:fault=read_behind_spare:spare_is_last_read \
+  ring:fault=read_on_lost:no_read_on_lost_spare
 
 # A bench check passes its fault run with UNIT FAIL and a line naming
 # it. A design assertion passes with a failed run that reports it.
