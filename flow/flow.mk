@@ -294,14 +294,16 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
 # Every check of the sign-off command on the routed design, built from
-# the sources as needed, then the project's own checks. Both run even
-# when the other fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# the sources as needed, then the project's own checks and the proof of
+# the final netlist. All run even when another fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/cbf.toml -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) -j $(SIGNOFF_CORES) \
 	    $(SIGNOFF_FLAGS) --out build/signoff/cbf.full; \
 	    status=$$?; $(MAKE) --no-print-directory checks CHECKS_DEFS=$(DEFS) CHECKS_RESULTS=$(RESULTS) \
 	    CHECKS_LOGS=$(LOGS); checks=$$?; \
-	    test $$status -eq 0 && test $$checks -eq 0
+	    $(MAKE) --no-print-directory equivalence-final; equivalence=$$?; \
+	    test $$status -eq 0 && test $$checks -eq 0 && test $$equivalence -eq 0
 
 # The same run at the release bars, on which nothing may stay open.
 # It writes the report that the hand-off views are packaged against.
