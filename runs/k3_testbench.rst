@@ -82,7 +82,21 @@ full tile (R23), and at K = 3 also because two empty soundings in a row
 cost a step period (R25). ``empty_runs`` holds runs of two and three empty
 soundings while the ring drains, which cost periods only at K = 3 (R25).
 
-4. Not run or not covered
+4. Repeat with the spare at the SRAM outputs
+=============================================
+
+Commit 7e038d3 moved the Gram buffer's spare record from 211 flops to the
+outputs of its SRAM pair. The commands of section 2 were run again at
+K = 3 on commit 622d61d, in a new build folder, so that every Verilator
+build was made with the define. Every run passed with the figures of the
+table in section 2: the engine at 319.89 cycles per group, the longest
+feedback group at 127 cycles, the workload at 324.00 over 714 groups, and
+``short_soundings`` and ``empty_runs`` at 324.00 with no drift. The runs
+of four empty soundings again lose nothing, and those of five and eight
+lose up to 2,376 cycles. The twelve top-level runs at K = 2 also pass,
+with the workload at 486.00.
+
+5. Not run or not covered
 =========================
 
 - The top-level testbench at K = 3 ran in the simulator only. The sign-off
