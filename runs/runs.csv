@@ -28,3 +28,4 @@ cts-diameter,761598d,cts,2,,,,,,,,tree step with a sink cluster diameter of 80 a
 cts-leaf40,761598d,cts,2,,,,,,,,tree step with 40 sinks per leaf on BUFx16f: 366 leaf buffers in 8 levels (depth 5 to 8) and 238.3 to 321.8 ps; not kept
 cts-leaf48,761598d,cts,2,,,,,,,,tree step with 48 sinks per leaf on BUFx24: 423 leaf buffers in 6 levels and 198.7 to 287.1 ps; not kept
 release-1.1-record,761598d,signoff,2,14.8,0.0,9.8,0,0,8855.4,57683,whole sign-off with --record on the database of run release-1.1 in the same checkout; SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv so that the next release run compares with the changed design
+spare-sram-record,08691a7,signoff,2,26.3,0.0,9.9,0,0,8627.4,55945,whole sign-off with --record on the layout with the Gram spare at the SRAM outputs (RTL of 7e038d3); SIGNOFF PASS with 29 checks; own checks 6 of 6 with clk insertion 222.0 ps; figures written to runs/signoff.csv

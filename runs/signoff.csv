@@ -1,17 +1,17 @@
 name,figure,value
 cbf,bench_cycles_per_group,486
 cbf,bench_groups_in_flight,2
-cbf,cell_area_um2,8855.41
+cbf,cell_area_um2,8627.38
 cbf,core_area_um2,23505.4
 cbf,cycles_per_group_times_k,972
 cbf,die_area_um2,24876.4
 cbf,excepted_endpoints,210
 cbf,exceptions,16
-cbf,hold_slack_ns,0.009786
+cbf,hold_slack_ns,0.009906
 cbf,max_delays_ns,27.082
 cbf,period_ns,1.041
-cbf,power_mw,54.5419
-cbf,setup_slack_ns,0.014814
-cbf,synth_cells,52588
-cbf,timed_endpoints,53581
-cbf,wire_length_um,387369
+cbf,power_mw,54.0254
+cbf,setup_slack_ns,0.026298
+cbf,synth_cells,51668
+cbf,timed_endpoints,52531
+cbf,wire_length_um,391692
