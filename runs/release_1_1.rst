@@ -1,119 +1,179 @@
 .. ----------------------------------------------------------------
-.. release_1_1.rst  Release run of release 1.1, not passed
+.. release_1_1.rst  Release runs of release 1.1
 .. ----------------------------------------------------------------
 
-=================================
-Run record: release 1.1 attempt
-=================================
+=======================
+Run record: release 1.1
+=======================
 
-1. Run
-======
+1. First attempt
+================
 
-The candidate for release 1.1 is commit 761598d. It holds the RTL changes of
-review findings R23 and R25 (commit d0f5fd7), the K define, the new
-testbench cases, the hand-off views on the sign-off's own extraction, the
-pins fixed at the positions of release 1.0, and the views of that layout.
-Run release-1.1 built it in a fresh clone with ``build/`` a link to an empty
-folder, at the pinned 4 threads::
+The first candidate for release 1.1 was commit 761598d. It held the RTL
+changes of review findings R23 and R25 (commit d0f5fd7), the K define, the
+new testbench cases, the hand-off views on the sign-off's own extraction
+and the pins fixed at the positions of release 1.0. Run release-1.1 built
+it in a fresh clone with ``build/`` a link to an empty folder, at the
+pinned 4 threads::
 
     make signoff-release TOOL_THREADS=4 SIGNOFF_CORES=4
 
-The flow, the views' extraction and the whole sign-off run at the release
-bars took 80 minutes. The final DEF has the SHA-256 sum
-``f1d09c65...bfe0deae``, the same as two earlier builds of the same tree in
-other folders.
+It ended SIGNOFF FAIL with 29 checks passed, and one own check failed
+(excerpt in ``release_1_1_attempt_excerpt.txt``)::
 
-2. Results
-==========
-
-The sign-off run did not pass, and one own check failed (excerpt in
-``release_1_1_excerpt.txt``)::
-
-    PASS  gatesim      24 of 24 items passed, 4081 s
-    PASS  goals        3 of 3 items passed, 0 s
     FAIL  record       16 of 18 items passed, 0 s
     SIGNOFF FAIL cbf (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
     clock_tree: FAIL clk insertion 318.5 ps at u_feedback_unit.snr[145]$_DFFE_PP_/CLK, limit 300 ps
-    checks: 5 passed, 1 failed
 
-``make handoff`` was therefore not run, since its gate needs SIGNOFF PASS.
+The record still held release 1.0, while the cell area had grown by 2.6%
+and the timed endpoints by 2.5%, more than its 2% allows. A whole run with
+``--record`` wrote the candidate's figures afterwards (release-1.1-record).
+The ``clk`` insertion at SS was 318.5 ps against the 300 ps of the
+requirements (215.8 ps in release 1.0). The tree had 10,184 sinks in 8
+levels and a latency of 230.3 to 316.5 ps at the tree step, against 9,922
+sinks in 6 levels and 127.5 to 213.4 ps in release 1.0. Six trials of the
+tree builder's settings did not bring it back (rows ``cts-*`` in
+``runs.csv``). CI also failed on that commit, in ``check-floorplan``::
 
-**Record.** A release compares its figures with the record in
-``runs/signoff.csv``, which still held release 1.0. Two figures moved by
-more than the record allows: the cell area is 8,855.4 um2 against 8,631.9
-(allowed 173) and the timed endpoints 53,581 against 52,271 (allowed
-1,050). Both follow from the RTL change, mainly the 256-bit spare record of
-the Gram buffer and the place and end bookkeeping of the tile buffer. The
-record must be written for the changed design before the release run, the
-other way round from release 1.0. A whole ``--record`` run on this database
-(release-1.1-record) followed the release run and ended SIGNOFF PASS with
-29 checks, and ``runs/signoff.csv`` now holds its figures, so a repeated
-release run of this design compares with them.
+    check_floorplan: FAIL utilization: outline sized for 57.6% of the synthesized area, target 56%
 
-**Clock insertion.** The own clock tree check holds ``clk`` insertion at SS
-to the 300 ps of the requirements. It reads 318.5 ps, against 215.8 ps in
-release 1.0, with the skew still 12.2 ps. The tree builder's log shows
-where it comes from: release 1.0 had 9,922 ``clk`` sinks in 6 levels with a
-latency of 127.5 to 213.4 ps at the tree step, and the candidate has 10,184
-sinks in 8 levels at 230.3 to 316.5 ps. The views' sessions, which read
-the tree with the clock driver of the constraints, give 218.8 to 232.9 ps
-for the first layout of the new RTL, before the pins were fixed, and 309.0
-to 321.6 ps for the candidate. Three trials at the tree step did not bring
-it back or show a single cause:
+2. Cause and fix
+================
 
-- BUFx12 tree buffers gave 7 levels and 223.9 to 317.8 ps;
-- 32 sinks per leaf cluster gave 6 levels and 210.0 to 291.0 ps;
-- the Gram buffer of release 1.0 alone, without the spare record of R25,
-  with the pins fixed, gave 9,973 sinks in 7 levels and 137.1 to 220.5 ps
-  (at 3 threads).
+Both misses came from the spare record of R25, a 256-bit register behind
+the Gram buffer's head, of which synthesis kept 211 flops. Its 76.9 um2 of
+flops and their multiplexers took the synthesized area from 8,197.4 um2
+(release 1.0) to 8,375.5 um2, so the frozen outline no longer started
+within 1% of 56%. The trial without the spare (``cts-no-spare``) gave 9,973
+sinks in 7 levels and 137.1 to 220.5 ps, so the extra sinks were what
+moved the tree builder to its deeper tree.
 
-Three more trials changed the leaf clusters, since release 1.0 had 412
-leaf buffers mostly at their fanout of 32 and the candidate 458 at 27 to 30:
-a cluster diameter of 80 or 120 um gave 513 leaves and 214.3 to 300.5 ps,
-40 sinks a leaf on BUFx16f gave 366 leaves but a depth of 5 to 8 and 238.3
-to 321.8 ps, and 48 sinks a leaf on BUFx24 gave 6 levels and 198.7 to
-287.1 ps. None came near release 1.0's 127.5 to 213.4 ps, so the trials
-were stopped (rows cts-* in ``runs.csv``).
+Commit 7e038d3 keeps the spare at the outputs of its SRAM pair, which hold
+the last word read while the pair is idle. A write to that pair replaces
+the outputs, so the spare is then dropped and its slot read again
+(*Torrevieja-CBF Specification*, section 4.1). The function is unchanged:
+all twelve top-level runs pass at K = 2 and K = 3 with the same figures,
+among them the empty runs of R25 (run record "Testbench at K = 3",
+section 4), and the Gram unit bench fails when the re-read is taken out.
+Three new design assertions are each seen to fail under a forced fault.
 
-Neither the spare record's 211 clock sinks nor the fixed pins alone bring
-the late tree, while both together do. This points to the tree builder's
-clustering, whose levels and latency jump with small changes, rather than
-to a physical cause, and it is left open. A spare that holds the record in
-the SRAM's own output would add no clock sinks; a tree built from the
-block's own trunk is the other way to try.
+The table compares the first attempt with the layout of the fix, whose
+figures a whole run with ``--record`` wrote into ``runs/signoff.csv``
+(spare-sram-record, commit 08691a7) before the second release run.
+
+=====================================  ==================  ==================
+Figure                                 release-1.1         spare-sram-record
+=====================================  ==================  ==================
+Synthesized area (floorplan sizing)    8,375.5 um2         8,209.3 um2
+Starting utilization, frozen outline   57.6% (fails)       56.4%
+``clk`` sinks, tree levels             10,184, 8           9,974, 7
+Latency at the tree step, SS           230.3 - 316.5 ps    131.9 - 215.2 ps
+``clk`` insertion and skew, SS         318.5 ps, 12.2 ps   222.0 ps, 22.2 ps
+Setup slack, SS, ``func``              +14.8 ps            +26.3 ps
+Hold slack, FF                         +9.8 ps             +9.9 ps
+Placed cells                           57,683              55,945
+Cell area                              8,855.4 um2         8,627.4 um2
+Timed endpoints                        53,581              52,531
+Power on the workload (TT)             54.5 mW             54.0 mW
+=====================================  ==================  ==================
+
+3. Second release run
+=====================
+
+The second candidate is commit 6390fcb, which holds the fix, the views and
+pictures of its layout, and its record. ``make signoff`` also runs ``make
+equivalence-final`` from this commit on. Run release-1.1-2 built it in a
+fresh clone with an empty ``build/`` at 4 threads, with the command of
+section 1. The flow, the views' extraction, the whole sign-off run at the
+release bars, the own checks and the proof of the final netlist took
+94 minutes. The final DEF has the SHA-256 sum ``1fd008c5...c490437d3``,
+the same as that of the record run, built in another folder.
+
+4. Results
+==========
+
+The sign-off run passed at the release bars, with the record check among
+its 30 checks, and so did the own checks and the proof of the final
+netlist (excerpt in ``release_1_1_excerpt.txt``)::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 1402 s
+    PASS  drc          3 of 3 items passed, 4467 s
+    PASS  mutants      2 of 2 items passed, 4972 s
+    PASS  gatesim      24 of 24 items passed, 4991 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cbf: 30 passed; not applicable: frozen, antenna, levels, faults
+    clock_tree: PASS clk insertion 222.0 ps at u_engine.register_file.slots[0].words[8].halves[0].value[9]$_DFF_P_/CLK, limit 300 ps
+    checks: 6 passed, 0 failed
+    equivalence: PASS, full proof
 
 The main figures are given below with those of release 1.0.
 
 =====================================  ==================  ==================
-Figure                                 release-1.0         release-1.1 attempt
+Figure                                 release-1.0         release-1.1-2
 =====================================  ==================  ==================
-Setup slack, SS, ``func``              +28.0 ps            +14.8 ps
-Hold slack, FF                         +9.9 ps             +9.8 ps
-Setup slack, SS, ``shift``             +5,534 ps           +5,505 ps
+Setup slack, SS, ``func``              +28.0 ps            +26.3 ps
+Hold slack, FF                         +9.9 ps             +9.9 ps
+Setup slack, SS, ``shift``             +5,534 ps           +5,544 ps
 Cycles per group x K                   972.0               972.0
-Placed cells                           56,066              57,683
-Cell area                              8,631.9 um2         8,855.4 um2
-Static drop, VSS and VDD               2.36%, 1.90%        2.32%, 1.91%
-Power on the workload (TT)             54.2 mW             54.5 mW
-``clk`` insertion and skew, SS         215.8 ps, 18.8 ps   318.5 ps, 12.2 ps
-Register file read and write slack     +473.2, +172.8 ps   +413.0, +205.7 ps
-Utilization, overall and centre        59.0%, 61.3%        60.5%, 63.0%
-SLVT share                             7.6%                8.0%
+Placed cells                           56,066              55,945
+Cell area                              8,631.9 um2         8,627.4 um2
+Starting utilization                   56.0%               56.4%
+Static drop, VSS and VDD               2.36%, 1.90%        2.36%, 1.92%
+Power on the workload (TT)             54.2 mW             54.0 mW
+``clk`` insertion and skew, SS         215.8 ps, 18.8 ps   222.0 ps, 22.2 ps
+``hclk`` insertion and skew, SS        53.7 ps, 0.7 ps     53.4 ps, 0.6 ps
+Register file read and write slack     +473.2, +172.8 ps   +335.1, +181.9 ps
+Utilization, overall and centre        59.0%, 61.3%        59.0%, 61.0%
+SLVT share                             7.6%                7.8%
 Mutants caught, all and control        30 of 30, 20 of 20  30 of 30, 20 of 20
 Lines and branches covered             99.1%, 97.9%        99.1%, 97.8%
-Testbench time in Verilator            26.1 s              28.7 s
+Testbench time in Verilator            26.1 s              34.7 s
 =====================================  ==================  ==================
 
-Every other check of the sign-off passed at the release bars, the committed
-views among them (``rebuilt``), and gate-level simulation of all twelve runs
-on both netlists. The rtl check leaves 524 of 31,902 compare points of the
-final netlist on 20,000 random cycles (the angle unit's ``scaled`` and
-``real_x`` registers), as in release 1.0.
+The register file's read slack fell by 138 ps, still far above the block's
+worst path. The rtl check leaves 563 of 31,272 compare points of the final
+netlist on 20,000 random cycles (the angle unit's ``scaled`` and
+``real_x`` registers), where ``make equivalence-final`` proves all 1,533
+compare points of its reference.
 
-3. Not done
+5. Hand-off
 ===========
 
-- Release 1.1 is not made: the record was not written first, and the
-  ``clk`` insertion exceeds 300 ps. Both must be closed, and the release
-  run repeated from a clean checkout, before the views are handed off.
-- ``make handoff`` did not run, so no manifest exists for this candidate.
+``make handoff`` passed its gate on the report of this run and wrote 19
+files, whose manifest is ``release_1_1_manifest.txt``. The three SPEF
+files are equal without their date lines (SHA-256
+``8eac0ee4...a02ac298``) and equal the whole run's extraction.
+
+``make handoff-compare`` in the same checkout failed on one figure at
+every corner. OpenROAD's slack equalled the sign-off's within 0.001 ps at
+all 62,605 endpoints of each corner, and 47 of the 48 bus figures of each
+model lie within 5 ps of the flat timing. The setup of ``m_axis_tready``
+does not::
+
+    m_axis_tready  clk    setup                 167.1      149.7       -17.4 *            167.1          -17.4 *
+    SS: 47 within 5.0 ps, 1 over, 0 not on every side, 5 crossings in the model only
+
+The model asks 17.4 ps less setup than the flat timing at SS (11.3 ps at
+TT, 8.3 ps at FF), so it is optimistic there. The worst path from that
+input runs through the queue counter of the report stream to
+``u_report_stream.queue_count[1]``, and on the way through an FAx1 cell
+from its output CON to its output SN. The error follows the cell delays
+from corner to corner rather than the clock skew, which points to the
+model writer leaving out that arc between two outputs of one cell. This
+was not proved. The other 47 figures of each corner agree with the
+sign-off within 0.4 ps.
+The integration notes give the margin that the top level must keep.
+
+6. Not done
+===========
+
+- The model error on ``m_axis_tready`` is not mended. Writing the models
+  with another timer, or a layout whose worst path from that input avoids
+  the arc, would need another release run.
+- The release bars are those of the sign-off command. Antennas are not
+  checked, since the kit has no antenna rules, and the DRC deck ran on 52
+  of the 260 windows.
+- SRAM timing, power and drop rest on typical-only views and are
+  estimates. The spare record relies on the SRAM outputs holding while
+  the macro is idle, as the project's SRAM models do.
