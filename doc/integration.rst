@@ -9,12 +9,11 @@ Torrevieja-CBF Integration Notes
 ``cbf_top`` is delivered as a hard block of 192.348 x 129.330 um with its
 supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
 views below come from the routed and filled layout that the whole sign-off
-run passed. Every figure names the run that made it. Release 1.0 (commit
-d8c3f4a) is the release handed off. The notes describe the views of the
-current tree, commit 761598d, whose release run (release-1.1) did not pass
-(README, Status), so that views of it are not handed off yet. Its figures
-are those of run release-1.1 and of the views built in that run unless
-another run is named.
+run passed. Every figure names the run that made it. Release 1.1 (commit
+6390fcb) is the release handed off, and its figures are those of its
+release run (release-1.1-2) and of the views built in that run unless
+another run is named. Release 1.0 (commit d8c3f4a) has the same outline
+and pins.
 
 1 Views
 =======
@@ -63,7 +62,7 @@ no model.
 The area of each model is the footprint of the block, 192.348 x 129.330
 um = 24,876.4 um2, because a top level counts a hard block by its
 Liberty area. The placed cell area without fill, which the model writer
-gives, is 17,394.0 um2 (17,170.4 um2 in release 1.0).
+gives, is 17,166.0 um2 (17,170.4 um2 in release 1.0).
 
 1.1 Agreement of the models
 ---------------------------
@@ -71,26 +70,29 @@ gives, is 17,394.0 um2 (17,170.4 um2 in release 1.0).
 Each model was held to two flat timings of the same database, SPEF and
 constraints: that of the session that wrote it, and that of OpenROAD, the
 sign-off's timer. All of them, and the sign-off's own timing, read one
-SPEF (SHA-256 ``59b1c6a3...7dde32fa97`` without its date line, at every
+SPEF (SHA-256 ``8eac0ee4...a02ac298`` without its date line, at every
 corner). OpenROAD's slack equalled the sign-off's within 0.001 ps at
-every one of the 63,865 endpoints of each corner, so its figures stand
+every one of the 62,605 endpoints of each corner, so its figures stand
 for the sign-off's. The largest differences over the 48 bus figures of
-each corner in run release-1.1 (``make handoff-compare`` in its checkout)
-are given below (run record "Hand-off views" has the trial run's tables).
+each corner in run release-1.1-2 (``make handoff-compare`` in its
+checkout) are given below.
 
 ======  ==================  ======================  ===================================
 Corner  Model - flat (ps)   Model - sign-off (ps)   Figure
 ======  ==================  ======================  ===================================
-SS      +1.0                +1.1                    ``s_axis_tready``, clock to output
-TT      +0.3                +0.4                    ``m_axis_tvalid``, clock to output
-FF      +0.3                +0.4                    ``m_axis_tvalid``, clock to output
+SS      -17.4               -17.4                   ``m_axis_tready``, setup
+TT      -11.3               -11.3                   ``m_axis_tready``, setup
+FF      -8.3                -8.2                    ``m_axis_tready``, setup
 ======  ==================  ======================  ===================================
 
-No figure of a model is optimistic against the sign-off by more than
-0.3 ps (``scan_out`` minimum clock to output at SS). The release 1.0 models, built on the router's extraction and
-timed by the router's defaults, were up to 5.2 ps optimistic
-(``m_axis_tlast`` early output at SS) and 16.7 ps pessimistic
-(``s_axis_tvalid`` hold at SS) against the same sign-off figures.
+The model of every corner asks less setup at ``m_axis_tready`` than the
+flat timing, so it is optimistic there, and ``make handoff-compare``
+fails on that figure. The worst path from that input passes from output
+CON to output SN of an FAx1 cell in the report stream's queue counter,
+and the model's figure is shorter by about that cell's CON delay. A top
+level must keep 18 ps of setup margin at ``m_axis_tready`` (section 9).
+The other 47 figures of each corner agree with the sign-off within
+0.4 ps.
 
 2 Outline and pins
 ==================
@@ -160,9 +162,9 @@ VSS    46.36, 89.56, 100.36, 143.56                          15, 20, 25, 65, 70,
                                                              115, 120, 125
 =====  ====================================================  =======================
 
-The worst static drop was 2.36% (16.5 mV) on ``VSS`` and 1.90% (13.3 mV)
-on ``VDD`` in run release-1.0, and 2.32% (16.2 mV) and 1.91% (13.4 mV) in
-run release-1.1, against the limit of 3% per rail. The
+The worst static drop was 2.36% (16.5 mV) on ``VSS`` and 1.92% (13.4 mV)
+on ``VDD`` in run release-1.1-2 (2.36% and 1.90% in release 1.0), against
+the limit of 3% per rail. The
 sign-off computes it at the typical corner, as a share of its 0.70 V
 supply, with the workload's power at TT. The limit counts from the M9
 pins. The drop in the SoC's grid up to those pins adds to it and must be
@@ -181,29 +183,29 @@ Each clock has its own tree. The insertion delay is the late arrival at the
 register clock pins, derates included, from an ideal edge at the block's
 clock pin, and the skew is the spread of those arrivals. The figures below
 were read in the sessions that wrote the timing models, on the sign-off's
-extraction, in run release-1.1.
+extraction, in run release-1.1-2.
 
 ======  ======  =================  =========  ===================
 Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
 ======  ======  =================  =========  ===================
-clk     SS      271.8 to 284.3     12.6       193.3 to 198.6
-clk     TT      195.4 to 207.2     11.8       140.0 to 145.9
-clk     FF      151.1 to 163.9     12.8       109.5 to 115.7
-hclk    SS      61.0 to 62.6       1.6
-hclk    TT      43.9 to 45.5       1.6
-hclk    FF      34.2 to 35.9       1.7
+clk     SS      190.1 to 211.5     21.3       122.5 to 129.0
+clk     TT      144.1 to 161.4     17.2       94.6 to 103.3
+clk     FF      118.2 to 137.0     18.9       80.0 to 90.3
+hclk    SS      44.5 to 45.0       0.6
+hclk    TT      34.5 to 35.0       0.5
+hclk    FF      29.5 to 30.0       0.5
 ======  ======  =================  =========  ===================
 
 With the ``BUFx4_ASAP7_75t_R`` driver of the constraints at the clock pins
-the SS insertion is 318.5 ps for ``clk`` and 77.4 ps for ``hclk``
-(own clock tree check, run release-1.1), over the 300 ps of the
-requirements for ``clk``, against 215.8 ps and 53.7 ps in release 1.0. The SRAM
+the SS insertion is 222.0 ps for ``clk`` and 53.4 ps for ``hclk``
+(own clock tree check, run release-1.1-2), within the 300 ps of the
+requirements, against 215.8 ps and 53.7 ps in release 1.0. The SRAM
 clock pins lead the registers by about 80 ps at SS on purpose, so that the
 SRAM inputs meet their 50 ps hold by skew. The timing models give the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 clock pin. The top-level tree must balance to those figures, not to zero.
-The clock pins load ``clk`` with 11.7 fF and ``hclk`` with 3.1 fF at SS in
-the timing models (run release-1.1).
+The clock pins load ``clk`` with 2.8 fF and ``hclk`` with 1.8 fF at SS in
+the timing models (run release-1.1-2).
 
 5 Resets
 ========
@@ -258,15 +260,15 @@ hresetn   4 hclk and 8 clk cycles
 
 The design is full scan with eight chains, stitched by location. In shift
 both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
-The chains of run release-1.1 are listed below (release 1.0 had 1,415 or
-1,416 flops on each ``clk`` chain).
+The chains of run release-1.1-2 are listed below (release 1.0 had 1,415
+or 1,416 flops on each ``clk`` chain).
 
 =====  =======================  =====  =================================
 Chain  Ports                    Clock  Length (flops)
 =====  =======================  =====  =================================
 0      ``scan_in[0]``,          hclk   58
        ``scan_out[0]``
-1-7    ``scan_in[1:7]``,        clk    1,453 (chains 1 to 6), 1,454
+1-7    ``scan_in[1:7]``,        clk    1,423 (chains 1 to 6), 1,424
        ``scan_out[1:7]``
 =====  =======================  =====  =================================
 
@@ -334,13 +336,16 @@ The following limits apply to the views and to the sign-off behind them:
 - The timing models leave out mode ``shift`` and write five crossing
   paths (``rst_n`` to clk, ``hresetn`` to clk, ``scan_en`` to hclk) as
   plain checks, which the top must bound or disable.
-- The models agree with the sign-off's timing within 1.1 ps (section
-  1.1). The models of release 1.0 (commit d8c3f4a) were built on the
-  router's extraction and are up to 5.2 ps optimistic against it, so a
-  top level that still reads them should keep 6 ps of margin on hold at
-  the block's ports.
+- The models agree with the sign-off's timing within 0.4 ps, except the
+  setup of ``m_axis_tready``, which is 17.4 ps optimistic at SS, 11.3 ps
+  at TT and 8.3 ps at FF (section 1.1). The top level must time that
+  input with 18 ps of extra setup margin, or on the netlist and SPEF.
+  The models of release 1.0 (commit d8c3f4a) were built on the router's
+  extraction and are up to 5.2 ps optimistic against it, so a top level
+  that still reads them should keep 6 ps of margin on hold at the
+  block's ports.
 - The final netlist was proved equal to the RTL by the project's own
-  equivalence job (``make equivalence-final``, run release-1.1): all 1,533
+  equivalence job (``make equivalence-final``, run release-1.1-2): all 1,533
   compare points of the reference (102 outputs, 1,086 macro pins and 345
   register inputs) proved, none undecided, with ``scan_en`` at 0. The
   sign-off's own rtl check leaves 524 of 31,902 of the final netlist's compare
@@ -349,15 +354,12 @@ The following limits apply to the views and to the sign-off behind them:
   registers, so it settles those points only as far as the block's outputs
   and SRAM pins see them.
 - The model's area is the footprint (24,876.4 um2), not the placed cell
-  area, and its leakage is the block total at the corner (1.17 mW at SS,
-  0.83 mW at TT, 0.81 mW at FF, run release-1.1).
+  area, and its leakage is the block total at the corner (1.20 mW at SS,
+  0.83 mW at TT, 0.81 mW at FF, run release-1.1-2).
 - The stand-alone SDC files name, for ``clk``, another register near the
   mean arrival than the sign-off picks. Its late arrival differs from
   that of the sign-off's register by at most 1.0 ps (trial run on the
   1.0 RTL).
-- The ``clk`` insertion at SS with the constraints' driver is 318.5 ps,
-  over the 300 ps of the requirements (run release-1.1); the top-level
-  tree must allow for it until it is closed.
 
 10 Deviations from the requirements
 ===================================

@@ -1336,8 +1336,8 @@ Groups in flight K     Planned at 3, with a        K = 2, one group every 486   
                        about 85 us                 sounding takes 126.5 us at   throughput goal follows K, so it is
                                                    1.041 ns, against 84.3 us    972 / 2 cycles per group.
                                                    at K = 3
-Placed cells           About 48,000                56,066                       The plan's estimates were low for the
-                                                                                rotation lanes (about 8,300 cells each
+Placed cells           About 48,000                55,945 (56,066 in release    The plan's estimates were low for the
+                                                   1.0)                         rotation lanes (about 8,300 cells each
                                                                                 against 5,400) and the feedback unit
                                                                                 (10,200 against 6,000), and timing
                                                                                 repair added 3,300 buffers and hold

@@ -10,45 +10,40 @@ SRAM macros, closing at 960 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of run release-1.1, commit 761598d
+The picture is the placed design of run release-1.1-2, commit 6390fcb
 (`make images` in that run's checkout writes it, the routed one,
 `doc/images/routed.png`, and the congestion map).
 
 ## Results
 
 The table compares the targets with the measured figures of run
-release-1.1, which built the current tree at commit 761598d from a clean
-checkout and did not pass (run record
-[runs/release_1_1.rst](runs/release_1_1.rst)), and with those of run
-release-1.0, which built the released commit d8c3f4a (run record
+release-1.1-2, which built release 1.1 at commit 6390fcb from a clean
+checkout (run record [runs/release_1_1.rst](runs/release_1_1.rst)), and
+with those of run release-1.0, which built commit d8c3f4a (run record
 [runs/release_1_0.rst](runs/release_1_0.rst)). Figures of other runs name
 their run.
 
-| Target | release-1.1 (761598d, not passed) | release-1.0 (d8c3f4a, released) |
+| Target | release-1.1-2 (6390fcb) | release-1.0 (d8c3f4a) |
 |---|---|---|
-| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +14.8 ps, TNS 0 | +28.0 ps |
-| Hold, 8 ps uncertainty, at every corner | worst +9.8 ps (FF) | +9.9 ps (FF) |
-| Scan shift at 100 MHz, `shift` | setup WNS +5,505 ps, hold as `func` | +5,534 ps |
+| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +26.3 ps, TNS 0 | +28.0 ps |
+| Hold, 8 ps uncertainty, at every corner | worst +9.9 ps (FF) | +9.9 ps (FF) |
+| Scan shift at 100 MHz, `shift` | setup WNS +5,544 ps, hold as `func` | +5,534 ps |
 | Cycles per group x K at most 972 | 486.00 x 2 = 972.0, no margin; no step period lost at any boundary of the boundary cases (`test=tile_boundaries`) | 972.0 (boundary cases with few groups in the last tile not run) |
-| About 48,000 placed cells, K nearest it | K = 2; 57,683 placed cells | 56,066 ([K choice](runs/k_choice.rst)) |
-| Starting utilization 56%, 3:2 | core 188.028 x 125.010 um (frozen); 60.5% routed, centre region 63.0% (limit 65%) | 59.0%, centre 61.3% |
-| Insertion at most 300 ps, skew at most 40 ps at SS | **clk 318.5 ps (fails)** / 12.2 ps; hclk 77.4 ps / 1.6 ps | clk 215.8 / 18.8 ps; hclk 53.7 / 0.7 ps |
-| Static IR drop at most 3% per rail | 2.32% (16.2 mV) on VSS, 1.91% on VDD | 2.36%, 1.90% |
-| SLVT on at most 25% of instances | 8.0% | 7.6% |
+| About 48,000 placed cells, K nearest it | K = 2; 55,945 placed cells | 56,066 ([K choice](runs/k_choice.rst)) |
+| Starting utilization 56%, 3:2 | 56.4% of the synthesized area in the frozen core 188.028 x 125.010 um; 59.0% routed, centre region 61.0% (limit 65%) | 56.0%; 59.0%, centre 61.3% |
+| Insertion at most 300 ps, skew at most 40 ps at SS | clk 222.0 ps / 22.2 ps; hclk 53.4 ps / 0.6 ps | clk 215.8 / 18.8 ps; hclk 53.7 / 0.7 ps |
+| Static IR drop at most 3% per rail | 2.36% (16.5 mV) on VSS, 1.92% on VDD | 2.36%, 1.90% |
+| SLVT on at most 25% of instances | 7.8% | 7.6% |
 | Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (52 of 260 windows) and LVS pass | pass; six more DRC draws covered 152 windows ([sampled checks](runs/sampled_checks.rst)) |
-| Register file: worst read and write slack, share of cell area | read +413.0 ps, write +205.7 ps; 6.0% (11.6% with the logic that feeds only it) | +473.2, +172.8 ps; 6.2% (11.9%) |
+| Register file: worst read and write slack, share of cell area | read +335.1 ps, write +181.9 ps; 6.2% (12.0% with the logic that feeds only it) | +473.2, +172.8 ps; 6.2% (11.9%) |
 | Coverage at least 90% of lines and branches | 99.1% lines, 97.8% branches | 99.1%, 97.9% |
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Power on the sustained workload | 54.5 mW at 1.041 ns (TT, SRAMs as specified) | 54.2 mW |
-| Hand-off views from the signed-off run | views rebuilt and equal to `views/`; not packaged, since the run did not pass | packaged by `make handoff` |
-
-The sign-off record check, which compares a release with `runs/signoff.csv`,
-failed in run release-1.1 because the record still held release 1.0 (see
-Status).
+| Power on the sustained workload | 54.0 mW at 1.041 ns (TT, SRAMs as specified) | 54.2 mW |
+| Hand-off views from the signed-off run | packaged by `make handoff` (19 files, [manifest](runs/release_1_1_manifest.txt)); models within 0.4 ps of the sign-off except `m_axis_tready` setup, **17.4 ps optimistic at SS** | packaged by `make handoff` |
 
 ## Deviations from the requirements
 
-The built design differs from the requirements in five places, each with
+The built design differs from the requirements in four places, each with
 its reason and figure in *Torrevieja-CBF Specification*, section 10:
 
 - six of the eight register-file read ports are built, because the schedule
@@ -56,13 +51,11 @@ its reason and figure in *Torrevieja-CBF Specification*, section 10:
 - K = 2 groups are in flight, not the planned 3, since K = 2 comes nearest
   the planned cell count; a 250-group sounding then takes 126.5 us at
   1.041 ns, against 84.3 us (about 85 us) at K = 3;
-- 56,066 cells are placed in release 1.0 and 57,683 in the release 1.1
-  candidate, against about 48,000, because the plan's
-  estimates were low for the rotation lanes (about 8,300 cells each against
-  5,400) and the feedback unit (10,200 against 6,000); the planned size is
-  corrected, and the design is neither padded nor cut;
-- the frozen outline holds the current RTL at 57.6% starting utilization,
-  not 56%, because the RTL grew after the freeze (release 1.0 met 56.0%);
+- 56,066 cells are placed in release 1.0 and 55,945 in release 1.1,
+  against about 48,000, because the plan's estimates were low for the
+  rotation lanes (about 8,300 cells each against 5,400) and the feedback
+  unit (10,200 against 6,000); the planned size is corrected, and the
+  design is neither padded nor cut;
 - the static drop of 2.36% (16.5 mV) is computed by the sign-off command at
   the typical corner, as a share of its 0.70 V supply; the same 16.5 mV is
   2.6% of the SS supply of 0.63 V, and the drop with SS currents was not
@@ -70,36 +63,33 @@ its reason and figure in *Torrevieja-CBF Specification*, section 10:
 
 ## Status
 
-**Release 1.1 is not made.** Its candidate is commit 761598d. Run
-release-1.1 built it in a clean checkout with an empty `build/` at 4
-threads: the whole flow to GDS, the hand-off views on the sign-off's own
-extraction, the sign-off command at the release bars in both modes at SS,
-TT and FF, and the own checks. It ended **SIGNOFF FAIL** with 29 checks
-passed and one failed, `record`, and the own checks 5 of 6 (run record
+**Release 1.1 is commit 6390fcb.** Run release-1.1-2 built it in a clean
+checkout with an empty `build/` at 4 threads: the whole flow to GDS, the
+hand-off views on the sign-off's own extraction, the sign-off command at
+the release bars in both modes at SS, TT and FF, the own checks and the
+proof of the final netlist. It ended **SIGNOFF PASS** with 30 checks, the
+own checks 6 of 6, and 1,533 of 1,533 compare points proved (run record
 [runs/release_1_1.rst](runs/release_1_1.rst), with the
-[excerpt](runs/release_1_1_excerpt.txt)):
-
-- the record still held release 1.0, and the cell area (+2.6%) and the
-  timed endpoints (+2.5%) of the changed RTL moved by more than it allows;
-  the record must be written for the changed design before the release
-  run; a whole `--record` run on the same database followed and ended
-  SIGNOFF PASS with 29 checks (release-1.1-record), so `runs/signoff.csv`
-  now holds the candidate's figures;
-- the `clk` insertion at SS is 318.5 ps against the 300 ps of the
-  requirements (215.8 ps in release 1.0); the tree has two more levels and
-  starts about 100 ps later; the new RTL before the pins were fixed, and
-  the fixed pins without the Gram buffer's spare record, each gave a tree
-  within the target, so the cause lies in the tree builder's clustering
-  and is open.
-
-`make handoff` was not run for the candidate. The views in `views/` are
-those of the candidate layout, which every whole sign-off run holds them
-to.
-
-**Release 1.0** is the current release, commit d8c3f4a (run record
-[runs/release_1_0.rst](runs/release_1_0.rst)). A clone carries no tags;
-the owner of the repository can name the release with
+[excerpt](runs/release_1_1_excerpt.txt)). `make handoff` then packaged
+the views. A clone carries no tags; the owner of the repository can name
+the releases with `git tag -a v1.1 6390fcb -m "Release 1.1"` and
 `git tag -a v1.0 d8c3f4a -m "Release 1.0"`.
+
+The first attempt at release 1.1 (run release-1.1, commit 761598d) failed:
+the record still held release 1.0, the `clk` insertion was 318.5 ps
+against 300 ps, and the frozen outline started at 57.6% against 56%. The
+spare record of R25 in 211 flops caused the last two and now sits at the
+SRAM outputs (commit 7e038d3), and the record was written for the changed
+design before the second run.
+
+The timing models of release 1.1 are optimistic by 17.4 ps on the setup of
+`m_axis_tready` at SS (11.3 ps at TT, 8.3 ps at FF), so `make
+handoff-compare` fails on that one figure; the integration notes give the
+margin that the top level must keep.
+
+Release 1.0 is commit d8c3f4a (run record
+[runs/release_1_0.rst](runs/release_1_0.rst)), with the same outline and
+pins.
 
 The hand-off views are rebuilt by `make handoff` into `build/handoff/`
 from the database that the last whole sign-off run judged, and only if
@@ -109,7 +99,7 @@ netlists with and without supplies, SPEF, stand-alone SDC of `func` and
 are committed in `views/`, and every whole sign-off run holds them to the
 rebuilt ones. *Torrevieja-CBF Integration Notes* is the hand-off document.
 
-After the release, nothing in `rtl/`, `constraints/`, `flow/` or
+After a release, nothing in `rtl/`, `constraints/`, `flow/` or
 `signoff/` changes without a reason that a report, a review finding or a
 failing test gives, named in the commit.
 
@@ -126,21 +116,25 @@ Closed:
   soundings among them, with a per-tile drift check), the throughput stall
   self-test, mutants and coverage in CI;
 - the whole testbench, the unit benches and the schedule table bench run
-  once at K = 3 ([run record](runs/k3_testbench.rst));
+  at K = 3 in the simulator, again on the RTL of release 1.1
+  ([run record](runs/k3_testbench.rst));
 - constraints by mode, floorplan, grid, scan (8 chains), clock trees,
   routing, the post-route ECO stage ([run record](runs/eco_stage.rst)),
-  GDS and the release run;
+  GDS and the release runs;
 - own checks: scan shift, four-state reset, clock tree, register file,
   utilization, SLVT share, floorplan and scan targets;
-- worst paths and congestion of the release layout
-  ([run record](runs/worst_paths.rst), `doc/images/congestion.png`);
-- DRC and mutants drawn again ([run record](runs/sampled_checks.rst));
+- worst paths and congestion of the release 1.0 layout
+  ([run record](runs/worst_paths.rst)); congestion map of release 1.1
+  (`doc/images/congestion.png`);
+- DRC and mutants drawn again on release 1.0 ([run record](runs/sampled_checks.rst));
 - hand-off views on the sign-off's own extraction, the footprint as the
   models' area, and the final netlist proved equal to the RTL
-  (`make equivalence-final`, [run record](runs/handoff_views.rst)).
+  (`make equivalence-final`, part of `make signoff` from release 1.1,
+  [run record](runs/handoff_views.rst)).
 
 **RTL freeze** was declared at commit 9c39cc0. The changes since, each
-from a review finding and named in its commit, are listed below.
+from a review finding or a failed check and named in its commit, are
+listed below.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -149,6 +143,7 @@ from a review finding and named in its commit, are listed below.
 | 6d1c202 | K chosen at build time by the define `CBF_SLOTS`, default 2, netlist unchanged | the derivative at K = 3 is the same RTL |
 | d0f5fd7 | tile places released group by group, feedback unit starts on groups as they land, one end queue of K + 2 entries | a sounding of 16m + r groups with small r stalled the next sounding's first load (R23) |
 | d0f5fd7 | spare record behind the Gram buffer's head | two empty soundings in a row lost a step period at K = 3 (R25) |
+| 7e038d3 | the spare held at the outputs of its SRAM pair instead of 211 flops | the spare's flops took the frozen outline to 57.6% starting utilization and the `clk` tree to 318.5 ps insertion (run release-1.1) |
 
 The outline is fixed: die 192.348 x 129.330 um, core 188.028 x 125.010 um
 at (2.16, 2.16), set in `flow/config.mk` (`CBF_FROZEN_CORE`) and held by
@@ -159,11 +154,11 @@ release 1.0 put it (`flow/pin_plan.tcl`, generated by
 
 Open:
 
-- `make ci` fails one step, `check-floorplan`: the frozen outline now holds
-  the synthesized area at 57.6% starting utilization against the 56% (within
-  1%) that the check and the requirements ask; the RTL change of R23 and R25
-  added about 2.6% of cell area after the outline was frozen (CI on commit
-  1e44630: 10 steps passed, 1 failed, 1,435 s);
+- the timing models ask 17.4 ps too little setup at `m_axis_tready` at SS
+  (11.3 ps at TT, 8.3 ps at FF), so `make handoff-compare` fails on that
+  figure; the worst path from that input passes from one output of an
+  FAx1 cell to the other, which the model appears to leave out
+  ([run record](runs/release_1_1.rst), section 5);
 - the throughput goal holds with no margin (972.0 against 972), so any
   lost step period fails it;
 - runs of more than K + 1 empty soundings in a row lose step periods (up
@@ -171,7 +166,8 @@ Open:
   `make bench-empty-report` prints them without a limit;
 - the testbench at K = 3 ran in the simulator only, not in Verilator, at
   gate level or under mutants ([run record](runs/k3_testbench.rst));
-- `make equivalence-final` is not part of CI or of `make signoff`;
+- the proof of the final netlist is not part of CI, which proves the placed
+  netlist;
 - nine mutants of the two extra draws on the RTL of release 1.0 survive
   the top-level testbench: two are caught only by unit bench checks, and seven cannot
   change what the RTL testbench sees ([run record](runs/sampled_checks.rst));
@@ -180,8 +176,10 @@ Open:
 - the one-iteration CORDIC fallback of the specification (section 9) is not
   built; at K = 4 it has no schedule;
 - SRAM timing, power and drop rest on the kit's typical-only fake SRAM
-  views and are estimates; the kit has no antenna rules, and the DRC deck
-  ran on a sample of windows (159 of 260 over seven draws);
+  views and are estimates; the spare record relies on the SRAM outputs
+  holding while the macro is idle, as the project's SRAM models do; the kit
+  has no antenna rules, and the DRC deck ran on a sample of windows (159
+  of 260 over seven draws);
 - the locked limits give `cells = 96000`, twice the 48,000 placed cells of
   the requirements; that bound is not binding here and is left as locked.
 
@@ -193,15 +191,16 @@ vectors are the generator's, the sign-off command on the design, the
 testbench and its throughput stall self-test, mutants and coverage, the
 flow through detailed placement, the
 equivalence proof of the placed netlist, the early sign-off on the placed
-DEF and the floorplan and scan check. It took 1,435 s (about 24 minutes) on
-commit 1e44630.
+DEF and the floorplan and scan check. It took 1,476 s (about 25 minutes) on
+commit 38fa962, in a fresh clone with an empty HOME, with all 11 steps
+passed.
 
 | Command | What it does |
 |---|---|
 | `make ci` | everything CI runs |
 | `make unit` | the unit benches of each block |
 | `make place` | synthesis through detailed placement |
-| `make signoff` | the whole flow to GDS, then every sign-off check and the own checks |
+| `make signoff` | the whole flow to GDS, then every sign-off check, the own checks and the proof of the final netlist |
 | `make signoff-release` | the same at the release bars, on which nothing may stay open |
 | `make handoff` | the hand-off views of the signed-off database into `build/handoff/`, after `make signoff` |
 | `make views` | copies the rebuilt LEF and timing models into `views/` |
