@@ -168,9 +168,12 @@ The integration notes give the margin that the top level must keep.
 6. Not done
 ===========
 
-- The model error on ``m_axis_tready`` is not mended. Writing the models
-  with another timer, or a layout whose worst path from that input avoids
-  the arc, would need another release run.
+- The model error on ``m_axis_tready`` is not mended. OpenROAD's
+  ``write_timing_model`` on the same DEF, SPEF and constraints at SS, in
+  a scratch session outside the flow, gave a setup of 144.1 ps and a hold
+  of 87.6 ps there (flat 167.1 and 102.3 ps), so that timer would not
+  mend it. A layout whose worst path from that input avoids the arc would
+  need another release run.
 - The release bars are those of the sign-off command. Antennas are not
   checked, since the kit has no antenna rules, and the DRC deck ran on 52
   of the 260 windows.
