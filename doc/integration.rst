@@ -89,7 +89,8 @@ The model of every corner asks less setup at ``m_axis_tready`` than the
 flat timing, so it is optimistic there, and ``make handoff-compare``
 fails on that figure. The worst path from that input passes from output
 CON to output SN of an FAx1 cell in the report stream's queue counter,
-and the model's figure is shorter by about that cell's CON delay. A top
+and the model writer leaves out such arcs between two outputs of a
+cell. The flat timing without them gives the model's figure exactly. A top
 level must keep 18 ps of setup margin at ``m_axis_tready`` (section 9).
 The other 47 figures of each corner agree with the sign-off within
 0.4 ps.

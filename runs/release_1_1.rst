@@ -157,11 +157,12 @@ does not::
 The model asks 17.4 ps less setup than the flat timing at SS (11.3 ps at
 TT, 8.3 ps at FF), so it is optimistic there. The worst path from that
 input runs through the queue counter of the report stream to
-``u_report_stream.queue_count[1]``, and on the way through an FAx1 cell
-from its output CON to its output SN. The error follows the cell delays
-from corner to corner rather than the clock skew, which points to the
-model writer leaving out that arc between two outputs of one cell. This
-was not proved. The other 47 figures of each corner agree with the
+``u_report_stream.queue_count[1]``, and on the way from output CON to
+output SN of an FAx1 cell. With that arc disabled on every FAx1 cell
+(``set_disable_timing -from CON -to SN``, 3,465 cells) in a scratch
+session on the same inputs, the flat timing at SS gives 149.68 ps, the model's figure exactly, against 167.09 ps with
+it. The model writer therefore leaves out arcs between two outputs of a
+cell. The other 47 figures of each corner agree with the
 sign-off within 0.4 ps.
 The integration notes give the margin that the top level must keep.
 
@@ -172,8 +173,10 @@ The integration notes give the margin that the top level must keep.
   ``write_timing_model`` on the same DEF, SPEF and constraints at SS, in
   a scratch session outside the flow, gave a setup of 144.1 ps and a hold
   of 87.6 ps there (flat 167.1 and 102.3 ps), so that timer would not
-  mend it. A layout whose worst path from that input avoids the arc would
-  need another release run.
+  mend it. A fix in the model generation, such as setup figures taken
+  from the flat timing at inputs whose paths cross such arcs, or a layout
+  whose worst path from that input avoids the arc, needs another release
+  run.
 - The release bars are those of the sign-off command. Antennas are not
   checked, since the kit has no antenna rules, and the DRC deck ran on 52
   of the 260 windows.

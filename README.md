@@ -157,8 +157,9 @@ Open:
 - the timing models ask 17.4 ps too little setup at `m_axis_tready` at SS
   (11.3 ps at TT, 8.3 ps at FF), so `make handoff-compare` fails on that
   figure; the worst path from that input passes from one output of an
-  FAx1 cell to the other, which the model appears to leave out
-  ([run record](runs/release_1_1.rst), section 5);
+  FAx1 cell to the other, an arc that the model writer leaves out
+  ([run record](runs/release_1_1.rst), section 5, and
+  [tools/README.rst](tools/README.rst));
 - the throughput goal holds with no margin (972.0 against 972), so any
   lost step period fails it;
 - runs of more than K + 1 empty soundings in a row lose step periods (up
