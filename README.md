@@ -84,8 +84,9 @@ design before the second run.
 
 The timing models of release 1.1 are optimistic by 17.4 ps on the setup of
 `m_axis_tready` at SS (11.3 ps at TT, 8.3 ps at FF), so `make
-handoff-compare` fails on that one figure; the integration notes give the
-margin that the top level must keep.
+handoff-compare` fails on that one figure, which `signoff/pending` lists
+under a key of the project's own; the integration notes give the margin
+that the top level must keep.
 
 Release 1.0 is commit d8c3f4a (run record
 [runs/release_1_0.rst](runs/release_1_0.rst)), with the same outline and
