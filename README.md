@@ -193,9 +193,9 @@ vectors are the generator's, the sign-off command on the design, the
 testbench and its throughput stall self-test, mutants and coverage, the
 flow through detailed placement, the
 equivalence proof of the placed netlist, the early sign-off on the placed
-DEF and the floorplan and scan check. It took 1,476 s (about 25 minutes) on
-commit 38fa962, in a fresh clone with an empty HOME, with all 11 steps
-passed.
+DEF and the floorplan and scan check. It took 1,620 s (27 minutes) on
+commit aae47d3, in a fresh clone with an empty HOME, with all 11 steps
+passed (1,476 s on commit 38fa962).
 
 | Command | What it does |
 |---|---|
