@@ -122,7 +122,6 @@ module tb_cbf_sram;
     logic [255:0]  first;
     logic [255:0]  second;
     logic [255:0]  expected [];
-    logic [255:0]  held;
     int            address;
     bit            four_state;
     logic          probe;
@@ -192,13 +191,17 @@ module tb_cbf_sram;
     check({label, "_write_landed"}, read_data(macro) === second,
           $sformatf("word %0d reads %h after write, expected %h", address, read_data(macro), second));
 
-    // Output holds while disabled, and a disabled write is ignored
-    held = read_data(macro);
+    // Output unknown after an edge with enable low, and a disabled write is ignored
     for (int cycle = 0; cycle < 8; cycle++) begin
       address = $urandom_range(depth(macro) - 1);
-      access(macro, faulty("sram_hold"), 1'b0, address, '0);
-      check({label, "_hold_while_disabled"}, read_data(macro) === held,
-            $sformatf("read data changed to %h with enable low", read_data(macro)));
+      access(macro, faulty("sram_idle"), 1'b0, address, '0);
+      if (four_state) begin
+        check({label, "_unknown_while_disabled"}, read_data(macro) === ({256{1'bx}} & width_mask(macro)),
+              $sformatf("read data is %h after an edge with enable low", read_data(macro)));
+      end
+    end
+    if (!four_state) begin
+      $display("NOTE %s_unknown_while_disabled not run: two-state simulator", label);
     end
     address = $urandom_range(depth(macro) - 1);
     access(macro, faulty("sram_disabled_write"), 1'b1, address, ~expected[address] & width_mask(macro));

@@ -86,8 +86,8 @@ UNIT_INFRA_FAULTS = \
   tb_cbf_sram:sram_read_during_write:tile_read_during_write \
   tb_cbf_sram:sram_lost_write:gram_write_landed \
   tb_cbf_sram:sram_lost_write:tile_write_landed \
-  tb_cbf_sram:sram_hold:gram_hold_while_disabled \
-  tb_cbf_sram:sram_hold:tile_hold_while_disabled \
+  tb_cbf_sram:sram_idle:gram_unknown_while_disabled \
+  tb_cbf_sram:sram_idle:tile_unknown_while_disabled \
   tb_cbf_sram:sram_disabled_write:gram_disabled_write_ignored \
   tb_cbf_sram:sram_disabled_write:tile_disabled_write_ignored \
   tb_cbf_clock_gate:gate_glitch:gate_follows_latched_enable \
