@@ -507,6 +507,15 @@ module cbf_gram_tb;
       release u_buffer.spare_lost;
       release u_buffer.read_issue;
     end
+    if ($test$plusargs("fault=spare_idle")) begin
+      wait (!rst && u_buffer.spare_valid && !u_buffer.pop);
+      #0.1;
+      force u_buffer.spare_hold = 1'b0;
+      @(posedge clk);
+      wait (u_buffer.pop);
+      next_cycle();
+      release u_buffer.spare_hold;
+    end
   end
 
 endmodule

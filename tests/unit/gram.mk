@@ -112,7 +112,9 @@ GRAM_FAULTS = \
   ring:fault=slots:ring_within_slots \
   ring:fault=spare_alone:spare_behind_head \
   ring:fault=read_behind_spare:spare_is_last_read \
-  ring:fault=read_on_lost:no_read_on_lost_spare
+  ring:fault=read_on_lost:no_read_on_lost_spare \
+  ring:fault=spare_idle:spare_read_again \
+  ring:fault=spare_idle:ring_record
 
 # A bench check passes its fault run with UNIT FAIL and a line naming
 # it. A design assertion passes with a failed run that reports it.
