@@ -7,12 +7,24 @@
 # the checker refuses links and inputs beside the job.
 set -euo pipefail
 
-job_dir=$1
-stages=$2
-libs=$3
+# With --unit NAME first: the job of one unit, its stages already in
+# the job's in/stages, and no scan or second clock.
+unit=
+if [ "${1:-}" = --unit ]; then
+    unit=$2
+    shift 2
+    job_dir=$1
+    libs=$2
+else
+    job_dir=$1
+    stages=$2
+    libs=$3
+fi
 
-rm -rf "$job_dir/in/stages"
-cp -r "$stages" "$job_dir/in/stages"
+if [ -z "$unit" ]; then
+    rm -rf "$job_dir/in/stages"
+    cp -r "$stages" "$job_dir/in/stages"
+fi
 
 lib_list=$(printf "'%s', " $libs)
 
@@ -22,6 +34,26 @@ golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$job_dir/in/ref.found"; then
     golden_x=dont_care
     grep -E '^(x|undriven|full_case|parallel_case) ' "$job_dir/in/ref.found" >&2
+fi
+
+if [ -n "$unit" ]; then
+    cat <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$unit'
+verilog_design2_top: '$unit'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+hints: ['in/stages']
+budget_wall_s: 600
+threads: 4
+report_json: report.json
+JOB
+    exit 0
 fi
 
 cat <<JOB

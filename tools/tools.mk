@@ -118,3 +118,29 @@ equivalence-report-test:
 	! $(PYTHON) tools/equiv_report.py $(EQUIV_REPORT_TEST)/open.json > $(EQUIV_REPORT_TEST)/open.log
 	grep -E '^equivalence: [0-9]+ proved, 3 undecided' $(EQUIV_REPORT_TEST)/open.log
 	grep -x 'equivalence: FAIL, not a full proof' $(EQUIV_REPORT_TEST)/open.log
+
+# One unit's RTL against a netlist of its RTL at an earlier commit
+# (EARLIER), which proves a rewrite of the unit keeps its function:
+# make equivalence-unit UNIT=cbf_report_stream EARLIER=6390fcb
+# UNIT_RTL names the files of its own instances, taken as they are now.
+EQUIV_UNIT_DIR = build/flow/equiv_unit/$(UNIT)
+EQUIV_UNIT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+
+.PHONY: equivalence-unit
+equivalence-unit:
+	test -n "$(UNIT)" && test -n "$(EARLIER)"
+	rm -rf $(EQUIV_UNIT_DIR) && mkdir -p $(EQUIV_UNIT_DIR)/in $(EQUIV_UNIT_DIR)/earlier
+	git show $(EARLIER):rtl/$(UNIT).sv > $(EQUIV_UNIT_DIR)/earlier/$(UNIT).sv
+	$(SYNTH_EXE) --top $(UNIT) --threads $(TOOL_THREADS) $(foreach lib,$(EQUIV_UNIT_LIBS),--lib $(lib)) \
+	    $(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --same-polarity --registers keep \
+	    --stages $(EQUIV_UNIT_DIR)/in/stages -o $(EQUIV_UNIT_DIR)/in/netlist.v \
+	    rtl/cbf_pkg.sv $(UNIT_RTL) $(EQUIV_UNIT_DIR)/earlier/$(UNIT).sv > $(EQUIV_UNIT_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(EQUIV_UNIT_DIR)/synth.log; exit 1; }
+	$(SYNTH_EXE) ref --top $(UNIT) --threads $(TOOL_THREADS) $(foreach lib,$(EQUIV_UNIT_LIBS),--lib $(lib)) \
+	    --findings $(EQUIV_UNIT_DIR)/in/ref.found -o $(EQUIV_UNIT_DIR)/in/ref.v \
+	    rtl/cbf_pkg.sv $(UNIT_RTL) rtl/$(UNIT).sv > $(EQUIV_UNIT_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_UNIT_DIR)/ref.log; exit 1; }
+	tools/equiv_job.sh --unit $(UNIT) $(EQUIV_UNIT_DIR) "$(EQUIV_UNIT_LIBS)" > $(EQUIV_UNIT_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_UNIT_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|diagnosis' equiv.log | cut -c1-400; \
+	    $(PYTHON) $(CURDIR)/tools/equiv_report.py report.json > points.txt; points=$$?; cat points.txt; \
+	    test $$status -eq 0 && test $$points -eq 0
