@@ -37,6 +37,8 @@ module cbf_report_stream (
   logic             queue_write;
   logic             queue_read;
   logic [1:0]       queue_count;
+  logic [1:0]       count_kept;
+  logic [1:0]       count_taken;
   logic             write_pointer;
   logic             read_pointer;
   logic             space;
@@ -127,6 +129,23 @@ module cbf_report_stream (
   // Two-entry queue
   assign queue_write = push;
 
+  // Count after this cycle, without and with a read. m_axis_tready then
+  // reaches the count only through the select. An adder on that path gave
+  // an arc between two outputs of a full adder cell, which the timing
+  // models leave out.
+  always_comb begin
+    case ({queue_count, queue_write})
+      3'b000:  {count_kept, count_taken} = {2'd0, 2'd3};
+      3'b001:  {count_kept, count_taken} = {2'd1, 2'd0};
+      3'b010:  {count_kept, count_taken} = {2'd1, 2'd0};
+      3'b011:  {count_kept, count_taken} = {2'd2, 2'd1};
+      3'b100:  {count_kept, count_taken} = {2'd2, 2'd1};
+      3'b101:  {count_kept, count_taken} = {2'd3, 2'd2};
+      3'b110:  {count_kept, count_taken} = {2'd3, 2'd2};
+      default: {count_kept, count_taken} = {2'd0, 2'd3};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 1'b0;
@@ -139,7 +158,7 @@ module cbf_report_stream (
       if (queue_read) begin
         read_pointer <= ~read_pointer;
       end
-      queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
+      queue_count <= queue_read ? count_taken : count_kept;
     end
   end
 
