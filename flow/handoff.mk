@@ -148,9 +148,9 @@ define handoff_signoff_timing
 	grep '^handoff:' $(3)
 endef
 
-$(HANDOFF_WORK)/flat_signoff_%.tsv: $(HANDOFF_RC_REPORT) $(HANDOFF_WORK)/cbf_func_model.sdc flow/handoff_timing.tcl
+$(HANDOFF_WORK)/flat_signoff_%.tsv $(HANDOFF_WORK)/paths_signoff_%.tsv: $(HANDOFF_RC_REPORT) $(HANDOFF_WORK)/cbf_func_model.sdc flow/handoff_timing.tcl
 	$(call handoff_signoff_timing,$*,$(abspath $(HANDOFF_WORK))/cbf_func_model.sdc,$(HANDOFF_WORK)/flat_signoff_$*.log, \
-	    CBF_FLAT=$(abspath $@))
+	    CBF_FLAT=$(abspath $(HANDOFF_WORK))/flat_signoff_$*.tsv CBF_PATHS=$(abspath $(HANDOFF_WORK))/paths_signoff_$*.tsv)
 
 $(HANDOFF_WORK)/slack_signoff_%.tsv: $(HANDOFF_RC_REPORT) constraints/cbf_func.sdc flow/handoff_timing.tcl
 	$(call handoff_signoff_timing,$*,$(abspath constraints/cbf_func.sdc),$(HANDOFF_WORK)/slack_signoff_$*.log, \
@@ -161,7 +161,7 @@ $(HANDOFF_WORK)/slack_signoff_%.tsv: $(HANDOFF_RC_REPORT) constraints/cbf_func.s
 HANDOFF_CROSSINGS = rst_n:clk hresetn:clk scan_en:hclk
 
 HANDOFF_SIGNOFF_FLAT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_signoff_$(corner).tsv \
-                           $(HANDOFF_WORK)/slack_signoff_$(corner).tsv)
+                           $(HANDOFF_WORK)/paths_signoff_$(corner).tsv $(HANDOFF_WORK)/slack_signoff_$(corner).tsv)
 
 handoff-compare: $(HANDOFF_LIBERTY) $(HANDOFF_SIGNOFF_FLAT)
 	@failed=0; \
@@ -170,6 +170,7 @@ handoff-compare: $(HANDOFF_LIBERTY) $(HANDOFF_SIGNOFF_FLAT)
 	        --flat $(HANDOFF_WORK)/flat_$$corner.tsv --signoff-flat $(HANDOFF_WORK)/flat_signoff_$$corner.tsv \
 	        --signoff-slack $(HANDOFF_WORK)/slack_signoff_$$corner.tsv \
 	        --signoff-timing $(HANDOFF_RC)/timing/func/$$corner/sta.tsv \
+	        --paths $(HANDOFF_WORK)/paths_signoff_$$corner.tsv \
 	        $(foreach crossing,$(HANDOFF_CROSSINGS),--crossing $(crossing)) || failed=1; \
 	done; \
 	exit $$failed
@@ -186,7 +187,8 @@ HANDOFF_TEST = build/handoff_test
 # extraction must be refused if it is of another DEF or did not pass,
 # and the LEF check a pin that went missing. The reports are doctored
 # copies of the views' extraction run.
-handoff-test: $(HANDOFF_LEF) $(HANDOFF_RC_REPORT)
+handoff-test: $(HANDOFF_LEF) $(HANDOFF_RC_REPORT) $(HANDOFF)/lib/cbf_top_SS.lib $(HANDOFF_WORK)/flat_signoff_SS.tsv \
+              $(HANDOFF_WORK)/slack_signoff_SS.tsv
 	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
 	! $(PYTHON) scripts/handoff.py check --report $(HANDOFF_TEST)/none.json -- $(HANDOFF_JUDGED) \
 	    > $(HANDOFF_TEST)/missing.log
@@ -242,6 +244,16 @@ handoff-test: $(HANDOFF_LEF) $(HANDOFF_RC_REPORT)
 	! $(PYTHON) scripts/handoff.py extraction --folder $(HANDOFF_TEST)/failed_rc --corners $(HANDOFF_CORNERS) \
 	    -- $(DEFS)/6_final.def > $(HANDOFF_TEST)/failed_rc.log
 	grep -x 'handoff: FAIL extraction check is fail, not pass, in $(HANDOFF_TEST)/failed_rc' $(HANDOFF_TEST)/failed_rc.log
+
+# A worst port path that crosses an arc between two outputs of a cell
+	awk 'BEGIN { FS = OFS = "\t" } NR == 2 { $$8 = "u_adder/CON>SN" } { print }' \
+	    $(HANDOFF_WORK)/paths_signoff_SS.tsv > $(HANDOFF_TEST)/output_arc_SS.tsv
+	! $(PYTHON) scripts/handoff.py compare --corner SS --model $(HANDOFF)/lib/cbf_top_SS.lib \
+	    --flat $(HANDOFF_WORK)/flat_SS.tsv --signoff-flat $(HANDOFF_WORK)/flat_signoff_SS.tsv \
+	    --signoff-slack $(HANDOFF_WORK)/slack_signoff_SS.tsv --signoff-timing $(HANDOFF_RC)/timing/func/SS/sta.tsv \
+	    --paths $(HANDOFF_TEST)/output_arc_SS.tsv $(foreach crossing,$(HANDOFF_CROSSINGS),--crossing $(crossing)) \
+	    > $(HANDOFF_TEST)/output_arc.log
+	grep -E '^SS: FAIL .* crosses u_adder/CON>SN$$' $(HANDOFF_TEST)/output_arc.log
 
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_LEF) \
 	    > $(HANDOFF_TEST)/no_irq.lef

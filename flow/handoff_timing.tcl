@@ -212,6 +212,39 @@ if {[info exists ::env(CBF_FLAT)]} {
         get_property [lindex [get_property $end points] end] arrival
     }
 
+    # The worst path of each port figure is listed with every arc that it
+    # takes from one output of a cell to another (CON to SN of a full
+    # adder). The model writer leaves such arcs out.
+    set paths ""
+    if {[info exists ::env(CBF_PATHS)]} {
+        set paths [open $::env(CBF_PATHS) w]
+        puts $paths "port\tclock\tcheck\tps\tfrom\tto\tcells\toutput_arcs"
+    }
+    proc list_path {paths name clock check value end} {
+        if {$paths eq ""} return
+        set arcs {}
+        set cells 0
+        set previous ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set pin_name [get_full_name $pin]
+            set slash [string last / $pin_name]
+            if {$slash > 0 && [get_property $pin direction] eq "output"} {
+                set cell [string range $pin_name 0 [expr {$slash - 1}]]
+                incr cells
+                if {[lindex $previous 0] eq $cell} {
+                    lappend arcs "$cell/[lindex $previous 1]>[string range $pin_name [expr {$slash + 1}] end]"
+                }
+                set previous [list $cell [string range $pin_name [expr {$slash + 1}] end]]
+            } else {
+                set previous ""
+            }
+        }
+        puts $paths [format "%s\t%s\t%s\t%.2f\t%s\t%s\t%d\t%s" $name $clock $check $value \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+            $cells [expr {[llength $arcs] ? [join $arcs ,] : "-"}]]
+    }
+
     # Paths bounded by set_max_delay (crossings, rst_n) are timed against
     # no clock edge and left out, as are paths between the two clocks.
     foreach port [get_ports -filter "direction == input"] {
@@ -232,12 +265,14 @@ if {[info exists ::env(CBF_FLAT)]} {
                 } else {
                     set value [expr {[start_arrival $end] - $slack}]
                 }
-                if {![dict exists $found $clock] || $value > [dict get $found $clock]} {
-                    dict set found $clock $value
+                if {![dict exists $found $clock] || $value > [lindex [dict get $found $clock] 0]} {
+                    dict set found $clock [list $value $end]
                 }
             }
-            dict for {clock value} $found {
+            dict for {clock worst} $found {
+                lassign $worst value end
                 puts $stream [format "%s\t%s\t%s\t%.2f" $name $clock $check $value]
+                list_path $paths $name $clock $check $value $end
             }
         }
     }
@@ -249,9 +284,14 @@ if {[info exists ::env(CBF_FLAT)]} {
                 if {[$end is_path_delay]} continue
                 set launch [get_property $end startpoint_clock]
                 if {$launch eq ""} continue
-                puts $stream [format "%s\t%s\t%s\t%.2f" $name [get_full_name $launch] $check [end_arrival $end]]
+                set value [end_arrival $end]
+                puts $stream [format "%s\t%s\t%s\t%.2f" $name [get_full_name $launch] $check $value]
+                list_path $paths $name [get_full_name $launch] $check $value $end
             }
         }
+    }
+    if {$paths ne ""} {
+        close $paths
     }
     close $stream
 }

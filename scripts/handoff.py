@@ -332,10 +332,33 @@ def signoff_slack(path):
     return found
 
 
+def worst_paths(path):
+    """{(port, clock, kind): (ps, from, to, cells, [output arcs])} of the worst path of each port figure."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("port\tclock\tcheck\tps\t"):
+        raise ValueError(f"{path} has no header line")
+    found = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 8:
+            raise ValueError(f"{path}:{number} has {len(fields)} fields, not 8")
+        port, clock, kind, value, start, end, cells, arcs = fields
+        found[(port, clock, kind)] = (float(value), start, end, int(cells), [] if arcs == "-" else arcs.split(","))
+    return found
+
+
 def compare(args):
     model = by_bus(model_figures(args.model, args.load))
     flat = by_bus(flat_figures(args.flat))
-    signoff = by_bus(flat_figures(args.signoff_flat))
+    signoff_ports = flat_figures(args.signoff_flat)
+    signoff = by_bus(signoff_ports)
+
+    # Every port figure of the sign-off's timer must come with its worst
+    # path, and no such path may cross an arc between two outputs of a
+    # cell, which the model writer leaves out.
+    paths = worst_paths(args.paths)
+    unlisted = sorted(key for key in signoff_ports if key not in paths)
+    crossing_arcs = sorted((key, path) for key, path in paths.items() if path[4])
     crossings = {tuple(item.split(":")) for item in args.crossing}
     keys = sorted(set(model) | set(flat) | set(signoff), key=lambda key: (ORDER.index(key[2]), key[1], key[0]))
     header = ["Bus", "Clock", "Figure", "Flat (ps)", "Model (ps)", "Model - flat (ps)",
@@ -385,7 +408,17 @@ def compare(args):
     print(f"{args.corner}: the sign-off's timer against the sign-off at {len(differences)} endpoints,"
           f" worst difference {worst[0]:+.3f} ps ({' '.join(worst[1])}), {disagree} over {args.agree} ps,"
           f" {len(absent)} not timed, {len(extra)} not in the sign-off")
-    return 0 if not (over or lost or disagree or absent or extra) else 1
+    checks = {kind: sum(1 for key in paths if key[2] == kind) for kind in ORDER}
+    print(f"{args.corner}: worst paths read at {len(paths)} port figures"
+          f" ({', '.join(f'{count} {NAMES[kind]}' for kind, count in checks.items())}),"
+          f" {len(unlisted)} figures without a path, {len(crossing_arcs)} crossing an arc between two outputs of a cell")
+    for key in unlisted:
+        print(f"{args.corner}: FAIL no worst path listed for {' '.join(key)}")
+    for key, (value, start, end, _, arcs) in crossing_arcs:
+        print(f"{args.corner}: FAIL {key[0]} {NAMES[key[2]]} ({key[1]}, {value:.1f} ps) from {start} to {end}"
+              f" crosses {', '.join(arcs)}")
+    failed = over or lost or disagree or absent or extra or unlisted or crossing_arcs
+    return 1 if failed else 0
 
 
 def main():
@@ -421,6 +454,7 @@ def main():
     compare_command.add_argument("--signoff-flat", required=True, help="port figures in the sign-off's timer")
     compare_command.add_argument("--signoff-slack", required=True, help="slack at each endpoint in the sign-off's timer")
     compare_command.add_argument("--signoff-timing", required=True, help="the sign-off's timing of the same extraction")
+    compare_command.add_argument("--paths", required=True, help="worst path of each port figure in the sign-off's timer")
     compare_command.add_argument("--agree", type=float, default=0.5, help="ps allowed between the two timings of the sign-off")
     compare_command.add_argument("--load", type=float, default=5.0)
     compare_command.add_argument("--limit", type=float, default=5.0)
