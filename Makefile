@@ -36,3 +36,32 @@ vectors:
 	diff -r -q build/cases tests/cases
 
 unit: unit-infra unit-cordic unit-engine unit-gram unit-feedback
+
+# ==================================================================
+# SRAM accesses on the workload
+# ==================================================================
+
+# The workload run with access counters bound into the Gram ring and the
+# tile buffer, for this checkout and for the RTL, models and bench of an
+# earlier commit (SRAM_READS_EARLIER), whose counts it prints beside.
+SRAM_READS_BUILD    = build/sram_reads
+SRAM_READS_EARLIER ?= 6390fcb
+
+.PHONY: sram-reads
+
+sram-reads:
+	rm -rf $(SRAM_READS_BUILD) && mkdir -p $(SRAM_READS_BUILD)/earlier
+	git archive $(SRAM_READS_EARLIER) rtl tests/models tests/tb scripts/design_files.py design.json \
+	    | tar -x -C $(SRAM_READS_BUILD)/earlier
+	cd $(SRAM_READS_BUILD)/earlier && for file in $$(python3 scripts/design_files.py --list) tests/models/*.sv \
+	    tests/tb/cbf_tb.sv; do echo $(abspath $(SRAM_READS_BUILD))/earlier/$$file; done > ../earlier.f
+	for file in $$(python3 scripts/design_files.py --list) tests/models/*.sv tests/tb/cbf_tb.sv; do \
+	    echo $(abspath .)/$$file; done > $(SRAM_READS_BUILD)/now.f
+	for run in earlier now; do \
+	    echo $(abspath tests/probes/cbf_sram_reads.sv) >> $(SRAM_READS_BUILD)/$$run.f; \
+	    $(call SIM_CMD,$(SRAM_READS_BUILD)/$$run.f,cbf_tb,1) +test=workload +period_ns=1.041 \
+	        < /dev/null > $(SRAM_READS_BUILD)/$$run.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(sram_reads|FIGURE)' $(SRAM_READS_BUILD)/$$run.log | sed "s/^/$$run  /"; \
+	    test $$status -eq 0 && grep -qx 'BENCH PASS' $(SRAM_READS_BUILD)/$$run.log || exit 1; \
+	done
