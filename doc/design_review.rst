@@ -21,7 +21,8 @@ from the built latencies, the feedback program, the six built read ports and
 the synchronized compute reset. It was worked with the requirements and the
 specification only. Rows R23 to R25 come from a review of the planned
 derivative at K = 3, worked with the requirements, the plan, the
-specification and the RTL of release 1.0. R23 also holds at K = 2.
+specification and the RTL of release 1.0. R23 also holds at K = 2. Rows R26
+and R27 come from a reading of the records of release 1.1.
 
 The names in the last column are of four kinds. Bench runs of the top-level
 testbench are named by their plusargs (``+test=workload``). Model tests are
@@ -346,6 +347,39 @@ command and the project's own floorplan check.
        K = 2 and 3. On the RTL of release 1.0 ``empty_runs`` fails at K = 3
        (two soundings late) and passes at K = 2. ``make bench-empty-report``
        prints the loss of longer runs.
+   * - R26
+     - The kit's model of ``fakeram_256x128`` makes read data unknown at
+       every clock edge with ``ce_in`` low, and the kit gives no behaviour
+       for ``fakeram7_64x256``. The project's models held the data instead.
+       Since release 1.1 the Gram buffer's spare was the last word read,
+       left at its idle pair's outputs, so one idle cycle made it unknown and
+       the pop that moved it up loaded a wrong record into the register file.
+     - high
+     - Both project models make read data unknown after an edge with the
+       enable low. The spare's pair stays enabled on the spare's slot while
+       it is kept, a repeated read that a write to the pair already handles.
+       The feedback unit takes tile words in the cycle after their read and
+       needed no change (*Torrevieja-CBF Specification*, sections 4.1 and
+       4.3).
+     - ``cbf_gram_tb`` (all four vector sets) and all twelve top-level runs,
+       which fail on the RTL of release 1.1 with the new models at K = 2 and
+       3 and pass after the fix; the SRAM model bench
+       (``*_unknown_while_disabled``); assertion ``spare_read_again``
+       (fault ``spare_idle``); gate simulation in the sign-off.
+   * - R27
+     - The report stream's queue count added the write and subtracted the
+       read, and the read follows ``m_axis_tready``, so the port's worst
+       setup path crossed the CON-to-SN arc of a full adder. The model
+       writer leaves such arcs out, and the timing models asked 17.4 ps
+       (SS), 11.3 ps (TT) and 8.3 ps (FF) less setup than flat timing.
+     - medium
+     - The count's next values with and without a read are formed from the
+       count and the write, and the read selects between them. The ready
+       reaches flip-flops only through selects and enables.
+     - ``make handoff-compare`` at SS, TT and FF, which reads the worst
+       path of every port figure and fails on any arc between two outputs
+       of a cell; ``make equivalence-unit`` of the report stream against
+       release 1.1; the twelve top-level runs.
 
 One point was noted without a change. K is chosen by its cell-count rule
 (*Torrevieja-CBF Specification*, section 1) and not by throughput. The sum of the estimates (50,900 cells at K = 3, 46,000 at K = 2)

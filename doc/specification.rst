@@ -402,17 +402,25 @@ in its output register and the sums of one more group, and then holds
 
 Each pair has one port. A write always goes ahead. The reader prefetches the
 records at the ring head into a head register and a spare behind it. The spare
-is the last word read, left at the SRAM outputs of its pair, which hold their
-data while the pair is idle. The reader issues a read whenever the head, the
-spare and a read in flight hold fewer than two records once the pop of the
-current cycle is counted, so the spare moves up in the cycle after a pop and
-the sequencer can take one record every two cycles. Two empty soundings in a
-row then cost no step period at K = 3 (section 6). A write to the spare's pair
-replaces the SRAM outputs, so the spare is dropped and its slot is read again.
-A read of the pair that is being written in the same cycle is not issued, and
-it goes out in the first cycle without a write to that pair. A read of one
-pair and a write of the other are served in the same cycle. The delays lose
-and repeat no record.
+is the last word read, kept at the SRAM outputs of its pair. Because SRAM
+outputs are valid only after an enabled clock edge (section 4.3), the pair
+reads the spare's slot again in every cycle that may keep the spare. The
+reader issues a read whenever the head, the spare and a read in flight hold
+fewer than two records once the pop of the current cycle is counted, so the
+spare moves up in the cycle after a pop and the sequencer can take one record
+every two cycles. Two empty soundings in a row then cost no step period at
+K = 3 (section 6). A read issued in the cycle of a pop takes the port ahead of
+the repeated read. A write to the spare's pair replaces the SRAM outputs, so
+the spare is dropped and its slot is read again. A read of the pair that is
+being written in the same cycle is not issued, and it goes out in the first
+cycle without a write to that pair. A read of one pair and a write of the
+other are served in the same cycle. The delays lose and repeat no record.
+
+The repeated read keeps one pair enabled in nearly every cycle while records
+wait. On the workload run the Gram pairs see 370,802 reads against 1,273
+without it (``make sram-reads``, commit a32db66), each a read of two macros.
+The macros' Liberty views charge their clock energy in every cycle, enabled or
+not, so the sign-off's power figure does not show this cost.
 
 A group record has bit 255 at 0 and the fields below.
 
@@ -537,14 +545,21 @@ which the next sounding's first tile is being written.
 
 Neither macro has a write mask, so every write replaces a whole word. The
 design relies only on the behaviour below, which the project's own simulation
-models of both macros give. The kit's behavioural model, which ORs a write into
-the old word, is not used.
+models of both macros give. The kit's behavioural model of
+``fakeram_256x128`` ORs a write into the old word, which the project's model
+does not, and is not used. The kit gives no behaviour for
+``fakeram7_64x256``, so its model follows the same rules.
 
 - A write replaces the addressed word.
-- Read data appear one cycle after the address and hold while the macro is not
-  enabled.
+- Read data appear one cycle after an enabled clock edge and stay valid until
+  the next clock edge. Every clock edge with the macro not enabled makes them
+  unknown, as in the kit's model.
 - A read of the address being written returns the old word.
 - Contents start unknown and are never read before they are written.
+
+No unit keeps data at idle SRAM outputs. The feedback unit takes tile words in
+the cycle after their read, and the Gram buffer reads its spare again in every
+cycle that keeps it (section 4.1).
 
 5 Jacobi schedule
 =================
