@@ -139,6 +139,22 @@ def long_empty_run_counts():
     return close_timing(counts)
 
 
+def four_empty_run_counts():
+    """Runs of four empty soundings, K + 1 at K = 3, first while the PHY is
+    still sending and the Gram ring is full, then while it drains. Between
+    them come a sounding of 245 groups, whose last tile holds 5, and two
+    more passes of 16 + r groups for r = 8 to 15. Those passes start on 0
+    and 1 modulo 6 and the one of short_soundings on 2, so that together
+    they end in every slot position at K = 2 and 3."""
+    counts = add_empty_runs(list(TIMING_START), [4])
+    counts.append(245)
+    for shift in (0, 1):
+        counts.append(data_count(sum(counts), shift, 6))
+        counts.extend(model.TILE_GROUPS + size for size in range(8, model.TILE_GROUPS))
+    counts = add_empty_runs(counts, [4])
+    return close_timing(counts)
+
+
 class Case:
     def __init__(self, name):
         self.name = name
@@ -292,6 +308,11 @@ def main():
     long_empty_runs.config(2, 5)
     long_empty_runs.add_soundings(generator, long_empty_run_counts())
     long_empty_runs.write(folder)
+
+    four_empty_runs = Case("four_empty_runs")
+    four_empty_runs.config(0, -40)
+    four_empty_runs.add_soundings(generator, four_empty_run_counts())
+    four_empty_runs.write(folder)
 
 
 if __name__ == "__main__":
