@@ -31,3 +31,4 @@ release-1.1-record,761598d,signoff,2,14.8,0.0,9.8,0,0,8855.4,57683,whole sign-of
 spare-sram-record,08691a7,signoff,2,26.3,0.0,9.9,0,0,8627.4,55945,whole sign-off with --record on the layout with the Gram spare at the SRAM outputs (RTL of 7e038d3); SIGNOFF PASS with 29 checks; own checks 6 of 6 with clk insertion 222.0 ps; figures written to runs/signoff.csv
 release-1.1-2,6390fcb,signoff,2,26.3,0.0,9.9,0,0,8627.4,55945,make signoff-release from a clean checkout at 4 threads; SIGNOFF PASS with 30 checks including record; own checks 6 of 6; make equivalence-final 1533 of 1533 proved; make handoff passed (19 files); make handoff-compare failed on m_axis_tready setup (model 17.4 ps optimistic at SS)
 release-1.2-record,918d356,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,whole sign-off with --record in a fresh clone with an empty build folder at 4 threads (RTL of R26 and R27); SIGNOFF PASS with 29 checks; own checks 6 of 6 with clk insertion 244.7 ps; make equivalence-final 1533 of 1533 proved; figures written to runs/signoff.csv
+release-1.2,591ad1d,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,make signoff-release from a clean checkout at 4 threads; SIGNOFF PASS with 30 checks including record; own checks 6 of 6; make equivalence-final 1533 of 1533 proved; make handoff passed (19 files); final DEF equal to release-1.2-record
