@@ -223,3 +223,60 @@ hops that do not depend on the period.
   not traced to their nets.
 - The placement of the units was read from the register names only,
   since synthesis is flat.
+
+8. Release 1.2 layout
+=====================
+
+The same targets were run again on the layout of release 1.2 (RTL of
+review findings R26 and R27, final DEF ``65129a84...56ee0728``, equal in
+the record run release-1.2-record and the release run release-1.2) at the
+pinned 4 threads. Sections 1 to 7 describe the release 1.0 layout. The
+ten worst setup paths at SS on the router's SPEF are listed below in the
+form of section 2.
+
+===  =====  ==============================================  ===================================  =====  ====  ===================
+No.  Slack  Start                                           End                                  Cells  Skew  Main contributor
+     (ps)                                                                                               (ps)
+===  =====  ==============================================  ===================================  =====  ====  ===================
+1    +19.4  ``angle_unit.valid[10]``                        ``pivot[1].cordic.real_x[12]``       26     18    depth, 42 loads
+2    +20.1  ``angle_unit.valid[10]``                        ``pivot[0].cordic.real_x[14]``       32     18    depth, 41 loads
+3    +20.7  ``register_file.reads[5]...value[1]``           ``pivot[1].cordic.phase_y[15]``      28     31    clock skew
+4    +21.0  ``angle_unit.valid[10]``                        ``pivot[0].cordic.real_y[12]``       26     8     depth
+5    +21.1  ``angle_unit.valid[10]``                        ``pivot[1].cordic.real_y[12]``       28     20    depth
+6    +21.8  ``register_file.reads[5]...value[1]``           ``pivot[1].cordic.phase_y[13]``      28     32    clock skew
+7    +22.0  ``register_file.reads[2]...value[2]``           ``pivot[0].cordic.phase_x[13]``      29     35    clock skew
+8    +22.6  ``register_file.reads[2]...value[0]``           ``pivot[0].cordic.phase_y[15]``      31     29    clock skew
+9    +22.8  ``angle_unit.valid[10]``                        ``pivot[1].cordic.real_x[13]``       25     18    depth, 42 loads
+10   +23.7  ``register_file.reads[2]...value[0]``           ``pivot[0].cordic.phase_y[14]``      30     29    clock skew
+===  =====  ==============================================  ===================================  =====  ====  ===================
+
+All ten end in the angle unit, as before. Five start at the stage-valid
+register ``valid[10]``, which drives 41 or 42 loads across both pivots,
+and five at a register-file read port, whose clock arrives 29 to 35 ps
+earlier than the angle unit's. Cells take 867 to 894 ps and wires 4 to
+11 ps. The sign-off's extraction gives +25.8 ps (OpenROAD on a fresh
+extraction, +25.8 ps as well), and endpoints within 50 ps of failing
+number 48 in lane 0, 26 in lane 1, 66 in the angle unit and 16 in the
+feedback CORDIC. The worst hold at FF on the router's SPEF is +9.4 ps,
+from ``scan_in[5]`` through two buffers to a scan input (+10.2 ps at
+sign-off), and the other worst ones are scan hops and AHB inputs, as in
+section 4.
+
+The congestion map (``doc/images/congestion.png``) keeps the hot spot of
+section 5, the west face of the tile SRAMs: the six busiest 10 um windows
+lie at core x 141 to 162 um and y 49 to 80 um (81 to 88% in use). The
+gcells outside the macros fall 6.8% below 40%, 48.7% at 40 to 55%, 28.1%
+at 55 to 70%, 12.5% at 70 to 85% and 3.9% at 85 to 100%. 57 gcells are
+over capacity on one layer (37 on M6), against 14 in release 1.0, and the
+wire length grew from 391,692 um (release 1.1) to 428,743 um. Detailed
+routing still ended with no violation.
+
+What to try next on the worst path. The stage-valid register
+``angle_unit.valid[10]`` fans out to both pivots' real vectoring and
+starts half of the ten worst paths. Duplicating it once per pivot (two
+registers, each with about 21 loads, kept apart in synthesis) takes its
+buffer tree off those paths. The read-port paths want the register
+file's read registers on the angle unit's clock branch, as section 6
+proposes. The growth of the overflow on M6 at the tile SRAMs was not
+traced to its nets.
+
