@@ -9,11 +9,11 @@ Torrevieja-CBF Integration Notes
 ``cbf_top`` is delivered as a hard block of 192.348 x 129.330 um with its
 supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
 views below come from the routed and filled layout that the whole sign-off
-run passed. Every figure names the run that made it. Release 1.1 (commit
-6390fcb) is the release handed off, and its figures are those of its
-release run (release-1.1-2) and of the views built in that run unless
-another run is named. Release 1.0 (commit d8c3f4a) has the same outline
-and pins.
+run passed. Every figure names the run that made it. Release 1.2 (commit
+591ad1d) is the release handed off, and its figures are those of its
+release run (release-1.2) and of the views built in that run unless
+another run is named. Releases 1.1 (commit 6390fcb) and 1.0 (commit
+d8c3f4a) have the same outline and pins.
 
 1 Views
 =======
@@ -62,7 +62,7 @@ no model.
 The area of each model is the footprint of the block, 192.348 x 129.330
 um = 24,876.4 um2, because a top level counts a hard block by its
 Liberty area. The placed cell area without fill, which the model writer
-gives, is 17,166.0 um2 (17,170.4 um2 in release 1.0).
+gives, is 17,258.5 um2 (17,166.0 um2 in release 1.1).
 
 1.1 Agreement of the models
 ---------------------------
@@ -70,30 +70,33 @@ gives, is 17,166.0 um2 (17,170.4 um2 in release 1.0).
 Each model was held to two flat timings of the same database, SPEF and
 constraints: that of the session that wrote it, and that of OpenROAD, the
 sign-off's timer. All of them, and the sign-off's own timing, read one
-SPEF (SHA-256 ``8eac0ee4...a02ac298`` without its date line, at every
+SPEF (SHA-256 ``9dd041a4...f6f52dbc`` without its date line, at every
 corner). OpenROAD's slack equalled the sign-off's within 0.001 ps at
-every one of the 62,605 endpoints of each corner, so its figures stand
+every one of the 62,653 endpoints of each corner, so its figures stand
 for the sign-off's. The largest differences over the 48 bus figures of
-each corner in run release-1.1-2 (``make handoff-compare`` in its
+each corner in run release-1.2 (``make handoff-compare`` in its
 checkout) are given below.
 
 ======  ==================  ======================  ===================================
 Corner  Model - flat (ps)   Model - sign-off (ps)   Figure
 ======  ==================  ======================  ===================================
-SS      -17.4               -17.4                   ``m_axis_tready``, setup
-TT      -11.3               -11.3                   ``m_axis_tready``, setup
-FF      -8.3                -8.2                    ``m_axis_tready``, setup
+SS      +0.8                +0.9                    ``ahb_hsize`` setup, ``scan_out``
+                                                    clock to output (max)
+TT      +0.5                +0.6                    ``ahb_hsize`` setup, ``scan_out``
+                                                    clock to output (max)
+FF      +0.5                +0.6                    ``s_axis_tready`` clock to output
+                                                    (max)
 ======  ==================  ======================  ===================================
 
-The model of every corner asks less setup at ``m_axis_tready`` than the
-flat timing, so it is optimistic there, and ``make handoff-compare``
-fails on that figure. The worst path from that input passes from output
-CON to output SN of an FAx1 cell in the report stream's queue counter,
-and the model writer leaves out such arcs between two outputs of a
-cell. The flat timing without them gives the model's figure exactly. A top
-level must keep 18 ps of setup margin at ``m_axis_tready`` (section 9).
-The other 47 figures of each corner agree with the sign-off within
-0.4 ps.
+The comparison also reads the worst path of each of the 474 port figures
+of every corner in OpenROAD's timing, and none of them crosses an arc
+from one output of a cell to another, which the model writer leaves out.
+In release 1.1 the worst setup path from ``m_axis_tready`` crossed such an
+arc in the report stream's queue counter, and the models were up to
+17.4 ps optimistic there. Release 1.2 forms that counter without an adder
+after the ready (review finding R27), and its model asks 132.8 ps of setup
+at ``m_axis_tready`` at SS, as the flat timing does. No extra margin is
+needed at any port.
 
 2 Outline and pins
 ==================
@@ -163,8 +166,8 @@ VSS    46.36, 89.56, 100.36, 143.56                          15, 20, 25, 65, 70,
                                                              115, 120, 125
 =====  ====================================================  =======================
 
-The worst static drop was 2.36% (16.5 mV) on ``VSS`` and 1.92% (13.4 mV)
-on ``VDD`` in run release-1.1-2 (2.36% and 1.90% in release 1.0), against
+The worst static drop was 2.38% (16.6 mV) on ``VSS`` and 1.92% (13.5 mV)
+on ``VDD`` in run release-1.2 (2.36% and 1.92% in release 1.1), against
 the limit of 3% per rail. The
 sign-off computes it at the typical corner, as a share of its 0.70 V
 supply, with the workload's power at TT. The limit counts from the M9
@@ -184,29 +187,29 @@ Each clock has its own tree. The insertion delay is the late arrival at the
 register clock pins, derates included, from an ideal edge at the block's
 clock pin, and the skew is the spread of those arrivals. The figures below
 were read in the sessions that wrote the timing models, on the sign-off's
-extraction, in run release-1.1-2.
+extraction, in run release-1.2.
 
 ======  ======  =================  =========  ===================
 Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
 ======  ======  =================  =========  ===================
-clk     SS      190.1 to 211.5     21.3       122.5 to 129.0
-clk     TT      144.1 to 161.4     17.2       94.6 to 103.3
-clk     FF      118.2 to 137.0     18.9       80.0 to 90.3
-hclk    SS      44.5 to 45.0       0.6
-hclk    TT      34.5 to 35.0       0.5
-hclk    FF      29.5 to 30.0       0.5
+clk     SS      207.6 to 236.6     29.0       138.7 to 148.4
+clk     TT      160.8 to 181.3     20.5       106.8 to 117.2
+clk     FF      131.9 to 151.3     19.4       90.0 to 100.5
+hclk    SS      43.2 to 44.7       1.5
+hclk    TT      33.6 to 35.2       1.5
+hclk    FF      28.4 to 30.0       1.6
 ======  ======  =================  =========  ===================
 
 With the ``BUFx4_ASAP7_75t_R`` driver of the constraints at the clock pins
-the SS insertion is 222.0 ps for ``clk`` and 53.4 ps for ``hclk``
-(own clock tree check, run release-1.1-2), within the 300 ps of the
-requirements, against 215.8 ps and 53.7 ps in release 1.0. The SRAM
+the SS insertion is 244.7 ps for ``clk`` and 57.6 ps for ``hclk``
+(own clock tree check, run release-1.2), within the 300 ps of the
+requirements, against 222.0 ps and 53.4 ps in release 1.1. The SRAM
 clock pins lead the registers by about 80 ps at SS on purpose, so that the
 SRAM inputs meet their 50 ps hold by skew. The timing models give the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 clock pin. The top-level tree must balance to those figures, not to zero.
-The clock pins load ``clk`` with 2.8 fF and ``hclk`` with 1.8 fF at SS in
-the timing models (run release-1.1-2).
+The clock pins load ``clk`` with 2.6 fF and ``hclk`` with 3.6 fF at SS in
+the timing models (run release-1.2).
 
 5 Resets
 ========
@@ -261,16 +264,16 @@ hresetn   4 hclk and 8 clk cycles
 
 The design is full scan with eight chains, stitched by location. In shift
 both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
-The chains of run release-1.1-2 are listed below (release 1.0 had 1,415
-or 1,416 flops on each ``clk`` chain).
+The chains of run release-1.2 are listed below (release 1.1 had 1,423 or
+1,424 flops on each ``clk`` chain).
 
 =====  =======================  =====  =================================
 Chain  Ports                    Clock  Length (flops)
 =====  =======================  =====  =================================
 0      ``scan_in[0]``,          hclk   58
        ``scan_out[0]``
-1-7    ``scan_in[1:7]``,        clk    1,423 (chains 1 to 6), 1,424
-       ``scan_out[1:7]``
+1-7    ``scan_in[1:7]``,        clk    1,424 (chains 1 to 3, 5, 6), 1,425
+       ``scan_out[1:7]``               (chains 4, 7)
 =====  =======================  =====  =================================
 
 The chains invert, because the kit's scan flop has only an inverted
@@ -337,26 +340,27 @@ The following limits apply to the views and to the sign-off behind them:
 - The timing models leave out mode ``shift`` and write five crossing
   paths (``rst_n`` to clk, ``hresetn`` to clk, ``scan_en`` to hclk) as
   plain checks, which the top must bound or disable.
-- The models agree with the sign-off's timing within 0.4 ps, except the
-  setup of ``m_axis_tready``, which is 17.4 ps optimistic at SS, 11.3 ps
-  at TT and 8.3 ps at FF (section 1.1). The top level must time that
-  input with 18 ps of extra setup margin, or on the netlist and SPEF.
+- The models agree with the sign-off's timing within 0.9 ps at every port
+  figure and corner (section 1.1). The models of release 1.1 (commit
+  6390fcb) are 17.4 ps optimistic on the setup of ``m_axis_tready`` at SS
+  (11.3 ps at TT, 8.3 ps at FF), so a top level that still reads them must
+  keep 18 ps of extra setup margin at that input.
   The models of release 1.0 (commit d8c3f4a) were built on the router's
   extraction and are up to 5.2 ps optimistic against it, so a top level
   that still reads them should keep 6 ps of margin on hold at the
   block's ports.
 - The final netlist was proved equal to the RTL by the project's own
-  equivalence job (``make equivalence-final``, run release-1.1-2): all 1,533
+  equivalence job (``make equivalence-final``, run release-1.2): all 1,533
   compare points of the reference (102 outputs, 1,086 macro pins and 345
   register inputs) proved, none undecided, with ``scan_en`` at 0. The
-  sign-off's own rtl check leaves 524 of 31,902 of the final netlist's compare
-  points on random simulation instead of a proof (the angle unit's
+  sign-off's own rtl check proves the next state of 9,521 of the 10,036
+  registers and leaves the other 515 on random simulation (the angle unit's
   ``real_x`` and ``scaled`` registers). The project's proof does not pair
   registers, so it settles those points only as far as the block's outputs
   and SRAM pins see them.
 - The model's area is the footprint (24,876.4 um2), not the placed cell
-  area, and its leakage is the block total at the corner (1.20 mW at SS,
-  0.83 mW at TT, 0.81 mW at FF, run release-1.1-2).
+  area, and its leakage is the block total at the corner (1.24 mW at SS,
+  0.84 mW at TT, 0.81 mW at FF, run release-1.2).
 - The stand-alone SDC files name, for ``clk``, another register near the
   mean arrival than the sign-off picks. Its late arrival differs from
   that of the sign-off's register by at most 1.0 ps (trial run on the

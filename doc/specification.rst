@@ -1351,17 +1351,17 @@ Groups in flight K     Planned at 3, with a        K = 2, one group every 486   
                        about 85 us                 sounding takes 126.5 us at   throughput goal follows K, so it is
                                                    1.041 ns, against 84.3 us    972 / 2 cycles per group.
                                                    at K = 3
-Placed cells           About 48,000                55,945 (56,066 in release    The plan's estimates were low for the
-                                                   1.0)                         rotation lanes (about 8,300 cells each
+Placed cells           About 48,000                56,845 (55,945 in release    The plan's estimates were low for the
+                                                   1.1, 56,066 in 1.0)          rotation lanes (about 8,300 cells each
                                                                                 against 5,400) and the feedback unit
                                                                                 (10,200 against 6,000), and timing
                                                                                 repair added 3,300 buffers and hold
                                                                                 repair 1,000 in run final2. The size is
                                                                                 corrected to the measured one. Nothing
                                                                                 was added or removed to reach a size.
-Static IR drop basis   3% per rail                 16.5 mV, 2.36% of the TT     The sign-off command computes the drop
+Static IR drop basis   3% per rail                 16.6 mV, 2.38% of the TT     The sign-off command computes the drop
                                                    supply (0.70 V), which is    at the typical corner with the workload's
-                                                   2.6% of the SS supply        power at TT. 16.5 mV is below the
+                                                   2.6% of the SS supply        power at TT. 16.6 mV is below the
                                                    (0.63 V)                     18.9 mV of section 8.2 on either basis.
                                                                                 The drop at SS with the SS currents was
                                                                                 not computed.

@@ -10,36 +10,38 @@ SRAM macros, closing at 960 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of run release-1.1-2, commit 6390fcb
-(`make images` in that run's checkout writes it, the routed one,
-`doc/images/routed.png`, and the congestion map).
+The picture is the placed design of release 1.2, commit 591ad1d (`make
+images` writes it, the routed one, `doc/images/routed.png`, and the
+congestion map; they were drawn from a build at 591ad1d's RTL whose final
+DEF equals that of run release-1.2).
 
 ## Results
 
 The table compares the targets with the measured figures of run
-release-1.1-2, which built release 1.1 at commit 6390fcb from a clean
-checkout (run record [runs/release_1_1.rst](runs/release_1_1.rst)), and
-with those of run release-1.0, which built commit d8c3f4a (run record
-[runs/release_1_0.rst](runs/release_1_0.rst)). Figures of other runs name
-their run.
+release-1.2, which built release 1.2 at commit 591ad1d from a clean
+checkout (run record [runs/release_1_2.rst](runs/release_1_2.rst)), and
+with those of run release-1.1-2, which built release 1.1 at commit
+6390fcb (run record [runs/release_1_1.rst](runs/release_1_1.rst)).
+Release 1.0 (commit d8c3f4a, [runs/release_1_0.rst](runs/release_1_0.rst))
+is the earliest. Figures of other runs name their run.
 
-| Target | release-1.1-2 (6390fcb) | release-1.0 (d8c3f4a) |
+| Target | release-1.2 (591ad1d) | release-1.1-2 (6390fcb) |
 |---|---|---|
-| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +26.3 ps, TNS 0 | +28.0 ps |
-| Hold, 8 ps uncertainty, at every corner | worst +9.9 ps (FF) | +9.9 ps (FF) |
-| Scan shift at 100 MHz, `shift` | setup WNS +5,544 ps, hold as `func` | +5,534 ps |
-| Cycles per group x K at most 972 | 486.00 x 2 = 972.0, no margin; no step period lost at any boundary of the boundary cases (`test=tile_boundaries`) | 972.0 (boundary cases with few groups in the last tile not run) |
-| About 48,000 placed cells, K nearest it | K = 2; 55,945 placed cells | 56,066 ([K choice](runs/k_choice.rst)) |
-| Starting utilization 56%, 3:2 | 56.4% of the synthesized area in the frozen core 188.028 x 125.010 um; 59.0% routed, centre region 61.0% (limit 65%) | 56.0%; 59.0%, centre 61.3% |
-| Insertion at most 300 ps, skew at most 40 ps at SS | clk 222.0 ps / 22.2 ps; hclk 53.4 ps / 0.6 ps | clk 215.8 / 18.8 ps; hclk 53.7 / 0.7 ps |
-| Static IR drop at most 3% per rail | 2.36% (16.5 mV) on VSS, 1.92% on VDD | 2.36%, 1.90% |
-| SLVT on at most 25% of instances | 7.8% | 7.6% |
-| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (52 of 260 windows) and LVS pass | pass; six more DRC draws covered 152 windows ([sampled checks](runs/sampled_checks.rst)) |
-| Register file: worst read and write slack, share of cell area | read +335.1 ps, write +181.9 ps; 6.2% (12.0% with the logic that feeds only it) | +473.2, +172.8 ps; 6.2% (11.9%) |
-| Coverage at least 90% of lines and branches | 99.1% lines, 97.8% branches | 99.1%, 97.9% |
+| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +25.8 ps, TNS 0 | +26.3 ps |
+| Hold, 8 ps uncertainty, at every corner | worst +10.2 ps (FF) | +9.9 ps (FF) |
+| Scan shift at 100 MHz, `shift` | setup WNS +5,498 ps, hold as `func` | +5,544 ps |
+| Cycles per group x K at most 972 | 486.00 x 2 = 972.0, no margin; no step period lost at any boundary of the boundary cases (`test=tile_boundaries`) | 972.0 |
+| About 48,000 placed cells, K nearest it | K = 2; 56,845 placed cells | 55,945 |
+| Starting utilization 56%, 3:2 | 56.6% of the synthesized area in the frozen core 188.028 x 125.010 um; 59.6% routed, centre region 61.5% (limit 65%) | 56.4%; 59.0%, centre 61.0% |
+| Insertion at most 300 ps, skew at most 40 ps at SS | clk 244.7 ps / 28.4 ps; hclk 57.6 ps / 1.5 ps | clk 222.0 / 22.2 ps; hclk 53.4 / 0.6 ps |
+| Static IR drop at most 3% per rail | 2.38% (16.6 mV) on VSS, 1.92% on VDD | 2.36%, 1.92% |
+| SLVT on at most 25% of instances | 8.0% | 7.8% |
+| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (52 of 260 windows) and LVS pass | pass |
+| Register file: worst read and write slack, share of cell area | read +328.0 ps, write +109.8 ps; 6.2% (12.4% with the logic that feeds only it) | +335.1, +181.9 ps; 6.2% (12.0%) |
+| Coverage at least 90% of lines and branches | 98.9% lines, 97.4% branches | 99.1%, 97.8% |
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Power on the sustained workload | 54.0 mW at 1.041 ns (TT, SRAMs as specified) | 54.2 mW |
-| Hand-off views from the signed-off run | packaged by `make handoff` (19 files, [manifest](runs/release_1_1_manifest.txt)); models within 0.4 ps of the sign-off except `m_axis_tready` setup, **17.4 ps optimistic at SS** | packaged by `make handoff` |
+| Power on the sustained workload | 54.6 mW at 1.041 ns (TT, SRAMs as specified; the repeated SRAM read of R26 is not in the SRAM views' power) | 54.0 mW |
+| Hand-off views from the signed-off run | packaged by `make handoff` (19 files, [manifest](runs/release_1_2_manifest.txt)); models within 0.9 ps of the sign-off at every port and corner, no worst port path across an arc between two outputs of a cell (`make handoff-compare` on a build with the same final DEF; the run in the release checkout had not ended when this was written) | packaged; `m_axis_tready` setup 17.4 ps optimistic at SS |
 
 ## Deviations from the requirements
 
@@ -51,42 +53,43 @@ its reason and figure in *Torrevieja-CBF Specification*, section 10:
 - K = 2 groups are in flight, not the planned 3, since K = 2 comes nearest
   the planned cell count; a 250-group sounding then takes 126.5 us at
   1.041 ns, against 84.3 us (about 85 us) at K = 3;
-- 56,066 cells are placed in release 1.0 and 55,945 in release 1.1,
-  against about 48,000, because the plan's estimates were low for the
+- 56,845 cells are placed in release 1.2 (55,945 in release 1.1, 56,066
+  in release 1.0), against about 48,000, because the plan's estimates were low for the
   rotation lanes (about 8,300 cells each against 5,400) and the feedback
   unit (10,200 against 6,000); the planned size is corrected, and the
   design is neither padded nor cut;
-- the static drop of 2.36% (16.5 mV) is computed by the sign-off command at
-  the typical corner, as a share of its 0.70 V supply; the same 16.5 mV is
+- the static drop of 2.38% (16.6 mV) is computed by the sign-off command at
+  the typical corner, as a share of its 0.70 V supply; the same 16.6 mV is
   2.6% of the SS supply of 0.63 V, and the drop with SS currents was not
   computed.
 
 ## Status
 
-**Release 1.1 is commit 6390fcb.** Run release-1.1-2 built it in a clean
+**Release 1.2 is commit 591ad1d.** Run release-1.2 built it in a clean
 checkout with an empty `build/` at 4 threads: the whole flow to GDS, the
 hand-off views on the sign-off's own extraction, the sign-off command at
 the release bars in both modes at SS, TT and FF, the own checks and the
 proof of the final netlist. It ended **SIGNOFF PASS** with 30 checks, the
 own checks 6 of 6, and 1,533 of 1,533 compare points proved (run record
-[runs/release_1_1.rst](runs/release_1_1.rst), with the
-[excerpt](runs/release_1_1_excerpt.txt)). `make handoff` then packaged
-the views. A clone carries no tags; the owner of the repository can name
-the releases with `git tag -a v1.1 6390fcb -m "Release 1.1"` and
-`git tag -a v1.0 d8c3f4a -m "Release 1.0"`.
+[runs/release_1_2.rst](runs/release_1_2.rst), with the
+[excerpt](runs/release_1_2_excerpt.txt)). The record was written first by
+a whole `--record` run of the candidate (release-1.2-record). `make
+handoff` then packaged the views. `make handoff-compare` passed at SS, TT
+and FF on a build of the same RTL whose final DEF equals the release's;
+its run in the release checkout had not ended when this was written. A
+clone carries no
+tags; the owner of the repository can name the releases with `git tag -a
+v1.2 591ad1d -m "Release 1.2"`, `git tag -a v1.1 6390fcb -m "Release
+1.1"` and `git tag -a v1.0 d8c3f4a -m "Release 1.0"`.
 
-The first attempt at release 1.1 (run release-1.1, commit 761598d) failed:
-the record still held release 1.0, the `clk` insertion was 318.5 ps
-against 300 ps, and the frozen outline started at 57.6% against 56%. The
-spare record of R25 in 211 flops caused the last two and now sits at the
-SRAM outputs (commit 7e038d3), and the record was written for the changed
-design before the second run.
-
-The timing models of release 1.1 are optimistic by 17.4 ps on the setup of
-`m_axis_tready` at SS (11.3 ps at TT, 8.3 ps at FF), so `make
-handoff-compare` fails on that one figure, which `signoff/pending` lists
-under a key of the project's own; the integration notes give the margin
-that the top level must keep.
+Release 1.2 fixes two findings of a reading of release 1.1's records. The
+design no longer keeps data at idle SRAM outputs (R26): both SRAM models
+now make read data unknown after an idle edge, as the kit's model does,
+and the Gram buffer reads its spare again while it keeps it. The timing
+models agree with flat timing at `m_axis_tready` (R27): the report
+stream's queue count no longer adds after the ready. Release 1.1 (commit
+6390fcb, [run record](runs/release_1_1.rst)) relied on held SRAM outputs,
+and its models are 17.4 ps optimistic at `m_axis_tready`.
 
 Release 1.0 is commit d8c3f4a (run record
 [runs/release_1_0.rst](runs/release_1_0.rst)), with the same outline and
@@ -106,10 +109,10 @@ failing test gives, named in the commit.
 
 Closed:
 
-- specification, interface, hand-off notes and review table (R1 to R25,
+- specification, interface, hand-off notes and review table (R1 to R27,
   R18 to R22 from the review of the changed architecture, R23 to R25 from
   the review of the derivative at K = 3, whose R24 belongs to the
-  derivative);
+  derivative, R26 and R27 from the records of release 1.1);
 - bit-exact reference model with its self-tests, vectors in `tests/cases`;
 - full-size RTL at K = 2, K chosen at build time, unit benches for every
   block, top-level testbench with twelve runs (sounding boundaries of the
@@ -124,9 +127,9 @@ Closed:
   GDS and the release runs;
 - own checks: scan shift, four-state reset, clock tree, register file,
   utilization, SLVT share, floorplan and scan targets;
-- worst paths and congestion of the release 1.0 layout
-  ([run record](runs/worst_paths.rst)); congestion map of release 1.1
-  (`doc/images/congestion.png`);
+- worst paths and congestion of the release 1.0 layout, refreshed at the
+  release 1.2 layout ([run record](runs/worst_paths.rst), section 8), and
+  its congestion map (`doc/images/congestion.png`);
 - DRC and mutants drawn again on release 1.0 ([run record](runs/sampled_checks.rst));
 - hand-off views on the sign-off's own extraction, the footprint as the
   models' area, and the final netlist proved equal to the RTL
@@ -145,6 +148,8 @@ listed below.
 | d0f5fd7 | tile places released group by group, feedback unit starts on groups as they land, one end queue of K + 2 entries | a sounding of 16m + r groups with small r stalled the next sounding's first load (R23) |
 | d0f5fd7 | spare record behind the Gram buffer's head | two empty soundings in a row lost a step period at K = 3 (R25) |
 | 7e038d3 | the spare held at the outputs of its SRAM pair instead of 211 flops | the spare's flops took the frozen outline to 57.6% starting utilization and the `clk` tree to 318.5 ps insertion (run release-1.1) |
+| 8207b44 | the spare's SRAM pair reads the spare's slot again in every cycle that keeps it (release 1.2) | SRAM read data are unknown after an idle edge in the kit's model, and the spare turned unknown (R26) |
+| a32db66 | the report stream's queue count selected by the read, no adder after `m_axis_tready` (release 1.2) | the port's worst path crossed a full adder's CON-to-SN arc, which the timing models leave out (R27) |
 
 The outline is fixed: die 192.348 x 129.330 um, core 188.028 x 125.010 um
 at (2.16, 2.16), set in `flow/config.mk` (`CBF_FROZEN_CORE`) and held by
@@ -155,18 +160,17 @@ release 1.0 put it (`flow/pin_plan.tcl`, generated by
 
 Open:
 
-- the timing models ask 17.4 ps too little setup at `m_axis_tready` at SS
-  (11.3 ps at TT, 8.3 ps at FF), so `make handoff-compare` fails on that
-  figure; the worst path from that input passes from one output of an
-  FAx1 cell to the other, an arc that the model writer leaves out
-  ([run record](runs/release_1_1.rst), section 5, and
-  [tools/README.rst](tools/README.rst));
+- the spare's repeated read keeps one Gram SRAM pair enabled in nearly
+  every cycle while records wait (370,802 pair reads on the workload
+  against 1,273, `make sram-reads`); the SRAM views cannot show its power,
+  and a read ahead of the pop would cost less;
 - the throughput goal holds with no margin (972.0 against 972), so any
   lost step period fails it;
 - runs of more than K + 1 empty soundings in a row lose step periods (up
   to 1,620 cycles at K = 2); the specification allows it, and
   `make bench-empty-report` prints them without a limit;
-- the testbench at K = 3 ran in the simulator only, not in Verilator, at
+- at K = 3 the testbench ran in the simulator and in the sign-off's
+  bench (design and bench checks, `make bench-signoff-k3`), but not at
   gate level or under mutants ([run record](runs/k3_testbench.rst));
 - the proof of the final netlist is not part of CI, which proves the placed
   netlist;
@@ -178,8 +182,7 @@ Open:
 - the one-iteration CORDIC fallback of the specification (section 9) is not
   built; at K = 4 it has no schedule;
 - SRAM timing, power and drop rest on the kit's typical-only fake SRAM
-  views and are estimates; the spare record relies on the SRAM outputs
-  holding while the macro is idle, as the project's SRAM models do; the kit
+  views and are estimates; the kit
   has no antenna rules, and the DRC deck ran on a sample of windows (159
   of 260 over seven draws);
 - the locked limits give `cells = 96000`, twice the 48,000 placed cells of
@@ -193,9 +196,9 @@ vectors are the generator's, the sign-off command on the design, the
 testbench and its throughput stall self-test, mutants and coverage, the
 flow through detailed placement, the
 equivalence proof of the placed netlist, the early sign-off on the placed
-DEF and the floorplan and scan check. It took 1,620 s (27 minutes) on
-commit aae47d3, in a fresh clone with an empty HOME, with all 11 steps
-passed (1,476 s on commit 38fa962).
+DEF and the floorplan and scan check. It took 1,752 s (29 minutes) on
+commit 591ad1d, the release 1.2 candidate, in a fresh clone with an empty
+HOME, with all 11 steps passed (1,620 s on commit aae47d3).
 
 | Command | What it does |
 |---|---|
