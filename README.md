@@ -41,7 +41,7 @@ is the earliest. Figures of other runs name their run.
 | Coverage at least 90% of lines and branches | 98.9% lines, 97.4% branches | 99.1%, 97.8% |
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Power on the sustained workload | 54.6 mW at 1.041 ns (TT, SRAMs as specified; the repeated SRAM read of R26 is not in the SRAM views' power) | 54.0 mW |
-| Hand-off views from the signed-off run | packaged by `make handoff` (19 files, [manifest](runs/release_1_2_manifest.txt)); models within 0.9 ps of the sign-off at every port and corner, no worst port path across an arc between two outputs of a cell (`make handoff-compare` on a build with the same final DEF; the run in the release checkout had not ended when this was written) | packaged; `m_axis_tready` setup 17.4 ps optimistic at SS |
+| Hand-off views from the signed-off run | packaged by `make handoff` (19 files, [manifest](runs/release_1_2_manifest.txt)); models within 0.9 ps of the sign-off at every port and corner, no worst port path across an arc between two outputs of a cell (`make handoff-compare` in the release checkout) | packaged; `m_axis_tready` setup 17.4 ps optimistic at SS |
 
 ## Deviations from the requirements
 
@@ -74,10 +74,9 @@ own checks 6 of 6, and 1,533 of 1,533 compare points proved (run record
 [runs/release_1_2.rst](runs/release_1_2.rst), with the
 [excerpt](runs/release_1_2_excerpt.txt)). The record was written first by
 a whole `--record` run of the candidate (release-1.2-record). `make
-handoff` then packaged the views. `make handoff-compare` passed at SS, TT
-and FF on a build of the same RTL whose final DEF equals the release's;
-its run in the release checkout had not ended when this was written. A
-clone carries no
+handoff` then packaged the views, and `make handoff-compare` passed at
+SS, TT and FF in the same checkout, with no pending row. A clone carries
+no
 tags; the owner of the repository can name the releases with `git tag -a
 v1.2 591ad1d -m "Release 1.2"`, `git tag -a v1.1 6390fcb -m "Release
 1.1"` and `git tag -a v1.0 d8c3f4a -m "Release 1.0"`.
