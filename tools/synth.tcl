@@ -31,6 +31,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# K and other design defines of the configuration
+foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

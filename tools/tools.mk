@@ -40,7 +40,7 @@ define run_synthesis
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files, log in $(1)/synth.log"
 	@SYNTH_TOP=cbf_top SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(abspath $(FUNC_SDC)) \
-	SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	$(SYNTH_EXE) --run-record $(abspath $(1))/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	    || { tail -30 $(1)/synth.log; exit 1; }
@@ -76,8 +76,8 @@ ECO_TOOL_VARS = ECO_HOLD_ARGS=-hold_missed_only
 # Equivalence of a layout netlist with the RTL
 # ==================================================================
 
-EQUIV_DIR       = build/flow/equiv
-EQUIV_FINAL_DIR = build/flow/equiv_final
+EQUIV_DIR       = $(FLOW_BUILD)/equiv
+EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_final
 
 # Prove a layout netlist equal to the RTL: $(1) netlist, $(2) job folder.
 # The checker refuses links and inputs in its own folder, so the job runs
@@ -86,7 +86,7 @@ EQUIV_FINAL_DIR = build/flow/equiv_final
 define run_equivalence
 	rm -rf $(2)/in $(2)/report.json $(2)/points.txt && mkdir -p $(2)/in
 	@echo "equivalence: reference of $(words $(RTL_FILES)) RTL files against $(1)"
-	@$(SYNTH_EXE) ref --top cbf_top --threads $(TOOL_THREADS) \
+	@$(SYNTH_EXE) ref --top cbf_top --threads $(TOOL_THREADS) $(foreach define,$(SYNTH_DEFINES),-D $(define)) \
 	    $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(2)/in/ref.found -o $(2)/in/ref.v \
 	    $(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
@@ -100,7 +100,7 @@ endef
 
 # The summary must refuse a report without an answer and one that
 # leaves compare points open, however its verdict reads.
-EQUIV_REPORT_TEST = build/flow/equiv_report_test
+EQUIV_REPORT_TEST = $(FLOW_BUILD)/equiv_report_test
 
 .PHONY: equivalence-report-test
 equivalence-report-test:
@@ -123,7 +123,7 @@ equivalence-report-test:
 # (EARLIER), which proves a rewrite of the unit keeps its function:
 # make equivalence-unit UNIT=cbf_report_stream EARLIER=6390fcb
 # UNIT_RTL names the files of its own instances, taken as they are now.
-EQUIV_UNIT_DIR = build/flow/equiv_unit/$(UNIT)
+EQUIV_UNIT_DIR = $(FLOW_BUILD)/equiv_unit/$(UNIT)
 EQUIV_UNIT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 
 .PHONY: equivalence-unit
