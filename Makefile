@@ -4,10 +4,43 @@
 
 .DEFAULT_GOAL := ci
 
-# Groups in flight (K) of the simulation targets: make SLOTS=3 unit bench-runs
-# builds the benches at K = 3 through the design define CBF_SLOTS. The
-# default, 2, is the released design, and the flow builds only that.
-SLOTS        ?= 2
+# ==================================================================
+# Configurations
+# ==================================================================
+
+# cbf holds K = 2 groups in flight and is the default of every target.
+# make CONFIG=cbf_k3 TARGET builds the derivative at K = 3 from its own
+# design description, flow settings and sign-off configuration, in its
+# own folder.
+CONFIG ?= cbf
+
+ifeq ($(CONFIG),cbf)
+CONFIG_BUILD  = build
+CONFIG_DESIGN = design.json
+CONFIG_LAYOUT = flow/config.mk
+CONFIG_VIEWS  = views
+CONFIG_IMAGES = doc/images
+CONFIG_SLOTS  = 2
+else ifeq ($(CONFIG),cbf_k3)
+CONFIG_BUILD  = build/cbf_k3
+CONFIG_DESIGN = design_k3.json
+CONFIG_LAYOUT = flow/config.mk flow/cbf_k3.mk
+CONFIG_VIEWS  = views/cbf_k3
+CONFIG_IMAGES = doc/images/cbf_k3
+CONFIG_SLOTS  = 3
+else
+$(error CONFIG=$(CONFIG) is not a configuration: cbf or cbf_k3)
+endif
+CONFIG_SIGNOFF = signoff/$(CONFIG).toml
+
+# Defines of the design description, as NAME=VALUE
+CONFIG_DEFINES := $(shell python3 scripts/design_files.py --design $(CONFIG_DESIGN) --defines)
+
+# Groups in flight (K) of the simulation targets, the configuration's
+# own by default: make SLOTS=4 unit bench-runs builds the benches at
+# K = 4 through the design define CBF_SLOTS. The flow takes K from the
+# design description alone.
+SLOTS        ?= $(CONFIG_SLOTS)
 SLOTS_DEFINE  = $(if $(filter-out 2,$(SLOTS)),+define+CBF_SLOTS=$(SLOTS))
 
 include flow/flow.mk

@@ -47,6 +47,7 @@ export IO_PLACER_V           = M5 M7
 
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/pins.tcl
+export CBF_PIN_PLAN         = $(FLOW_SCRIPTS)/pin_plan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08

@@ -2,9 +2,9 @@
 # handoff.mk  Hand-off views of the signed-off layout
 # ------------------------------------------------------------------
 
-HANDOFF         = build/handoff
+HANDOFF         = $(CONFIG_BUILD)/handoff
 HANDOFF_WORK    = $(HANDOFF)/work
-HANDOFF_SIGNOFF = build/signoff/cbf.full
+HANDOFF_SIGNOFF = $(CONFIG_BUILD)/signoff/$(CONFIG).full
 HANDOFF_REPORT  = $(HANDOFF_SIGNOFF)/report.json
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES   = func shift
@@ -29,9 +29,9 @@ handoff_spef      = $(HANDOFF_RC)/parasitics/$(1).spef
 # A run of some checks ends PARTIAL, or FAIL where the slack fails, so
 # its exit status is not used. Its extraction check must pass on this
 # DEF, with a SPEF and the timing of mode func at every corner.
-$(HANDOFF_RC_REPORT): $(DEFS)/6_final.def $(FUNC_SDC) constraints/cbf_shift.sdc signoff/cbf.toml
+$(HANDOFF_RC_REPORT): $(DEFS)/6_final.def $(FUNC_SDC) constraints/cbf_shift.sdc $(CONFIG_SIGNOFF)
 	mkdir -p $(HANDOFF)
-	signoff run signoff/cbf.toml --only parasitics,slack -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) \
+	signoff run $(CONFIG_SIGNOFF) --only parasitics,slack -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) \
 	    -j $(SIGNOFF_CORES) --out $(HANDOFF_RC) > $(HANDOFF)/signoff-parasitics.log 2>&1; \
 	    grep -E '^(PASS|FAIL|SIGNOFF)' $(HANDOFF)/signoff-parasitics.log
 	$(PYTHON) scripts/handoff.py extraction --folder $(HANDOFF_RC) --corners $(HANDOFF_CORNERS) -- $(DEFS)/6_final.def
@@ -103,7 +103,7 @@ $(HANDOFF)/sdc/cbf_shift_%.sdc: $(HANDOFF_JUDGED) $(HANDOFF_RC_REPORT) constrain
 	$(call handoff_timing,$*,$(abspath constraints/cbf_shift.sdc),$(HANDOFF_WORK)/sdc_shift_$*.log,CBF_SDC_OUT=$(abspath $@))
 
 # The views are rebuilt before every sign-off run, which compares them
-# with the committed ones in views/.
+# with the committed ones in the configuration's views folder.
 signoff: handoff-views
 
 # ==================================================================
@@ -125,8 +125,8 @@ handoff: handoff-views
 
 # Commit-ready copies of the LEF and the timing models
 views: $(HANDOFF_LEF) $(HANDOFF)/lef/check.log $(HANDOFF_LIBERTY)
-	mkdir -p views
-	cp $(HANDOFF_LEF) $(HANDOFF_LIBERTY) views/
+	mkdir -p $(CONFIG_VIEWS)
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(CONFIG_VIEWS)/
 
 # ==================================================================
 # Models against flat timing
@@ -179,7 +179,7 @@ handoff-compare: $(HANDOFF_LIBERTY) $(HANDOFF_SIGNOFF_FLAT)
 # Checks of the gate and the LEF check
 # ==================================================================
 
-HANDOFF_TEST = build/handoff_test
+HANDOFF_TEST = $(CONFIG_BUILD)/handoff_test
 
 # The gate must refuse a missing report, a report that did not pass, a
 # report of another DEF and a judged extraction that differs from the

@@ -43,5 +43,8 @@ set_io_pin_constraint -pin_names [ports {ahb_* irq hclk hresetn}] -region top:$a
 set_io_pin_constraint -pin_names [ports {scan_* test_mode clk rst_n}] -region bottom:$center_left-$center_right
 
 # Pin positions of the released views, so that a new release keeps every
-# port where the top level already connects to it
-source [file join [file dirname [info script]] pin_plan.tcl]
+# port where the top level already connects to it. A configuration
+# without released views leaves the pins to the placer in these spans.
+if {[info exists ::env(CBF_PIN_PLAN)] && $::env(CBF_PIN_PLAN) ne ""} {
+    source $::env(CBF_PIN_PLAN)
+}

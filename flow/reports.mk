@@ -62,13 +62,13 @@ worst-paths-test: $(DEFS)/6_final.def
 # Congestion map
 # ==================================================================
 
-images: doc/images/congestion.png
+images: $(CONFIG_IMAGES)/congestion.png
 
 CONGESTION_WIDTH = 1011
 
 # The track usage lives only in the router's database of the global
 # route, so the router writes it out and Python draws it.
-doc/images/congestion.png: $(DEFS)/5_1_grt.def flow/congestion_map.tcl flow/congestion_png.py flow/palette_png.py
+$(CONFIG_IMAGES)/congestion.png: $(DEFS)/5_1_grt.def flow/congestion_map.tcl flow/congestion_png.py flow/palette_png.py
 	mkdir -p $(FLOW_BUILD)/images
 	CBF_DB=$(RESULTS)/5_1_grt.odb CBF_MAP=$(FLOW_BUILD)/images/congestion_map.txt \
 	CBF_MIN_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) CBF_MAX_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \

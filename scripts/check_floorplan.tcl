@@ -26,14 +26,17 @@ proc microns {value} {
 # Flow settings
 # ==================================================================
 
+# Settings files in order, a later setting replacing an earlier one
 set settings [dict create]
-set config [open $::env(CBF_FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(CBF_FLOW_CONFIG) {
+    set config [open $file]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 
 foreach {name expected} {
     MIN_ROUTING_LAYER M2  MAX_ROUTING_LAYER M7  IO_PLACER_H {M4 M6}  IO_PLACER_V {M5 M7}

@@ -18,10 +18,11 @@ endif
 # Design under check
 # ==================================================================
 
-CHECKS_BUILD   = build/checks
-CHECKS_DEFS    = build/flow/def
-CHECKS_RESULTS = build/flow/results/asap7/cbf/base
-CHECKS_LOGS    = build/flow/logs/asap7/cbf/base
+CONFIG_BUILD   ?= build
+CHECKS_BUILD    = $(CONFIG_BUILD)/checks
+CHECKS_DEFS     = $(CONFIG_BUILD)/flow/def
+CHECKS_RESULTS  = $(CONFIG_BUILD)/flow/results/asap7/cbf/base
+CHECKS_LOGS     = $(CONFIG_BUILD)/flow/logs/asap7/cbf/base
 
 # The latest stage DEF unless one is given. A netlist is written from
 # it unless one is given, and the SPEF of the same stage is read where
@@ -138,9 +139,9 @@ $(call SIM_CMD,$(1),cbf_xcheck_tb,$(2)) $(4) > $(3) 2>&1; \
 endef
 
 # RTL run files
-$(CHECKS_BUILD)/reset/rtl.f: design.json
+$(CHECKS_BUILD)/reset/rtl.f: $(or $(CONFIG_DESIGN),design.json)
 	mkdir -p $(dir $@)
-	{ $(PYTHON) scripts/design_files.py --list | tr ' ' '\n'; ls tests/models/*.sv; \
+	{ $(PYTHON) scripts/design_files.py --design $< --list | tr ' ' '\n'; ls tests/models/*.sv; \
 	  echo tests/xcheck/cbf_xcheck_tb.sv; } > $@
 
 check-reset: checks-netlist $(CHECKS_BUILD)/cells/models.f $(CHECKS_BUILD)/reset/rtl.f
