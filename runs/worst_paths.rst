@@ -280,3 +280,143 @@ file's read registers on the angle unit's clock branch, as section 6
 proposes. The growth of the overflow on M6 at the tile SRAMs was not
 traced to its nets.
 
+
+9. Growth of wire and M6 overflow
+=================================
+
+The routed wire of every net (final DEF) and the nets whose global-route
+guides cover each gcell over capacity (``5_1_grt.odb``) were measured on
+the release 1.0 layout (commit d8c3f4a, rebuilt for this record at 4
+threads; its final DEF equals the release's ``fd6bc4ed...abf2ad3e``), the
+release 1.1 layout (commit 6390fcb) and the release 1.2 layout (commit
+591ad1d). A net counts for the unit of its driver: a named register or
+SRAM by its name, an unnamed cell by the named cells nearest to it, a
+clock net by the registers it clocks. To tell an RTL cause from a
+placement outcome, the RTL of release 1.1 was built three times more:
+as it is (final DEF equal to release 1.1's), with only the Gram buffer
+change of release 1.2, and with only the report stream change. The
+figures come from ``flow/congestion_nets.tcl`` and
+``scripts/wire_growth.py`` with the arguments of ``make congestion-nets
+WIRE_BEFORE=DEF``, run on each of these layouts in its own build folder.
+
+The added wire belongs almost all to one unit, the register file, as the
+table of wire by driver unit shows (um, routed).
+
+===========================  ===========  ===========  =======  ======  ======
+Driver unit                  Release 1.1  Release 1.2  Change   M6 1.1  M6 1.2
+===========================  ===========  ===========  =======  ======  ======
+Register file, signal nets   50,463       82,295       +31,832  4,544   16,483
+Register file, clock nets    3,913        7,513        +3,599   275     2,310
+All other units and ports    337,316      338,935      +1,620   46,584  47,917
+Total                        391,692      428,743      +37,051  51,403  66,710
+===========================  ===========  ===========  =======  ======  ======
+
+The register file was split by the placer across Gram SRAM pair A. In
+release 1.2, 1,088 of its cells lie in the strip west of the pair (core
+x 0 to 12.5 um, y 41 to 125 um), among them the ``halves[1]`` registers
+of 32 of the 52 words (253 registers), against 17 cells in release 1.1.
+The Gram unit, which held that strip in release 1.1 (3,457 cells), keeps
+2,285 there. The rest of the register file stays east of the pair. So
+399 register-file nets now have pins on both sides of the 33.4 um wide
+pair, against 1 in release 1.1, and carry 30,683 um of wire, 13,825 um
+of it on M6: over the SRAMs M1 to M4 are blocked, and M6 is the only
+horizontal layer left. The nets that grew most are register-file value
+bits (``slots[0].words[1].halves[1].value[9]``, 20 to 136 um). The pin
+boxes of all nets grew by 29,402 um (7.8%), so the growth comes from the
+placement and not from detours. The wire of SRAM pin nets fell by 827 um,
+that of the Gram buffer by 1,213 um, and the report stream is unchanged
+(+1 um).
+
+The table gives the gcells over capacity by place and layer, and the
+nets whose guides cross them in the last layout that has them.
+
+===========  ================  ====================  =================  ===========================================
+Place        Release 1.0       Release 1.1           Release 1.2        Nets crossing them
+===========  ================  ====================  =================  ===========================================
+Tile SRAMs   14 (M6 10, M3 3,  22 (M6 11, M3 6,      18 (M6 8, M3 6,    157 in release 1.2: 86 tile-buffer SRAM pin
+             M5 1)             M7 4, M5 1)           M7 4)              nets, 42 feedback unit, 16 tile buffer
+Gram pair A  0                 0                     39 (M6 29, M4 7,   151 in release 1.2, all passing through:
+                                                     M2 3)              138 register file (16 of them clock)
+Gram pairs   0                 8 (M6 4, M3 2, M5 1,  0                  76 in release 1.1: 54 register file
+A to B                         M7 1)
+Total        14                30                    57
+===========  ================  ====================  =================  ===========================================
+
+The tile SRAM gcells lie at the west face of the tile SRAMs and in the
+gap between the two banks, those of Gram pair A at its west face, over
+its east edge and along its north edge, and those of release 1.1 in the
+channel between Gram pairs A and B.
+
+So 39 of the 57 gcells, and 29 of the 37 on M6, lie at Gram pair A and
+not at the tile SRAMs. The tile SRAM hot spot of sections 5 and 8 is
+made by the tile buffer's SRAM pins and the feedback unit in front of
+them; it grew from 14 to 22 gcells between releases 1.0 and 1.1 and did
+not grow in release 1.2.
+
+Cause. Neither RTL change touches the register file: the Gram buffer
+gains 8 address registers and a third address choice per pair, the
+report stream a select on its 2-bit count, and the synthesized netlist
+grows by 226 cells (51,668 to 51,894). Built one at a time, the changes
+give the layouts below.
+
+===========================  ========  =========  ============  ======================
+Layout                       Wire um   Gcells     At Gram       Register-file cells
+                                       over cap.  pair A        west of Gram pair A
+===========================  ========  =========  ============  ======================
+Release 1.1 (rebuilt)        391,692   30         0             17
+1.1 + Gram buffer change     403,596   24         0             2
+1.1 + report stream change   399,707   34         0             1
+Release 1.2 (both changes)   428,743   57         39            1,088
+===========================  ========  =========  ============  ======================
+
+Neither change alone splits the register file; only both together do.
+The cause is a placement shift of the flat, unfenced design: small
+netlist changes land whole units elsewhere. From release 1.0 to 1.1
+rotation lane 1 left the strip west of pair A to the Gram unit, and with
+the Gram buffer change alone the register file moved by 64 um (median of
+its registers) without splitting. No net grew by its logic, and neither
+a buffer tree nor macro pin access made the growth. The clock tree
+followed the split: 317 register-file clock nets against 171, and 735
+clock nets in all against 430.
+
+For a floorplan at K = 3. The derivative cbf_k3 has a register file of
+78 words instead of 52 (about 2,030 storage registers against 1,352, and
+wider read selects) beside the rotation lanes in the centre. Release 1.2
+shows the price of letting the placer cut that unit around a macro pair:
+about 400 nets, 31,000 um of wire (7% of the design) and the M6 over the
+pair full. With a register file half as large again and less free
+room in the centre, nothing makes such a split less likely, and it would
+cost more.
+The K = 3 floorplan should therefore hold the register file in one piece
+by a region beside the lanes, clear of the Gram SRAM pairs, as section 6
+proposes for lane 0 and the feedback unit, and run ``make
+congestion-nets`` on its global route. Its margins for wire and overflow
+should cover the spread seen here between nearly equal netlists: 391,692
+to 428,743 um and 24 to 57 gcells over capacity.
+
+The derivative was then built with this in view (run record "Derivative
+cbf_k3"). A region for the register file's cells between Gram pair B and
+the feedback unit was tried first. The placer kept every other cell out
+of it as from a fence: the centre fell to 14.5% at the placement and the
+west rose to 92.2%, so the region was dropped. The derivative's first
+placement has none of its 2,173 register-file cells west of Gram pair B,
+against 1,005 of 1,496 in release 1.2 at the same stage, and its routed
+layout has 426,592 um of wire and 25 gcells over capacity, none at Gram
+pair A (``make CONFIG=cbf_k3 congestion-nets``). Since nothing in the
+placer holds it there, the floorplan check of the derivative fails when
+more than 1% of the register file's cells lie west of Gram pair B, and
+was seen to fail on a placement with every 40th of them moved west
+(``make CONFIG=cbf_k3 check-floorplan-centre-test``). The check only
+notes the figure for cbf, whose released layout keeps its split.
+
+Not checked: why the placer moved the Gram unit south and the register
+file west with
+both changes and not with one was not traced through its iterations;
+each netlist was placed once, and no other seed or setting was tried.
+The two builds with one change each were not simulated or signed off;
+they serve only as placement experiments.
+Units of unnamed cells are inferred from their neighbours (54 cells of
+release 1.2 got none). The gcell counts are the global route's; track
+use after detailed routing, which ended with no violation, was not
+measured. The timing cost of the longer register-file nets was not
+separated from the worst paths of section 8.
