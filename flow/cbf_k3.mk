@@ -12,3 +12,6 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 # placed in their edge spans, since no view of it has been released.
 export CBF_FROZEN_CORE    =
 export CBF_PIN_PLAN       =
+
+# The register file stays east of Gram pair B, checked on the placement
+export CBF_REGISTER_FILE_CENTRE = 1

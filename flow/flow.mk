@@ -279,6 +279,20 @@ check-floorplan-test: $(DEFS)/3_place.def
 	grep -E '^check_floorplan: FAIL orientation: .* is R180' $(FLOW_BUILD)/check_test/rotated.log
 	grep -E '^check_floorplan: [0-9]+ passed, [1-9][0-9]* failed' $(FLOW_BUILD)/check_test/rotated.log
 
+# Where the settings hold the register file in the centre, the check
+# must reject a placement with every 40th of its cells moved west of the
+# Gram SRAMs.
+.PHONY: check-floorplan-centre-test
+
+check-floorplan-centre-test: $(DEFS)/3_place.def
+	test "$(call flow_setting,CBF_REGISTER_FILE_CENTRE)" = 1
+	mkdir -p $(FLOW_BUILD)/check_test
+	awk '/^    - u_engine\.register_file\./ && / PLACED \( / && ++count % 40 == 0 { sub(/ PLACED \( [0-9]+ /, " PLACED ( 5000 ") } \
+	    { print }' $(DEFS)/3_place.def > $(FLOW_BUILD)/check_test/register_file_west.def
+	! CBF_DEF=$(FLOW_BUILD)/check_test/register_file_west.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_test/register_file_west.log 2>&1
+	grep -E '^check_floorplan: FAIL register_file: [0-9]+ of [0-9]+ register file cells west of Gram pair B' \
+	    $(FLOW_BUILD)/check_test/register_file_west.log
+
 utilization: $(DEFS)/3_place.def
 	CBF_DEF=$(DEFS)/3_place.def $(PNR_EXE) -no_init -exit scripts/utilization.tcl 2>&1 | grep '^utilization'
 
@@ -365,7 +379,7 @@ k3-function:
 	$(MAKE) --no-print-directory CONFIG=cbf_k3 signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
 
 k3-floorplan:
-	$(MAKE) --no-print-directory CONFIG=cbf_k3 check-floorplan
+	$(MAKE) --no-print-directory CONFIG=cbf_k3 check-floorplan check-floorplan-centre-test supply-points-check
 
 design-files-check:
 	$(PYTHON) scripts/design_files.py --check

@@ -71,6 +71,31 @@ verdict [expr {[dict get $utilization center] < 65.0}] utilization \
 puts [format "check_floorplan: note overall utilization %.1f%%" [dict get $utilization overall]]
 
 # ==================================================================
+# Register file in the centre
+# ==================================================================
+
+# A register file cut around a Gram SRAM pair sends hundreds of nets
+# over it on M6. Where the settings ask for it, at most 1% of the
+# register file's cells may lie west of Gram pair B.
+set pair_b_west [lindex $gram 2 1]
+set file_cells 0
+set file_west  0
+foreach inst [$block getInsts] {
+    if {![string match u_engine.register_file.* [$inst getName]]} continue
+    incr file_cells
+    set box [$inst getBBox]
+    if {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] < $pair_b_west} {
+        incr file_west
+    }
+}
+set file_text [format "%d of %d register file cells west of Gram pair B (x %.2f um)" $file_west $file_cells $pair_b_west]
+if {[dict exists $settings CBF_REGISTER_FILE_CENTRE] && [dict get $settings CBF_REGISTER_FILE_CENTRE] eq "1"} {
+    verdict [expr {$file_cells > 0 && $file_west <= 0.01 * $file_cells}] register_file "$file_text, limit 1%"
+} else {
+    puts "check_floorplan: note $file_text, not held by these settings"
+}
+
+# ==================================================================
 # Macros
 # ==================================================================
 
