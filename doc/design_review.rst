@@ -22,7 +22,12 @@ the synchronized compute reset. It was worked with the requirements and the
 specification only. Rows R23 to R25 come from a review of the planned
 derivative at K = 3, worked with the requirements, the plan, the
 specification and the RTL of release 1.0. R23 also holds at K = 2. Rows R26
-and R27 come from a reading of the records of release 1.1.
+and R27 come from a reading of the records of release 1.1, and rows R28 and
+R29 from a reading of those of release 1.2. Rows R30 and R31 come from a
+review of the derivative's floorplan, clock plan and power grid, worked with
+the requirements, the plan and its first layout before its outline was
+frozen. That review found the outline, macros, grid, supply points, clock
+trees, SRAM hold lead, port budgets, scan chains and congestion sound.
 
 The names in the last column are of four kinds. Bench runs of the top-level
 testbench are named by their plusargs (``+test=workload``). Model tests are
@@ -324,11 +329,12 @@ command and the project's own floorplan check.
        reach about 65.7% against its limit of 65% with the outline sized by
        the 56% rule.
      - medium
-     - None in this design, which stays at K = 2. The derivative at K = 3
-       sizes its outline or the centre region's boundary from the centre's
-       demand, at or below about 63%.
+     - cbf stays at K = 2. The derivative ``cbf_k3`` read its centre at
+       59.6% on its first global placement at the 56% outline (191.700 x
+       128.250 um core), at or below 63%, so the outline was kept and
+       frozen. R30 qualifies the figure.
      - The floorplan check on the derivative's first global placement,
-       before its outline is frozen.
+       before its outline is frozen (run record "Derivative cbf_k3").
    * - R25
      - At K = 3 a load commits at step cycle 39 and the next slot's load
        starts at 55, leaving 16 cycles. Each record took 4 cycles from pop
@@ -380,6 +386,67 @@ command and the project's own floorplan check.
        path of every port figure and fails on any arc between two outputs
        of a cell; ``make equivalence-unit`` of the report stream against
        release 1.1; the twelve top-level runs.
+   * - R28
+     - The fix of R26 reads the spare's slot again in every cycle that may
+       keep it, so the workload makes 370,802 Gram pair reads against 1,273
+       in release 1.1 (``make sram-reads``). The SRAM views charge clock
+       energy whether ``ce_in`` is high or not, so the power figure does not
+       show the cost, but a real macro spends read energy on each access.
+     - low
+     - Open, left for a power-recovery release: read the spare's slot once,
+       in the cycle before the pop that moves it up, with the pair idle
+       while it waits, keeping R25's result.
+     - ``make sram-reads`` before and after, ``cbf_gram_tb`` with the spare
+       held over idle cycles under the kit's idle behaviour, and the boundary
+       and empty-run cases at K = 2 and 3.
+   * - R29
+     - From release 1.1 to 1.2 the routed wire grew from 391,692 to 428,743
+       um and the gcells over capacity from 30 to 57 (37 on M6), for two
+       small RTL changes, without a traced cause. An untraced overflow can
+       become a routing failure at K = 3, which adds demand beside the
+       register file.
+     - low
+     - Traced: the placer cut the register file around Gram pair A in
+       release 1.2 (1,088 of its cells west of the pair), so 399 of its nets
+       cross the pair on M6. They carry 94% of the added wire and 39 of the
+       57 gcells. Neither RTL change alone does it. The derivative keeps its
+       register file east of Gram pair B (none of 2,173 cells west), which
+       its floorplan check holds at 1%. cbf keeps its released layout.
+     - ``make congestion-nets`` on the layouts of releases 1.0, 1.1 and 1.2
+       and of ``cbf_k3`` (run record "Worst paths and congestion", section
+       9); ``make CONFIG=cbf_k3 check-floorplan-centre-test``.
+   * - R30
+     - The plan puts the register file and both rotation lanes in the
+       centre. At K = 3 they take 3,915 um2 at the first placement of
+       ``cbf_k3`` (unnamed cells counted with their neighbours' unit), 68.3%
+       of the centre's 5,730 um2, so the centre meets its limit only
+       because rotation lane 1 was placed under Gram pair A (1,612 of its
+       1,622 registers west of Gram pair B). Its paths to and from the
+       register file have 55 ps and 27 ps less slack than lane 0's.
+     - medium
+     - Held in a 50.3 um band at 63% during global placement, the register
+       file and both lanes pushed the feedback unit's CORDIC to the west
+       edge, the wire grew by 20.6% and the router's setup slack fell from
+       +36.7 to +18.8 ps. A region for the register file alone kept every
+       other cell out of the centre (14.5%). Neither was kept. The
+       derivative places lane 1 under Gram pair A, which the specification's
+       floorplan table for ``cbf_k3`` states, and its slack is in the
+       sign-off.
+     - The floorplan check (centre 59.6% at placement, 61.1% routed) and the
+       sign-off slack of ``cbf_k3`` (run record "Derivative cbf_k3").
+   * - R31
+     - ``cbf_k3`` has no pin plan, so its PHY pins follow the Gram unit to
+       y 57.7 to 130.3 um (y 13.1 to 35.7 in cbf) and 16 AHB pins lie over
+       tile bank 0. A later netlist change can move any port under a top
+       level that already connects to it.
+     - low
+     - Release 2.0 is the derivative's first view. Every later release of
+       ``cbf_k3`` places its pins by a plan generated from the LEF of
+       release 2.0, as cbf does from release 1.0. Fixing them now moved the
+       placement and cost 17 ps of setup slack, and spans below Gram pair
+       A and west of tile bank 0 cost 20 ps, so neither is in release 2.0.
+     - The released LEF ``views/cbf_k3/cbf_top.lef`` and its pin positions
+       in *Torrevieja-CBF Integration Notes*.
 
 One point was noted without a change. K is chosen by its cell-count rule
 (*Torrevieja-CBF Specification*, section 1) and not by throughput. The sum of the estimates (50,900 cells at K = 3, 46,000 at K = 2)

@@ -1366,3 +1366,91 @@ Static IR drop basis   3% per rail                 16.6 mV, 2.38% of the TT     
                                                                                 The drop at SS with the SS currents was
                                                                                 not computed.
 =====================  ==========================  ===========================  ==========================================
+
+11 Derivative at K = 3
+======================
+
+11.1 Configuration
+------------------
+
+``cbf_k3`` is the same RTL with three groups in flight, kept beside ``cbf``
+in the same tree. K is set only by the define ``CBF_SLOTS`` = 3 in the
+design description ``design_k3.json``, which is written from ``design.json``
+with that define in the design and in its testbench, so both configurations
+run the same sources and the same twelve testbench runs. ``make
+CONFIG=cbf_k3`` builds every target from that description, the flow
+settings ``flow/cbf_k3.mk`` and the sign-off configuration
+``signoff/cbf_k3.toml`` in ``build/cbf_k3``. The flow refuses any K other
+than 2 for ``cbf`` and 3 for ``cbf_k3``, and ``cbf`` stays the default of
+every target. Top module, clocks, resets, modes, ports and macros are those
+of sections 1 and 7.
+
+11.2 Throughput
+---------------
+
+The slots start steps 18 cycles apart, each slot's step period is 54 cycles
+and the engine finishes one group every 324 cycles (section 6). A 250-group
+sounding then takes 81,000 cycles, or 84.3 us at 1.041 ns, against 126.5 us
+for ``cbf``. The goal bounds the measured cycles per group times K at 972,
+and the derivative's limits also hold the groups in flight at exactly 3.
+
+11.3 Outline and floorplan
+--------------------------
+
+The outline was sized by the rule of section 8.1 from the derivative's own
+synthesis and frozen at its first layout. Its figures are given below.
+
+==============================  ====================  ====================
+Item                            ``cbf``               ``cbf_k3``
+==============================  ====================  ====================
+Synthesized cell area           8,230.7 um2           8,745.8 um2
+(scan flops counted as such)
+Starting utilization            56.6%                 56.0%
+Core                            188.028 x 125.010 um  191.700 x 128.250 um
+Die (2.16 um margin)            192.348 x 129.330 um  196.020 x 132.570 um
+Die area                        24,876 um2            25,986 um2
+==============================  ====================  ====================
+
+The die is 4.5% larger than that of ``cbf``. The macros, grid and clock
+trees follow sections 6 and 8 from the new outline by query, and the
+supply points of the static-drop analysis are written from the grid's M9
+straps by ``make CONFIG=cbf_k3 supply-points``.
+
+The centre region, between Gram pair B and the feedback unit, was at 59.6%
+on the first global placement and 61.1% routed, below the 63% that finding
+R24 asks of the outline. The placer keeps the register file in the centre,
+with rotation lane 0 and the angle unit beside it, and puts rotation lane 1
+south-west of it under Gram pair A. The plan's centre, the register file
+and both lanes, would need 3,915 um2, a band of 48.5 um at 63% against the
+44.7 um built (finding R30). The floorplan check fails when more than 1% of
+the register file's cells lie west of Gram pair B.
+
+The pins take the spans of section 8.1 and are placed by the flow. Release
+2.0 is the derivative's first view, and later releases keep its pin
+positions by a pin plan generated from its LEF (finding R31).
+
+11.4 Cells by unit
+------------------
+
+The cells of the placed designs are given below by unit, before the clock
+trees and the hold repair, taps included. Only registers, clock gates and
+SRAMs keep a unit's name after the flat synthesis, so every other cell is
+counted with the unit that most of its neighbours belong to
+(``scripts/wire_growth.py``). The register file includes its read
+multiplexers. The trial placement of K = 3 had 60,713 cells (run record
+*Groups in flight choice*).
+
+=======================  ==========  ==========  ==========
+Unit                     ``cbf``     ``cbf_k3``  Change
+=======================  ==========  ==========  ==========
+Register file            5,767       7,468       +1,701
+Sweep sequencer          3,013       3,828       +815
+Rotation lanes (2)       17,855      17,668      -187
+Angle unit               5,067       5,034       -33
+Rest of the design       24,152      24,087      -65
+Taps                     3,010       3,076       +66
+Total                    58,864      61,161      +2,297
+=======================  ==========  ==========  ==========
+
+The routed derivative has 59,654 cells without taps, 2,809 more than
+``cbf`` (56,845).

@@ -8,9 +8,10 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 # Floorplan
 # ==================================================================
 
-# Outline sized at 56% from the derivative's own synthesis, and pins
-# placed in their edge spans, since no view of it has been released.
-export CBF_FROZEN_CORE    =
+# Core outline fixed at the derivative's freeze (um), sized at 56% by
+# its first synthesis. The pins are placed in their edge spans until a
+# view of the derivative has been released.
+export CBF_FROZEN_CORE    = 191.700 128.250
 export CBF_PIN_PLAN       =
 
 # The register file stays east of Gram pair B, checked on the placement
