@@ -381,3 +381,81 @@ described with its reason in *Torrevieja-CBF Specification*, section 10.
   in the outline given in section 2.1.
 - The static drop is computed at the typical corner as a share of its
   0.70 V supply. In millivolts it is within 3% of the SS supply as well.
+
+11 Derivative cbf_k3
+====================
+
+``cbf_k3`` is the same block with three groups in flight
+(*Torrevieja-CBF Specification*, section 11). Its ports, clocks, resets,
+modes, port budgets, scan chains and register map are those of ``cbf``,
+and sections 4 to 9 hold for it except where this section gives its own
+figures. A 250-group sounding takes 84.3 us at 1.041 ns, so the MAC sees
+reports 1.5 times as often as from ``cbf``. The figures below are those of
+its first layout (run k3-first), whose final DEF the release runs
+rebuild, and of the views built from it.
+
+11.1 Views
+----------
+
+``make CONFIG=cbf_k3 handoff`` writes the same views as section 1 into
+``build/cbf_k3/handoff/``, from the database that ``make CONFIG=cbf_k3
+signoff`` judged, and ``make CONFIG=cbf_k3 handoff-compare`` holds them to
+flat timing. The LEF and the timing models are committed in
+``views/cbf_k3/``. All 48 port figures of the models agreed with flat
+timing within 5 ps at SS, TT and FF, and no worst port path crossed an
+arc between two outputs of a cell.
+
+11.2 Outline and pins
+---------------------
+
+The block is 196.020 x 132.570 um with its origin at (0, 0), and the core
+is 191.700 x 128.250 um at (2.16, 2.16). The pins keep the edges and
+layers of section 2.2, with the spans below. Release 2.0 is the first view
+of ``cbf_k3``, so its pins were placed by the flow. Every later release
+keeps them where this LEF has them.
+
+======  ===============================================  ==========  =====================
+Edge    Pins                                             Layers      Span (um)
+======  ===============================================  ==========  =====================
+West    ``s_axis_*``                                     M4, M6      y 57.7 to 130.3
+East    ``m_axis_*``                                     M4, M6      y 50.8 to 75.2
+North   ``ahb_*``, ``irq``, ``hclk``, ``hresetn``        M5, M7      x 139.5 to 191.8
+South   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  M5, M7      x 98.2 to 139.4
+        ``scan_in``, ``scan_out``
+======  ===============================================  ==========  =====================
+
+The blockages are those of section 2.3.
+
+11.3 Supply
+-----------
+
+``VDD`` and ``VSS`` are M9 straps of 1.6 um at a pitch of 10.8 um from y
+2.151 to 130.419 um, on the same x positions as in ``cbf``. The static
+drop analysis used the bump pattern of section 3, which over this die
+gives the same 36 points for each net, since the next column of ``VSS``
+bumps would overhang the east edge. The worst static drop was 2.64% (18.5
+mV) on ``VSS`` at tile bank 0 and 2.05% (14.3 mV) on ``VDD`` at tile bank
+1, against the limit of 3% per rail. The power at TT on the workload was
+57.1 mW, 36.3 mW of it in the SRAM views. These are estimates, since the
+SRAM views are abstract.
+
+11.4 Timing
+-----------
+
+Setup slack at SS was +41.2 ps and hold slack +9.5 ps, by the sign-off
+command on the sign-off's extraction. The clock trees are given below,
+read in the sessions that wrote the timing models.
+
+======  ======  =================  =========  ===================
+Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
+======  ======  =================  =========  ===================
+clk     SS      218.8 to 234.3     15.5       145.3 to 155.2
+clk     TT      170.0 to 184.7     14.7       115.6 to 124.0
+clk     FF      142.9 to 158.0     15.1       99.7 to 107.8
+hclk    SS      43.4 to 44.4       1.0
+hclk    TT      33.6 to 34.7       1.2
+hclk    FF      28.5 to 29.8       1.3
+======  ======  =================  =========  ===================
+
+With the constraints' driver at the clock pins the SS insertion is 244.6
+ps for ``clk`` and 52.0 ps for ``hclk`` (own clock tree check).
