@@ -108,7 +108,10 @@ pointed at that copy and the name ``cbf_k3``. Both files state that they
 are generated. The design and bench checks were run on them, once before
 and once after the testbench change of section 6, and the released
 configuration was run the same way for comparison. The commands were as
-follows, with a scratch folder outside the checkout.
+follows, with a scratch folder outside the checkout. The scratch target
+was later replaced by the derivative's own committed configuration
+(``design_k3.json`` and ``signoff/cbf_k3.toml``, run record "Derivative
+cbf_k3"), and no longer exists.
 
 .. code-block:: text
 
