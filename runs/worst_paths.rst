@@ -277,8 +277,8 @@ starts half of the ten worst paths. Duplicating it once per pivot (two
 registers, each with about 21 loads, kept apart in synthesis) takes its
 buffer tree off those paths. The read-port paths want the register
 file's read registers on the angle unit's clock branch, as section 6
-proposes. The growth of the overflow on M6 at the tile SRAMs was not
-traced to its nets.
+proposes. The growth of the overflow on M6 was traced afterwards to its
+nets (section 9).
 
 
 9. Growth of wire and M6 overflow
@@ -420,3 +420,56 @@ release 1.2 got none). The gcell counts are the global route's; track
 use after detailed routing, which ended with no violation, was not
 measured. The timing cost of the longer register-file nets was not
 separated from the worst paths of section 8.
+
+10. Layout of cbf_k3
+====================
+
+The targets ``make CONFIG=cbf_k3 worst-paths images`` were run on the
+first layout of the derivative (run k3-first, final DEF ``5ded871c...``,
+which the frozen outline rebuilds). The ten worst setup paths at SS on
+the router's SPEF are listed below in the form of section 2.
+
+===  =====  ==============================================  ===================================  =====  ====  ===================
+No.  Slack  Start                                           End                                  Cells  Skew  Main contributor
+     (ps)                                                                                               (ps)
+===  =====  ==============================================  ===================================  =====  ====  ===================
+1    +36.6  ``lanes[1]...w_real[9][5]``                     ``lanes[1]...w_real[10][15]``        25     17    depth
+2    +53.0  ``gram_unit.operand_b[2][0][7]``                ``g_lane[2]...first_high[16]``       27     23    clock skew
+3    +55.5  ``lanes[0]...u_imaginary[8][0]``                ``lanes[0]...w_imaginary[9][15]``    26     26    clock skew
+4    +56.6  ``gram_unit.operand_b[3][0][2]``                ``g_lane[3]...first_low[16]``        19     7     18 loads, 86 ps
+5    +56.6  ``lanes[1]...w_real[9][5]``                     ``lanes[1]...w_real[10][14]``        23     17    depth
+6    +57.2  ``feedback_unit.u_cordic.y[113]``               ``u_cordic.out_y[14]``               29     14    depth
+7    +57.8  ``gram_unit.operand_b[3][0][2]``                ``g_lane[3]...first_low[17]``        19     7     18 loads, 86 ps
+8    +58.8  ``gram_unit.operand_b[3][1][7]``                ``g_lane[3]...second_high[16]``      22     13    depth
+9    +63.9  ``gram_unit.operand_b[0][0][7]``                ``g_lane[0]...first_high[16]``       24     7     depth
+10   +68.1  ``register_file.reads[2]...value[3]``           ``pivot[0].cordic.phase_x[13]``      29     27    clock skew
+===  =====  ==============================================  ===================================  =====  ====  ===================
+
+The worst path lies inside rotation lane 1, one CORDIC stage of two
+iterations of its real rotation, 25 cells of which 3 are buffers, 832 ps
+of cells and 3 ps of wire. It is 16 ps worse than the next one. The
+angle unit's paths of release 1.2 have moved to +68 ps and beyond. The
+sign-off's extraction gives +41.2 ps, and OpenROAD on a fresh extraction
++41.2 ps as well. Only one endpoint is within 50 ps of failing, in lane
+1; 40 in lane 1, 36 in lane 0, 27 in the angle unit and 14 in the
+feedback CORDIC are within 100 ps. The worst hold at FF is +10.2 ps, from
+``ahb_hwdata`` inputs to the configuration registers, which take no
+input delay in the hold check.
+
+The congestion map (``doc/images/cbf_k3/congestion.png``) has its
+busiest 10 um windows at the west face of the tile SRAMs (core x 152 to
+162 um, 81 to 83% in use) and one in the centre (x 111 to 121 um, 80%).
+The gcells outside the macros fall 8.0% below 40%, 46.3% at 40 to 55%,
+29.5% at 55 to 70%, 13.3% at 70 to 85% and 2.9% at 85 to 100%. 25 gcells
+are over capacity on one layer (9 on M6), all at the tile SRAMs but two
+at the west face of Gram SRAM 2, and the wire length is 426,592 um.
+
+What to try next on the worst path. Lane 1's stage is a carry chain no
+deeper than lane 0's (whose worst is 26 cells and 819 ps of cells at
++55.5 ps), but its 25 cells take 832 ps. Lane 1 sits under Gram pair A
+(finding R30), and why its cells are slower there was not traced. A
+carry-select or
+parallel-prefix form of the CORDIC add and subtract in synthesis
+(section 6, item 1) shortens every such stage. The Gram unit's operand
+registers drive 14 to 18 loads each and would take a copy per lane.
+
