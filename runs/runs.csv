@@ -32,8 +32,9 @@ spare-sram-record,08691a7,signoff,2,26.3,0.0,9.9,0,0,8627.4,55945,whole sign-off
 release-1.1-2,6390fcb,signoff,2,26.3,0.0,9.9,0,0,8627.4,55945,make signoff-release from a clean checkout at 4 threads; SIGNOFF PASS with 30 checks including record; own checks 6 of 6; make equivalence-final 1533 of 1533 proved; make handoff passed (19 files); make handoff-compare failed on m_axis_tready setup (model 17.4 ps optimistic at SS)
 release-1.2-record,918d356,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,whole sign-off with --record in a fresh clone with an empty build folder at 4 threads (RTL of R26 and R27); SIGNOFF PASS with 29 checks; own checks 6 of 6 with clk insertion 244.7 ps; make equivalence-final 1533 of 1533 proved; figures written to runs/signoff.csv
 release-1.2,591ad1d,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,make signoff-release from a clean checkout at 4 threads; SIGNOFF PASS with 30 checks including record; own checks 6 of 6; make equivalence-final 1533 of 1533 proved; make handoff passed (19 files); final DEF equal to release-1.2-record
-k3-first,1b1207b,signoff,3,41.2,0.0,9.5,0,0,9259.2,59654,first layout of cbf_k3 at the 56% outline; centre 59.6% at global placement; sign-off checks in three --only runs (slack and electrical; 23 further checks) all passed; own checks 6 of 6; handoff-compare passed at SS TT FF
+k3-first,1b1207b,signoff,3,41.2,0.0,9.5,0,0,9259.2,59654,first layout of cbf_k3 at the 56% outline; centre 59.6% at global placement; sign-off checks in three --only runs (slack and electrical; 23 further checks) all passed; own checks 6 of 6; handoff-compare passed at SS TT FF; then --only mutants,coverage (30 of 30, 20 of 20; lines 98.9%, branches 97.5%) and --only gatesim (24 of 24) on the same tree
 k3-region-file,89e45b5,place,3,,,,,,,,scratch: region for the register file's cells; centre 14.5% and west 92.2% at placement; not kept
 k3-band-engine,89e45b5,route,3,18.8,0.0,10.2,40,,,60328,scratch: register file and both lanes held in a 50.3 um band at 63% during global placement; wire 514407 um (+20.6%); router estimates; not kept
 k3-pin-spans,89e45b5,route,3,16.5,0.0,10.1,25,,,,scratch: PHY pins below Gram pair A and AHB pins west of tile bank 0; router estimates; not kept
 k3-pin-plan,89e45b5,route,3,19.7,0.0,,,,,,scratch: pins fixed at the positions of k3-first's LEF; router estimates; not kept
+release-2.0-cbf-record,1b1207b,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,whole sign-off of cbf with --record in a fresh clone with an empty build folder at 4 threads; SIGNOFF PASS with 28 checks; 16 figures written to runs/signoff.csv equal to those of release 1.2; final DEF equal to release-1.2; own checks 6 of 6; make equivalence-final 1533 of 1533 proved
