@@ -15,22 +15,8 @@ if {$grid eq "NULL"} {
     fail "[file tail $::env(CBF_DB)] holds no global route"
 }
 
-set layers {}
-set inside 0
-foreach layer [$tech getLayers] {
-    if {[$layer getName] eq $::env(CBF_MIN_LAYER)} {
-        set inside 1
-    }
-    if {$inside && [$layer getType] eq "ROUTING"} {
-        lappend layers $layer
-    }
-    if {[$layer getName] eq $::env(CBF_MAX_LAYER)} {
-        break
-    }
-}
-if {[llength $layers] == 0 || [[lindex $layers end] getName] ne $::env(CBF_MAX_LAYER)} {
-    fail "routing layers $::env(CBF_MIN_LAYER) to $::env(CBF_MAX_LAYER) not found"
-}
+source [file join [file dirname [info script]] routing_layers.tcl]
+set layers [routing_layers $tech $::env(CBF_MIN_LAYER) $::env(CBF_MAX_LAYER)]
 
 set columns [$grid getGridX]
 set rows    [$grid getGridY]

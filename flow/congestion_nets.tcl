@@ -30,22 +30,8 @@ set core [$block getCoreArea]
 set core_x [$core xMin]
 set core_y [$core yMin]
 
-set layers {}
-set inside 0
-foreach layer [$tech getLayers] {
-    if {[$layer getName] eq $::env(CBF_MIN_LAYER)} {
-        set inside 1
-    }
-    if {$inside && [$layer getType] eq "ROUTING"} {
-        lappend layers $layer
-    }
-    if {[$layer getName] eq $::env(CBF_MAX_LAYER)} {
-        break
-    }
-}
-if {[llength $layers] == 0 || [[lindex $layers end] getName] ne $::env(CBF_MAX_LAYER)} {
-    fail "routing layers $::env(CBF_MIN_LAYER) to $::env(CBF_MAX_LAYER) not found"
-}
+source [file join [file dirname [info script]] routing_layers.tcl]
+set layers [routing_layers $tech $::env(CBF_MIN_LAYER) $::env(CBF_MAX_LAYER)]
 
 set columns [$grid getGridX]
 set rows    [$grid getGridY]
@@ -139,6 +125,19 @@ proc gcell_place {c g} {
 # Units of the instances
 # ==================================================================
 
+# The name with the most votes, or the default for none
+proc most_votes {votes default} {
+    set best $default
+    set most 0
+    dict for {name count} $votes {
+        if {$count > $most} {
+            set best $name
+            set most $count
+        }
+    }
+    return $best
+}
+
 proc unit_of_name {name} {
     set name [string map {\\ ""} $name]
     if {![string match u_* $name]} {
@@ -189,14 +188,7 @@ proc unit_of_inst {inst} {
             }
         }
         if {[dict size $votes] > 0} {
-            set best ""
-            set most 0
-            dict for {name count} $votes {
-                if {$count > $most} {
-                    set best $name
-                    set most $count
-                }
-            }
+            set best [most_votes $votes none]
             set unit_cache($key) $best
             return $best
         }
@@ -229,15 +221,7 @@ proc clock_unit {net depth} {
             }
         }
     }
-    set best "none"
-    set most 0
-    dict for {name count} $votes {
-        if {$count > $most} {
-            set best $name
-            set most $count
-        }
-    }
-    return $best
+    return [most_votes $votes none]
 }
 
 # Driver, its unit and the class of a net. A clock net belongs to the

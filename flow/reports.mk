@@ -68,7 +68,7 @@ CONGESTION_WIDTH = 1011
 
 # The track usage lives only in the router's database of the global
 # route, so the router writes it out and Python draws it.
-$(CONFIG_IMAGES)/congestion.png: $(DEFS)/5_1_grt.def flow/congestion_map.tcl flow/congestion_png.py flow/palette_png.py
+$(CONFIG_IMAGES)/congestion.png: $(DEFS)/5_1_grt.def flow/congestion_map.tcl flow/routing_layers.tcl flow/congestion_png.py flow/palette_png.py
 	mkdir -p $(FLOW_BUILD)/images
 	CBF_DB=$(RESULTS)/5_1_grt.odb CBF_MAP=$(FLOW_BUILD)/images/congestion_map.txt \
 	CBF_MIN_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) CBF_MAX_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
@@ -96,7 +96,7 @@ WIRE_PLACES  = --window 'west of Gram pair A=0,41,12.5,125' --window 'tile SRAM 
 
 .PHONY: congestion-nets
 
-congestion-nets: $(DEFS)/5_1_grt.def $(DEFS)/6_final.def flow/congestion_nets.tcl scripts/wire_growth.py
+congestion-nets: $(DEFS)/5_1_grt.def $(DEFS)/6_final.def flow/congestion_nets.tcl flow/routing_layers.tcl scripts/wire_growth.py
 	mkdir -p $(REPORTS_DIR)
 	CBF_DB=$(RESULTS)/5_1_grt.odb CBF_NETS_OUT=$(REPORTS_DIR)/congestion_nets.txt \
 	CBF_MIN_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) CBF_MAX_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
