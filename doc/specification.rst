@@ -54,7 +54,8 @@ planned at 3 and may be 2, 3 or 4. It is chosen after the first synthesis so
 that the placed design comes nearest 48,000 cells, and the throughput goal
 follows it (section 6). K is 2: detailed placement gave 57,422 cells at K = 2
 and 60,713 at K = 3 (run record *Groups in flight choice*), so the block
-delivers one group every 486 cycles at most.
+delivers one group every 486 cycles at most. The derivative ``cbf_k3``
+is the same design at K = 3, on its own outline (section 11).
 
 The reference model (``model/cbf_model.py``) is the executable form of this
 specification. Every rounding, wrap and clamp below is taken from it, and the
