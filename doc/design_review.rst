@@ -440,11 +440,12 @@ command and the project's own floorplan check.
        tile bank 0. A later netlist change can move any port under a top
        level that already connects to it.
      - low
-     - Release 2.0 is the derivative's first view. Every later release of
-       ``cbf_k3`` places its pins by a plan generated from the LEF of
-       release 2.0, as cbf does from release 1.0. Fixing them now moved the
-       placement and cost 17 ps of setup slack, and spans below Gram pair
-       A and west of tile bank 0 cost 20 ps, so neither is in release 2.0.
+     - Open. Release 2.0 is the derivative's first view, and every later
+       release of ``cbf_k3`` must place its pins by a plan generated from
+       the LEF of release 2.0, as cbf keeps those of release 1.0. Fixing
+       them in release 2.0 moved the placement and cost 17 ps of setup
+       slack, and spans below Gram pair A and west of tile bank 0 cost 20
+       ps, so neither was kept.
      - The released LEF ``views/cbf_k3/cbf_top.lef`` and its pin positions
        in *Torrevieja-CBF Integration Notes*.
 
