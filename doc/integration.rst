@@ -9,11 +9,14 @@ Torrevieja-CBF Integration Notes
 ``cbf_top`` is delivered as a hard block of 192.348 x 129.330 um with its
 supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
 views below come from the routed and filled layout that the whole sign-off
-run passed. Every figure names the run that made it. Release 1.2 (commit
-591ad1d) is the release handed off, and its figures are those of its
-release run (release-1.2) and of the views built in that run unless
-another run is named. Releases 1.1 (commit 6390fcb) and 1.0 (commit
-d8c3f4a) have the same outline and pins.
+run passed. Every figure names the run that made it. Release 2.0 (commit
+72dfb94) is the release handed off, for ``cbf`` and for the derivative
+``cbf_k3`` of section 11. The layout of ``cbf`` in release 2.0 is that of
+release 1.2 (commit 591ad1d), with the same final DEF, views and sign-off
+figures, so the figures of its release run (release-1.2) and of the views
+built in that run hold for it unless another run is named; run
+release-2.0-cbf gave the same. Releases 1.1 (commit 6390fcb) and 1.0
+(commit d8c3f4a) have the same outline and pins.
 
 1 Views
 =======
@@ -391,8 +394,9 @@ modes, port budgets, scan chains and register map are those of ``cbf``,
 and sections 4 to 9 hold for it except where this section gives its own
 figures. A 250-group sounding takes 84.3 us at 1.041 ns, so the MAC sees
 reports 1.5 times as often as from ``cbf``. The figures below are those of
-its first layout (run k3-first), whose final DEF the release runs
-rebuild, and of the views built from it.
+its first layout (run k3-first) and of the views built from it. Its
+release run (release-2.0-k3) rebuilt the same final DEF and gave the same
+figures.
 
 11.1 Views
 ----------

@@ -39,3 +39,5 @@ k3-pin-spans,89e45b5,route,3,16.5,0.0,10.1,25,,,,scratch: PHY pins below Gram pa
 k3-pin-plan,89e45b5,route,3,19.7,0.0,,,,,,scratch: pins fixed at the positions of k3-first's LEF; router estimates; not kept
 release-2.0-cbf-record,1b1207b,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,whole sign-off of cbf with --record in a fresh clone with an empty build folder at 4 threads; SIGNOFF PASS with 28 checks; 16 figures written to runs/signoff.csv equal to those of release 1.2; final DEF equal to release-1.2; own checks 6 of 6; make equivalence-final 1533 of 1533 proved
 release-2.0-k3-record,6e84fb2,signoff,3,41.2,0.0,9.5,0,0,9259.2,59654,whole sign-off of cbf_k3 with --record in a fresh clone with an empty build folder at 4 threads; SIGNOFF PASS with 28 checks (lock not applicable outside the project folder); 16 figures written to runs/signoff.csv; final DEF equal to k3-first; own checks 6 of 6; make equivalence-final 1689 of 1689 proved
+release-2.0-cbf,72dfb94,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,make signoff-release from a clean checkout at 4 threads beside release-2.0-k3; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1533 of 1533 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.9 ps); final DEF equal to release-1.2
+release-2.0-k3,72dfb94,signoff,3,41.2,0.0,9.5,0,0,9259.2,59654,make CONFIG=cbf_k3 signoff-release from a clean checkout at 4 threads beside release-2.0-cbf; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1689 of 1689 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.8 ps); final DEF equal to k3-first

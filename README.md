@@ -10,134 +10,135 @@ SRAM macros, closing at 960 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of release 1.2, commit 591ad1d (`make
-images` writes it, the routed one, `doc/images/routed.png`, and the
-congestion map; they were drawn from a build at 591ad1d's RTL whose final
-DEF equals that of run release-1.2).
+The picture is the placed design of `cbf` at release 1.2, commit 591ad1d,
+whose final DEF release 2.0 rebuilds unchanged (`make images` writes it,
+the routed one and the congestion map). The derivative `cbf_k3` has its
+own in [doc/images/cbf_k3/](doc/images/cbf_k3/placed.png).
+
+The block comes in two configurations of the same RTL. `cbf` holds K = 2
+tone groups in flight and is the default of every target; `cbf_k3` holds
+K = 3, one group every 324 cycles, on its own outline (`make
+CONFIG=cbf_k3 ...`, *Torrevieja-CBF Specification*, section 11).
 
 ## Results
 
-The table compares the targets with the measured figures of run
-release-1.2, which built release 1.2 at commit 591ad1d from a clean
-checkout (run record [runs/release_1_2.rst](runs/release_1_2.rst)), and
-with those of run release-1.1-2, which built release 1.1 at commit
-6390fcb (run record [runs/release_1_1.rst](runs/release_1_1.rst)).
-Release 1.0 (commit d8c3f4a, [runs/release_1_0.rst](runs/release_1_0.rst))
-is the earliest. Figures of other runs name their run.
+The table compares the targets with the measured figures of release 2.0,
+commit 72dfb94, built from a clean checkout for each configuration: run
+release-2.0-cbf and run release-2.0-k3 (run record
+[runs/release_2_0.rst](runs/release_2_0.rst)). Figures of other runs name
+their run. Releases 1.2 (commit 591ad1d,
+[run record](runs/release_1_2.rst)), 1.1 (6390fcb) and 1.0 (d8c3f4a) are
+of `cbf` alone; the layout of `cbf` in release 2.0 is that of release 1.2.
 
-| Target | release-1.2 (591ad1d) | release-1.1-2 (6390fcb) |
+| Target | `cbf`, release-2.0-cbf | `cbf_k3`, release-2.0-k3 |
 |---|---|---|
-| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +25.8 ps, TNS 0 | +26.3 ps |
-| Hold, 8 ps uncertainty, at every corner | worst +10.2 ps (FF) | +9.9 ps (FF) |
-| Scan shift at 100 MHz, `shift` | setup WNS +5,498 ps, hold as `func` | +5,544 ps |
-| Cycles per group x K at most 972 | 486.00 x 2 = 972.0, no margin; no step period lost at any boundary of the boundary cases (`test=tile_boundaries`) | 972.0 |
-| About 48,000 placed cells, K nearest it | K = 2; 56,845 placed cells | 55,945 |
-| Starting utilization 56%, 3:2 | 56.6% of the synthesized area in the frozen core 188.028 x 125.010 um; 59.6% routed, centre region 61.5% (limit 65%) | 56.4%; 59.0%, centre 61.0% |
-| Insertion at most 300 ps, skew at most 40 ps at SS | clk 244.7 ps / 28.4 ps; hclk 57.6 ps / 1.5 ps | clk 222.0 / 22.2 ps; hclk 53.4 / 0.6 ps |
-| Static IR drop at most 3% per rail | 2.38% (16.6 mV) on VSS, 1.92% on VDD | 2.36%, 1.92% |
-| SLVT on at most 25% of instances | 8.0% | 7.8% |
-| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (52 of 260 windows) and LVS pass | pass |
-| Register file: worst read and write slack, share of cell area | read +328.0 ps, write +109.8 ps; 6.2% (12.4% with the logic that feeds only it) | +335.1, +181.9 ps; 6.2% (12.0%) |
-| Coverage at least 90% of lines and branches | 98.9% lines, 97.4% branches | 99.1%, 97.8% |
+| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +25.8 ps, TNS 0 | +41.2 ps, TNS 0 |
+| Hold, 8 ps uncertainty, at every corner | worst +10.2 ps (FF) | +9.5 ps (FF) |
+| Scan shift at 100 MHz, `shift` | setup WNS +5,498 ps, hold as `func` | +5,546 ps |
+| Cycles per group x K at most 972 | 486.00 x 2 = 972.0 | 324.00 x 3 = 972.0, groups in flight exactly 3 |
+| 250-group sounding (80 MHz, Ng = 4) | 126.5 us | 84.3 us (about 85 us planned) |
+| About 48,000 placed cells | 56,845 | 59,654 |
+| Starting utilization 56%, 3:2, outline fixed | 56.6% in the core 188.028 x 125.010 um; 59.6% routed, centre 61.5% (limit 65%) | 56.0% in the core 191.700 x 128.250 um; 59.0% routed, centre 61.1% |
+| Insertion at most 300 ps, skew at most 40 ps at SS | clk 244.7 / 28.4 ps; hclk 57.6 / 1.5 ps | clk 244.6 / 17.3 ps; hclk 52.0 / 1.1 ps |
+| Static IR drop at most 3% per rail | 2.38% (16.6 mV) on VSS, 1.92% on VDD | 2.64% (18.5 mV) on VSS, 2.05% on VDD |
+| SLVT on at most 25% of instances | 8.0% | 13.9% |
+| Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (sampled windows) and LVS pass | pass |
+| Register file: worst read and write slack, share of cell area | read +328.0 ps, write +109.8 ps; 6.2% (12.4% with the logic that feeds only it) | +378.0, +153.6 ps; 8.4% (16.0%) |
+| Coverage at least 90% of lines and branches | 98.9% lines, 97.4% branches | 98.9% lines, 97.5% branches |
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Power on the sustained workload | 54.6 mW at 1.041 ns (TT, SRAMs as specified; the repeated SRAM read of R26 is not in the SRAM views' power) | 54.0 mW |
-| Hand-off views from the signed-off run | packaged by `make handoff` (19 files, [manifest](runs/release_1_2_manifest.txt)); models within 0.9 ps of the sign-off at every port and corner, no worst port path across an arc between two outputs of a cell (`make handoff-compare` in the release checkout) | packaged; `m_axis_tready` setup 17.4 ps optimistic at SS |
+| Power on the sustained workload | 54.6 mW at TT (SRAMs as specified) | 57.1 mW |
+| Hand-off views from the signed-off run | `make handoff`; models within 0.9 ps of flat timing, no worst port path across an arc between two outputs of a cell | `make CONFIG=cbf_k3 handoff`; models within 0.8 ps of flat timing, no worst port path across such an arc |
 
 ## Deviations from the requirements
 
-The built design differs from the requirements in four places, each with
-its reason and figure in *Torrevieja-CBF Specification*, section 10:
+The built design differs from the requirements in these places, each with
+its reason and figure in *Torrevieja-CBF Specification*, sections 10 and
+11:
 
 - six of the eight register-file read ports are built, because the schedule
   derived from the CORDIC latencies never uses ports 6 and 7;
-- K = 2 groups are in flight, not the planned 3, since K = 2 comes nearest
-  the planned cell count; a 250-group sounding then takes 126.5 us at
-  1.041 ns, against 84.3 us (about 85 us) at K = 3;
-- 56,845 cells are placed in release 1.2 (55,945 in release 1.1, 56,066
-  in release 1.0), against about 48,000, because the plan's estimates were low for the
-  rotation lanes (about 8,300 cells each against 5,400) and the feedback
-  unit (10,200 against 6,000); the planned size is corrected, and the
-  design is neither padded nor cut;
-- the static drop of 2.38% (16.6 mV) is computed by the sign-off command at
-  the typical corner, as a share of its 0.70 V supply; the same 16.6 mV is
-  2.6% of the SS supply of 0.63 V, and the drop with SS currents was not
-  computed.
+- `cbf` holds K = 2 groups, the count that comes nearest the planned cell
+  count, so a 250-group sounding takes 126.5 us at 1.041 ns; `cbf_k3`
+  holds the planned K = 3 and takes 84.3 us;
+- 56,845 cells are placed in `cbf` and 59,654 in `cbf_k3`, against about
+  48,000, because the plan's estimates were low for the rotation lanes
+  (about 8,300 cells each against 5,400) and the feedback unit (10,200
+  against 6,000); the planned size is corrected, and the design is neither
+  padded nor cut;
+- the static drop is computed by the sign-off command at the typical
+  corner, as a share of its 0.70 V supply (16.6 mV for `cbf` and 18.5 mV
+  for `cbf_k3` are 2.6% and 2.9% of the SS supply of 0.63 V); the drop
+  with SS currents was not computed.
 
 ## Status
 
-**Release 1.2 is commit 591ad1d.** Run release-1.2 built it in a clean
-checkout with an empty `build/` at 4 threads: the whole flow to GDS, the
-hand-off views on the sign-off's own extraction, the sign-off command at
-the release bars in both modes at SS, TT and FF, the own checks and the
-proof of the final netlist. It ended **SIGNOFF PASS** with 30 checks, the
-own checks 6 of 6, and 1,533 of 1,533 compare points proved (run record
-[runs/release_1_2.rst](runs/release_1_2.rst), with the
-[excerpt](runs/release_1_2_excerpt.txt)). The record was written first by
-a whole `--record` run of the candidate (release-1.2-record). `make
-handoff` then packaged the views, and `make handoff-compare` passed at
-SS, TT and FF in the same checkout, with no pending row. A clone carries
-no
-tags; the owner of the repository can name the releases with `git tag -a
-v1.2 591ad1d -m "Release 1.2"`, `git tag -a v1.1 6390fcb -m "Release
+**Release 2.0 is commit 72dfb94**, for both configurations. Each was
+first judged by a whole `--record` run of its candidate (release-2.0-cbf-record
+at 1b1207b, release-2.0-k3-record at 6e84fb2, both SIGNOFF PASS), whose
+figures stand in `runs/signoff.csv`. Runs release-2.0-cbf and
+release-2.0-k3 then built the release commit in two clean checkouts with
+empty `build/` folders, side by side at 4 threads each: the whole flow to
+GDS, the hand-off views on the sign-off's own extraction, the sign-off
+command at the release bars in both modes at SS, TT and FF, the own checks
+and the proof of the final netlist, then `make handoff` and `make
+handoff-compare`. Both ended **SIGNOFF PASS** with 30 checks, lock, record and rebuilt views among them, the own checks 6 of 6 and the final netlists proved (1,533 and 1,689 compare points); `make handoff` wrote 19 files for each and `make handoff-compare` passed at SS, TT and FF for each, with no pending row (run record
+[runs/release_2_0.rst](runs/release_2_0.rst), with excerpts and manifests
+of both). A clone carries no tags; the owner of the repository can name
+the releases with `git tag -a v2.0 72dfb94 -m "Release 2.0"`, `git tag
+-a v1.2 591ad1d -m "Release 1.2"`, `git tag -a v1.1 6390fcb -m "Release
 1.1"` and `git tag -a v1.0 d8c3f4a -m "Release 1.0"`.
 
-Release 1.2 fixes two findings of a reading of release 1.1's records. The
-design no longer keeps data at idle SRAM outputs (R26): both SRAM models
-now make read data unknown after an idle edge, as the kit's model does,
-and the Gram buffer reads its spare again while it keeps it. The timing
-models agree with flat timing at `m_axis_tready` (R27): the report
-stream's queue count no longer adds after the ready. Release 1.1 (commit
-6390fcb, [run record](runs/release_1_1.rst)) relied on held SRAM outputs,
-and its models are 17.4 ps optimistic at `m_axis_tready`.
+`cbf` in release 2.0 has the RTL, outline, pins, views and final DEF of
+release 1.2; its record is within 2% of release 1.2's (the same figures).
+`cbf_k3` is new: the same RTL at K = 3 (`design_k3.json`,
+`flow/cbf_k3.mk`, `signoff/cbf_k3.toml`, `views/cbf_k3/`), on its own
+outline, frozen at its first layout (run record
+[runs/k3_derivative.rst](runs/k3_derivative.rst)).
 
-Release 1.0 is commit d8c3f4a (run record
-[runs/release_1_0.rst](runs/release_1_0.rst)), with the same outline and
-pins.
-
-The hand-off views are rebuilt by `make handoff` into `build/handoff/`
-from the database that the last whole sign-off run judged, and only if
-that run ended SIGNOFF PASS: GDS, LEF, timing models at SS, TT and FF,
-netlists with and without supplies, SPEF, stand-alone SDC of `func` and
-`shift`, and a `MANIFEST` of SHA-256 sums. The LEF and the timing models
-are committed in `views/`, and every whole sign-off run holds them to the
-rebuilt ones. *Torrevieja-CBF Integration Notes* is the hand-off document.
+The hand-off views are rebuilt by `make handoff` (and `make CONFIG=cbf_k3
+handoff`) from the database that the last whole sign-off run judged, and
+only if that run ended SIGNOFF PASS: GDS, LEF, timing models at SS, TT and
+FF, netlists with and without supplies, SPEF, stand-alone SDC of `func` and
+`shift`, and a `MANIFEST` of SHA-256 sums. *Torrevieja-CBF Integration
+Notes* is the hand-off document; its section 11 covers `cbf_k3`.
 
 After a release, nothing in `rtl/`, `constraints/`, `flow/` or
 `signoff/` changes without a reason that a report, a review finding or a
 failing test gives, named in the commit.
 
-Closed:
+Closed, for both configurations unless named:
 
-- specification, interface, hand-off notes and review table (R1 to R27,
-  R18 to R22 from the review of the changed architecture, R23 to R25 from
-  the review of the derivative at K = 3, whose R24 belongs to the
-  derivative, R26 and R27 from the records of release 1.1);
+- specification, interface, hand-off notes and review table (R1 to R31;
+  R28 stays open, below);
 - bit-exact reference model with its self-tests, vectors in `tests/cases`;
-- full-size RTL at K = 2, K chosen at build time, unit benches for every
-  block, top-level testbench with twelve runs (sounding boundaries of the
-  tile path, soundings of 16 + r groups for r = 1 to 15 and runs of empty
-  soundings among them, with a per-tile drift check), the throughput stall
-  self-test, mutants and coverage in CI;
-- the whole testbench, the unit benches and the schedule table bench run
-  at K = 3 in the simulator, again on the RTL of release 1.1
-  ([run record](runs/k3_testbench.rst));
+- full-size RTL with K chosen at build time, unit benches for every block,
+  the locked top-level testbench with twelve runs, the throughput stall
+  self-test, mutants and coverage (in CI for `cbf`, in the sign-off runs
+  for both), and gate-level simulation of every run in the sign-off at
+  K = 2 and K = 3;
 - constraints by mode, floorplan, grid, scan (8 chains), clock trees,
   routing, the post-route ECO stage ([run record](runs/eco_stage.rst)),
   GDS and the release runs;
 - own checks: scan shift, four-state reset, clock tree, register file,
-  utilization, SLVT share, floorplan and scan targets;
-- worst paths and congestion of the release 1.0 layout, refreshed at the
-  release 1.2 layout ([run record](runs/worst_paths.rst), section 8), and
-  its congestion map (`doc/images/congestion.png`);
-- DRC and mutants drawn again on release 1.0 ([run record](runs/sampled_checks.rst));
+  utilization, SLVT share, floorplan and scan targets, supply points;
+- `cbf_k3`: outline at 56% with its centre at 59.6% on the first global
+  placement (R24), frozen with die and core area goals; supply points
+  generated from its straps; the register file held east of Gram pair B
+  by the floorplan check (R29); its final netlist proved equal to its RTL
+  at K = 3 (1,689 compare points);
+- the growth of wire and M6 overflow of release 1.2 traced to a register
+  file cut around Gram pair A (R29, [run record](runs/worst_paths.rst),
+  section 9), and the worst paths and congestion of both layouts (sections
+  8 and 10, `doc/images/congestion.png`,
+  `doc/images/cbf_k3/congestion.png`);
 - hand-off views on the sign-off's own extraction, the footprint as the
   models' area, and the final netlist proved equal to the RTL
-  (`make equivalence-final`, part of `make signoff` from release 1.1,
+  (`make equivalence-final`, part of `make signoff`,
   [run record](runs/handoff_views.rst)).
 
 **RTL freeze** was declared at commit 9c39cc0. The changes since, each
 from a review finding or a failed check and named in its commit, are
-listed below.
+listed below. Release 2.0 changed no RTL.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -150,42 +151,52 @@ listed below.
 | 8207b44 | the spare's SRAM pair reads the spare's slot again in every cycle that keeps it (release 1.2) | SRAM read data are unknown after an idle edge in the kit's model, and the spare turned unknown (R26) |
 | a32db66 | the report stream's queue count selected by the read, no adder after `m_axis_tready` (release 1.2) | the port's worst path crossed a full adder's CON-to-SN arc, which the timing models leave out (R27) |
 
-The outline is fixed: die 192.348 x 129.330 um, core 188.028 x 125.010 um
-at (2.16, 2.16), set in `flow/config.mk` (`CBF_FROZEN_CORE`) and held by
-the die-area goal of the limits and the core-area goal of
-`signoff/cbf.toml`. From release 1.1 every signal pin is also fixed where
-release 1.0 put it (`flow/pin_plan.tcl`, generated by
-`scripts/pin_plan.py` from the LEF of release 1.0).
+The outline of `cbf` is fixed: die 192.348 x 129.330 um, core 188.028 x
+125.010 um at (2.16, 2.16), set in `flow/config.mk` (`CBF_FROZEN_CORE`)
+and held by the die-area goal of the limits and the core-area goal of
+`signoff/cbf.toml`; every signal pin stays where release 1.0 put it
+(`flow/pin_plan.tcl`). The outline of `cbf_k3` is fixed at die 196.020 x
+132.570 um, core 191.700 x 128.250 um, in `flow/cbf_k3.mk`, and held by
+the die-area and core-area goals of `signoff/cbf_k3.toml`.
 
 Open:
 
-- the spare's repeated read keeps one Gram SRAM pair enabled in nearly
-  every cycle while records wait (370,802 pair reads on the workload
-  against 1,273, `make sram-reads`); the SRAM views cannot show its power,
-  and a read ahead of the pop would cost less;
-- the throughput goal holds with no margin (972.0 against 972), so any
-  lost step period fails it;
-- runs of more than K + 1 empty soundings in a row lose step periods (up
-  to 1,620 cycles at K = 2); the specification allows it, and
-  `make bench-empty-report` prints them without a limit;
-- at K = 3 the testbench ran in the simulator and in the sign-off's
-  bench (design and bench checks, `make bench-signoff-k3`), but not at
-  gate level or under mutants ([run record](runs/k3_testbench.rst));
+- R28: the spare's repeated read keeps one Gram SRAM pair enabled in
+  nearly every cycle while records wait (370,802 pair reads on the
+  workload against 1,273, `make sram-reads`); the SRAM views cannot show
+  its power, and a read ahead of the pop would cost less (left for a
+  power-recovery release);
+- R30: in `cbf_k3` rotation lane 1 sits under Gram pair A, not in the
+  centre, because the plan's centre contents would take 68.3% of it; the
+  two regions tried to hold it there cost 18 ps of slack and 20.6% of
+  wire, or emptied the centre ([run record](runs/k3_derivative.rst));
+- R31: the pins of `cbf_k3` were placed by the flow in release 2.0; later
+  releases must keep them by a pin plan generated from its LEF;
+- the throughput goal holds with no margin in both configurations (972.0
+  against 972), so any lost step period fails it;
+- runs of more than K + 1 empty soundings in a row lose step periods; the
+  specification allows it, and `make bench-empty-report` prints them
+  without a limit;
+- mutants and coverage of `cbf_k3` run in its sign-off runs, not in CI,
+  which runs its lock, design and bench checks;
 - the proof of the final netlist is not part of CI, which proves the placed
-  netlist;
+  netlist of `cbf`;
 - nine mutants of the two extra draws on the RTL of release 1.0 survive
-  the top-level testbench: two are caught only by unit bench checks, and seven cannot
-  change what the RTL testbench sees ([run record](runs/sampled_checks.rst));
+  the top-level testbench: two are caught only by unit bench checks, and
+  seven cannot change what the RTL testbench sees
+  ([run record](runs/sampled_checks.rst));
 - the ECO stage reduced, but did not close, a clk period tightened to
   960 ps for its demonstration (-67.2 to -4.9 ps);
 - the one-iteration CORDIC fallback of the specification (section 9) is not
   built; at K = 4 it has no schedule;
 - SRAM timing, power and drop rest on the kit's typical-only fake SRAM
-  views and are estimates; the kit
-  has no antenna rules, and the DRC deck ran on a sample of windows (159
-  of 260 over seven draws);
-- the locked limits give `cells = 96000`, twice the 48,000 placed cells of
-  the requirements; that bound is not binding here and is left as locked.
+  views and are estimates; the kit has no antenna rules, and the DRC deck
+  runs on a sample of windows;
+- the locked limits give `cells = 96000` for both configurations, twice
+  the 48,000 placed cells of the requirements; that bound is not binding
+  here and is left as locked;
+- the sign-off's lock check is not applicable in a checkout that lies
+  outside the project's folder, as in the two record runs.
 
 ## Build and test
 
@@ -193,11 +204,20 @@ The CI test command is `make ci` (`.ci/run` installs what it needs and
 calls it). It runs the model's self-tests and a check that the committed
 vectors are the generator's, the sign-off command on the design, the
 testbench and its throughput stall self-test, mutants and coverage, the
-flow through detailed placement, the
-equivalence proof of the placed netlist, the early sign-off on the placed
-DEF and the floorplan and scan check. It took 1,752 s (29 minutes) on
-commit 591ad1d, the release 1.2 candidate, in a fresh clone with an empty
-HOME, with all 11 steps passed (1,620 s on commit aae47d3).
+flow through detailed placement, the equivalence proof of the placed
+netlist, the early sign-off on the placed DEF and the floorplan and scan
+check, all for `cbf`. For `cbf_k3` it runs the sign-off command's lock,
+design and bench checks and, on its own placement, the floorplan check
+with its register-file test and the supply points. It took 2,184 s (36
+minutes) on commit 6c55603, the release 2.0 candidate with one more
+document commit, in a fresh clone with an empty HOME, with all 13 steps
+passed (2,190 s on commit 6370b0b; 1,752 s and 11 steps on commit 591ad1d
+before `cbf_k3`).
+
+Every target takes `CONFIG=cbf_k3` to build and judge the derivative in
+`build/cbf_k3/` (for example `make CONFIG=cbf_k3 signoff handoff
+handoff-compare checks worst-paths images`); without it the target is
+for `cbf`.
 
 | Command | What it does |
 |---|---|
@@ -207,14 +227,16 @@ HOME, with all 11 steps passed (1,620 s on commit aae47d3).
 | `make signoff` | the whole flow to GDS, then every sign-off check, the own checks and the proof of the final netlist |
 | `make signoff-release` | the same at the release bars, on which nothing may stay open |
 | `make handoff` | the hand-off views of the signed-off database into `build/handoff/`, after `make signoff` |
-| `make views` | copies the rebuilt LEF and timing models into `views/` |
+| `make views` | copies the rebuilt LEF and timing models into `views/` (`views/cbf_k3/` for the derivative) |
 | `make handoff-compare` | the timing models against flat timing and the sign-off's slack at every corner |
 | `make equivalence-final` | the final layout's netlist proved equal to the RTL, with its compare points |
 | `make worst-paths images` | worst paths at SS and FF, layout pictures and the congestion map |
 | `make bench-stall-test` | the throughput checks seen to fail on 20 lost step periods |
-| `make bench-runs` | every testbench run in the simulator, one line each; `make SLOTS=3 bench-runs` at K = 3 |
+| `make bench-runs` | every testbench run in the simulator, one line each, at the configuration's K |
 | `make bench-empty-report` | runs of four, five and eight empty soundings, with their drift printed only |
 | `make checks` | the own checks on the latest layout stage |
+| `make supply-points` | writes the static-drop supply points of the configuration from its floorplan's M9 straps |
+| `make congestion-nets` | the nets through the gcells over capacity, and with `WIRE_BEFORE=DEF` the wire by unit against an earlier layout |
 | `make model-test` | the reference model's self-tests |
 
 The design needs the installed `signoff` command (the project's sign-off),
@@ -233,8 +255,8 @@ equivalence tools, their versions and the steps each one runs are listed in
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and Tcl hooks: floorplan, macros, pins, grid, scan, clock tree |
 | `scripts/` | own checks: utilization, SLVT share, floorplan and scan, clock tree, register file |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of `cbf` and `cbf_k3`, their shared part, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and the records of runs that decided something |
-| `views/` | the committed LEF abstract and timing models, generated by `make handoff-views` |
+| `views/` | the committed LEF abstract and timing models of `cbf`, and of `cbf_k3` in `views/cbf_k3/`, generated by `make handoff-views` |
 | `tools/` | everything that names a particular tool |
