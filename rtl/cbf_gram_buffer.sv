@@ -4,6 +4,7 @@
 module cbf_gram_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic         rec_valid,
   input  logic [255:0] rec_data,
   output logic         rec_ready,
@@ -26,8 +27,6 @@ module cbf_gram_buffer (
   logic         spare_valid;
   logic         spare_next;
   logic         spare_lost;
-  logic         spare_hold;
-  logic [7:0]   read_address;
   logic [255:0] read_record;
   logic [1:0]   held;
   logic [1:0]   pair_write;
@@ -45,10 +44,10 @@ module cbf_gram_buffer (
   // record follows a pop in the next cycle.
   //
   // The spare is the last read word, kept at the SRAM outputs of its pair.
-  // SRAM outputs are valid only after an enabled clock edge, so the pair
-  // reads the spare's slot again at every edge while the spare is kept
-  // (spare_hold). A write to the pair takes the port and replaces the
-  // outputs, so the spare is then dropped and its slot read again later.
+  // Each SRAM is clocked only in the cycles that enable it, so the outputs
+  // hold while the pair is idle. A write to the pair takes the port and
+  // replaces the outputs, so the spare is then dropped and its slot read
+  // again later.
   assign held       = {1'b0, out_valid && !pop} + {1'b0, spare_valid} + {1'b0, read_pending};
   assign read_issue = (read_pointer != write_pointer) & (held < 2'd2)
                       & ~(write_fire & (write_pointer[8] == read_pointer[8]));
@@ -56,10 +55,8 @@ module cbf_gram_buffer (
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       pair_write[pair]   = write_fire & (write_pointer[8] == 1'(pair));
-      pair_enable[pair]  = pair_write[pair] | (read_issue & (read_pointer[8] == 1'(pair)))
-                           | (spare_hold & (read_pair == 1'(pair)));
-      pair_address[pair] = pair_write[pair] ? write_pointer[7:0] :
-                           read_issue       ? read_pointer[7:0]  : read_address;
+      pair_enable[pair]  = pair_write[pair] | (read_issue & (read_pointer[8] == 1'(pair)));
+      pair_address[pair] = pair_write[pair] ? write_pointer[7:0] : read_pointer[7:0];
     end
   end
 
@@ -93,11 +90,6 @@ module cbf_gram_buffer (
   assign spare_next = !pop && (spare_valid || (read_pending && out_valid));
   assign spare_lost = spare_next && pair_write[read_pair];
 
-  // The spare's pair stays enabled on the spare's slot in every cycle that
-  // may keep it. No read is issued in a cycle that keeps the spare, and in
-  // a cycle with a pop the read that is issued takes the port first.
-  assign spare_hold = spare_valid || (read_pending && out_valid);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
@@ -118,8 +110,7 @@ module cbf_gram_buffer (
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      read_pair    <= read_pointer[8];
-      read_address <= read_pointer[7:0];
+      read_pair <= read_pointer[8];
     end
     if (pop || (read_pending && !out_valid)) begin
       out_data <= read_record;
@@ -131,6 +122,7 @@ module cbf_gram_buffer (
   // slots 256..511, low half of a record in the even SRAM.
   cbf_sram_256x128 u_sram_0 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (pair_enable[0]),
     .write_enable (pair_write[0]),
     .address      (pair_address[0]),
@@ -140,6 +132,7 @@ module cbf_gram_buffer (
 
   cbf_sram_256x128 u_sram_1 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (pair_enable[0]),
     .write_enable (pair_write[0]),
     .address      (pair_address[0]),
@@ -149,6 +142,7 @@ module cbf_gram_buffer (
 
   cbf_sram_256x128 u_sram_2 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (pair_enable[1]),
     .write_enable (pair_write[1]),
     .address      (pair_address[1]),
@@ -158,6 +152,7 @@ module cbf_gram_buffer (
 
   cbf_sram_256x128 u_sram_3 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (pair_enable[1]),
     .write_enable (pair_write[1]),
     .address      (pair_address[1]),
@@ -181,10 +176,9 @@ module cbf_gram_buffer (
   spare_is_last_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     spare_valid |-> !read_pending);
 
-  // A kept spare has its pair enabled on its slot at every edge
-  spare_read_again: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    spare_next && !spare_lost |-> pair_enable[read_pair] && !pair_write[read_pair]
-                                  && !read_issue && pair_address[read_pair] == read_address);
+  // A kept spare's pair gets no clock edge, so its outputs hold
+  spare_pair_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    spare_next && !spare_lost |-> !pair_enable[read_pair] && !read_issue);
 
   // A lost spare is read again before any later slot
   no_read_on_lost_spare: assert property (@(posedge clk) disable iff (rst !== 1'b0)

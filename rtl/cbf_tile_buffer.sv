@@ -4,6 +4,7 @@
 module cbf_tile_buffer (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_mode,
 
   // Reservations from the engine
   input  logic                rsv_valid,
@@ -238,6 +239,7 @@ module cbf_tile_buffer (
   // Banks
   cbf_sram_64x256 u_bank_0 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -247,6 +249,7 @@ module cbf_tile_buffer (
 
   cbf_sram_64x256 u_bank_1 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),

@@ -144,6 +144,7 @@ module cbf_top (
   cbf_gram_buffer u_gram_buffer (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .rec_valid (record_in_valid),
     .rec_data  (record_in_data),
     .rec_ready (record_in_ready),
@@ -200,6 +201,7 @@ module cbf_top (
   cbf_tile_buffer u_tile_buffer (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .rsv_valid        (rsv_valid),
     .rsv_is_end       (rsv_is_end),
     .rsv_ready        (rsv_ready),
