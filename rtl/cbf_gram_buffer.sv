@@ -33,6 +33,8 @@ module cbf_gram_buffer (
   logic [1:0]   pair_enable;
   logic [7:0]   pair_address [2];
   logic [127:0] read_word [4];
+  logic         head_enable;
+  logic         head_clock;
 
   assign write_fire = rec_valid & rec_ready;
   assign pop        = out_valid & out_ready;
@@ -112,9 +114,24 @@ module cbf_gram_buffer (
     if (read_issue) begin
       read_pair <= read_pointer[8];
     end
-    if (pop || (read_pending && !out_valid)) begin
-      out_data <= read_record;
-    end
+  end
+
+  // Head record
+  // Registers behind a clock gate see the synchronous reset only through
+  // their gate, so the gate also opens in reset.
+  assign head_enable = pop | (read_pending & ~out_valid) | rst;
+
+  cbf_clock_gate #(
+    .DRIVE (4)
+  ) u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (test_mode),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    out_data <= read_record;
   end
 
   // SRAMs
@@ -163,6 +180,10 @@ module cbf_gram_buffer (
   // ----------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------
+
+  // The head register's gate opens in reset
+  head_gate_opens_in_reset: assert property (@(posedge clk)
+    rst |-> head_enable);
 
   // Slots in use never exceed the ring
   ring_within_slots: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -3,6 +3,8 @@
 // ----------------------------------------------------------------
 module cbf_gram_lane (
   input  logic               clk,
+  input  logic               rst,
+  input  logic               test_mode,
   input  logic signed [11:0] first_a,
   input  logic signed [11:0] first_b,
   input  logic signed [11:0] second_a,
@@ -24,6 +26,8 @@ module cbf_gram_lane (
   logic signed [24:0] term;
   logic signed [26:0] sum;
   logic signed [26:0] running [4];
+  logic               running_enable;
+  logic               running_clock;
 
   // Partial products
   // Each 12x12 product is split at bit 6 of b, because a whole
@@ -54,16 +58,29 @@ module cbf_gram_lane (
   // with the restart of the next group.
   assign sum = (restart ? 27'sd0 : running[0]) + 27'(term);
 
-  always_ff @(posedge clk) begin
-    if (accumulate || drain) begin
-      running[0] <= running[1];
-      running[1] <= running[2];
-      running[2] <= running[3];
-      running[3] <= sum;
-    end
+  assign running_enable = accumulate | drain | rst;
+
+  cbf_clock_gate #(
+    .DRIVE (3)
+  ) u_running_gate (
+    .clk         (clk),
+    .enable      (running_enable),
+    .test_enable (test_mode),
+    .gated_clk   (running_clock)
+  );
+
+  always_ff @(posedge running_clock) begin
+    running[0] <= running[1];
+    running[1] <= running[2];
+    running[2] <= running[3];
+    running[3] <= sum;
   end
 
   assign head = running[0];
   assign tail = running[3];
+
+  // The accumulators' gate opens in reset
+  running_gate_opens_in_reset: assert property (@(posedge clk)
+    rst |-> running_enable);
 
 endmodule

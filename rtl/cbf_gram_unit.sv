@@ -4,6 +4,7 @@
 module cbf_gram_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic         both_reset,
   input  logic         cfg_valid,
   input  logic [1:0]   cfg_codebook,
@@ -29,6 +30,8 @@ module cbf_gram_unit (
   logic        beat_last;
   logic [95:0] beat_data;
   logic [1:0]  gap;
+  logic        beat_enable;
+  logic        beat_clock;
 
   // The stream port is ready & ~rst, since the ready flop only sees rst
   // one cycle late.
@@ -42,11 +45,22 @@ module cbf_gram_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_last <= s_tlast;
-      beat_data <= s_tdata;
-    end
+  // Registers behind a clock gate see the synchronous reset only through
+  // their gate, so every unit gate also opens in reset.
+  assign beat_enable = accept | rst;
+
+  cbf_clock_gate #(
+    .DRIVE (3)
+  ) u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_last <= s_tlast;
+    beat_data <= s_tdata;
   end
 
   // ----------------------------------------------------------------
@@ -332,6 +346,8 @@ module cbf_gram_unit (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     cbf_gram_lane u_lane (
       .clk        (clk),
+      .rst        (rst),
+      .test_mode  (test_mode),
       .first_a    (operand_a[lane][0]),
       .first_b    (operand_b[lane][0]),
       .second_a   (operand_a[lane][1]),
@@ -355,14 +371,23 @@ module cbf_gram_unit (
   logic [4:0]  exponent;
   logic [16:0] round_select;
   logic [15:0] sticky_mask;
+  logic        trace_enable;
+  logic        trace_clock;
 
   // The finished diagonal sums sit at the tail while row 3 adds its
   // phase 1 terms
-  always_ff @(posedge clk) begin
-    if (term_valid && term_last && term_phase == 2'd1) begin
-      trace <= 28'(tail[0][25:0]) + 28'(tail[1][25:0])
-             + 28'(tail[2][25:0]) + 28'(tail[3][25:0]);
-    end
+  assign trace_enable = (term_valid & term_last & (term_phase == 2'd1)) | rst;
+
+  cbf_clock_gate u_trace_gate (
+    .clk         (clk),
+    .enable      (trace_enable),
+    .test_enable (test_mode),
+    .gated_clk   (trace_clock)
+  );
+
+  always_ff @(posedge trace_clock) begin
+    trace <= 28'(tail[0][25:0]) + 28'(tail[1][25:0])
+           + 28'(tail[2][25:0]) + 28'(tail[3][25:0]);
   end
 
   // Thermometer of trace > 2040 * 2^k
@@ -469,54 +494,77 @@ module cbf_gram_unit (
   end
 
   // Mantissas by phase
-  always_ff @(posedge clk) begin
+  // An end record clears every mantissa field, so each phase's gate also
+  // opens on end_load.
+  logic [3:0] record_enable;
+  logic [3:0] record_clock;
+
+  for (genvar phase = 0; phase < 4; phase++) begin : g_record_gate
+    assign record_enable[phase] = end_load | (write_valid & (write_phase == 2'(phase))) | rst;
+
+    cbf_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_enable[phase]),
+      .test_enable (test_mode),
+      .gated_clk   (record_clock[phase])
+    );
+  end
+
+  // Fields by the phase that writes them
+  logic [47:0] phase0_low;
+  logic [16:0] phase0_high;
+  logic [23:0] phase1_low;
+  logic [23:0] phase1_high;
+  logic [23:0] phase2_low;
+  logic [23:0] phase2_high;
+  logic [23:0] phase3_low;
+  logic [23:0] phase3_high;
+
+  always_ff @(posedge record_clock[0]) begin
     if (end_load) begin
-      record[9:0]     <= end_count;
-      record[10]      <= end_overflow;
-      record[11]      <= end_partial;
-      record[13:12]   <= sounding_codebook;
-      record[23:14]   <= sounding_offset;
-      record[208:24]  <= '0;
-      record_end      <= 1'b1;
-    end else if (write_valid) begin
-      case (write_phase)
-        2'd0: begin
-          record[11:0]    <= mantissa[0];
-          record[23:12]   <= mantissa[1];
-          record[35:24]   <= mantissa[2];
-          record[47:36]   <= mantissa[3];
-          record[196:192] <= exponent;
-          record[198:197] <= sounding_codebook;
-          record[208:199] <= sounding_offset;
-          record_end      <= 1'b0;
-        end
-        2'd1: begin
-          record[59:48]   <= mantissa[0];
-          record[71:60]   <= mantissa[1];
-          record[131:120] <= mantissa[2];
-          record[143:132] <= mantissa[3];
-        end
-        2'd2: begin
-          record[83:72]   <= mantissa[0];
-          record[95:84]   <= mantissa[1];
-          record[155:144] <= mantissa[2];
-          record[167:156] <= mantissa[3];
-        end
-        default: begin
-          record[107:96]  <= mantissa[0];
-          record[119:108] <= mantissa[1];
-          record[179:168] <= mantissa[2];
-          record[191:180] <= mantissa[3];
-        end
-      endcase
+      phase0_low  <= {24'd0, sounding_offset, sounding_codebook, end_partial, end_overflow, end_count};
+      phase0_high <= '0;
+      record_end  <= 1'b1;
+    end else begin
+      phase0_low  <= {mantissa[3], mantissa[2], mantissa[1], mantissa[0]};
+      phase0_high <= {sounding_offset, sounding_codebook, exponent};
+      record_end  <= 1'b0;
     end
   end
+
+  always_ff @(posedge record_clock[1]) begin
+    phase1_low  <= end_load ? 24'd0 : {mantissa[1], mantissa[0]};
+    phase1_high <= end_load ? 24'd0 : {mantissa[3], mantissa[2]};
+  end
+
+  always_ff @(posedge record_clock[2]) begin
+    phase2_low  <= end_load ? 24'd0 : {mantissa[1], mantissa[0]};
+    phase2_high <= end_load ? 24'd0 : {mantissa[3], mantissa[2]};
+  end
+
+  always_ff @(posedge record_clock[3]) begin
+    phase3_low  <= end_load ? 24'd0 : {mantissa[1], mantissa[0]};
+    phase3_high <= end_load ? 24'd0 : {mantissa[3], mantissa[2]};
+  end
+
+  assign record = {phase0_high, phase3_high, phase2_high, phase1_high,
+                   phase3_low, phase2_low, phase1_low, phase0_low};
 
   assign rec_data = {record_end, 46'd0, record};
 
   // ----------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------
+
+  // Every unit gate opens in reset
+  beat_gate_opens_in_reset: assert property (@(posedge clk)
+    rst |-> beat_enable);
+
+  trace_gate_opens_in_reset: assert property (@(posedge clk)
+    rst |-> trace_enable);
+
+  record_gates_open_in_reset: assert property (@(posedge clk)
+    rst |-> &record_enable);
 
   // Finished sums are never overwritten before they drain, and only
   // the next group's row 0 shares cycles with a drain

@@ -61,6 +61,8 @@ module cbf_tile_buffer (
   logic         pending_bank;
   logic [3:0]   pending_index;
   logic [191:0] pending_data;
+  logic         pending_enable;
+  logic         pending_clock;
   logic         group_write;
   logic         end_write;
 
@@ -139,11 +141,6 @@ module cbf_tile_buffer (
       pending_valid <= 1'b0;
     end else begin
       pending_valid <= group_write;
-      if (group_write) begin
-        pending_bank  <= write_bank;
-        pending_index <= write_count;
-        pending_data  <= res_word1[191:0];
-      end
       if ((group_write && write_count == 4'd15) || (end_write && write_count != 4'd0)) begin
         write_bank  <= ~write_bank;
         write_count <= 4'd0;
@@ -152,6 +149,26 @@ module cbf_tile_buffer (
         write_count <= write_count + 4'd1;
       end
     end
+  end
+
+  // Second word of a group
+  // Registers behind a clock gate see the synchronous reset only through
+  // their gate, so the gate also opens in reset.
+  assign pending_enable = group_write | rst;
+
+  cbf_clock_gate #(
+    .DRIVE (4)
+  ) u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_bank  <= write_bank;
+    pending_index <= write_count;
+    pending_data  <= res_word1[191:0];
   end
 
   always_comb begin
@@ -256,6 +273,10 @@ module cbf_tile_buffer (
     .write_data   (bank_write_data[1]),
     .read_data    (bank_read_data[1])
   );
+
+  // The second word's gate opens in reset
+  pending_gate_opens_in_reset: assert property (@(posedge clk)
+    rst |-> pending_enable);
 
   // Protocol checks
   always_ff @(posedge clk) begin

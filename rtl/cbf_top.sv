@@ -125,6 +125,7 @@ module cbf_top (
   cbf_gram_unit u_gram_unit (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .both_reset   (both_reset),
     .cfg_valid    (cfg_valid),
     .cfg_codebook (cfg_codebook),

@@ -41,6 +41,7 @@ module cbf_gram_tb;
   cbf_gram_unit u_gram (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (1'b0),
     .both_reset   (both_reset),
     .cfg_valid    (cfg_valid),
     .cfg_codebook (cfg_codebook),
@@ -57,6 +58,7 @@ module cbf_gram_tb;
   cbf_gram_buffer u_buffer (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (1'b0),
     .rec_valid (rec_valid),
     .rec_data  (rec_data),
     .rec_ready (rec_ready),
@@ -507,14 +509,21 @@ module cbf_gram_tb;
       release u_buffer.spare_lost;
       release u_buffer.read_issue;
     end
-    if ($test$plusargs("fault=spare_idle")) begin
+    if ($test$plusargs("fault=spare_clock")) begin
       wait (!rst && u_buffer.spare_valid && !u_buffer.pop);
       #0.1;
-      force u_buffer.spare_hold = 1'b0;
+      force u_buffer.test_mode = 1'b1;
       @(posedge clk);
       wait (u_buffer.pop);
       next_cycle();
-      release u_buffer.spare_hold;
+      release u_buffer.test_mode;
+    end
+    if ($test$plusargs("fault=spare_read")) begin
+      wait (!rst && u_buffer.spare_valid && !u_buffer.pop);
+      #0.1;
+      force u_buffer.read_issue = 1'b1;
+      next_cycle();
+      release u_buffer.read_issue;
     end
   end
 

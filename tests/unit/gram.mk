@@ -113,8 +113,8 @@ GRAM_FAULTS = \
   ring:fault=spare_alone:spare_behind_head \
   ring:fault=read_behind_spare:spare_is_last_read \
   ring:fault=read_on_lost:no_read_on_lost_spare \
-  ring:fault=spare_idle:spare_read_again \
-  ring:fault=spare_idle:ring_record
+  ring:fault=spare_read:spare_pair_idle \
+  ring:fault=spare_clock:ring_record
 
 # A bench check passes its fault run with UNIT FAIL and a line naming
 # it. A design assertion passes with a failed run that reports it.

@@ -18,6 +18,7 @@ module tb_cbf_sram;
   logic [7:0]   gram_address;
   logic [127:0] gram_write_data;
   logic [127:0] gram_read_data;
+  logic         test_mode;
 
   logic         tile_enable;
   logic         tile_write_enable;
@@ -27,6 +28,7 @@ module tb_cbf_sram;
 
   cbf_sram_256x128 gram_ram (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (gram_enable),
     .write_enable (gram_write_enable),
     .address      (gram_address),
@@ -36,6 +38,7 @@ module tb_cbf_sram;
 
   cbf_sram_64x256 tile_ram (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (tile_enable),
     .write_enable (tile_write_enable),
     .address      (tile_address),
@@ -191,17 +194,26 @@ module tb_cbf_sram;
     check({label, "_write_landed"}, read_data(macro) === second,
           $sformatf("word %0d reads %h after write, expected %h", address, read_data(macro), second));
 
-    // Output unknown after an edge with enable low, and a disabled write is ignored
+    // Output held while disabled, since the gated macro clock stops
+    address = $urandom_range(depth(macro) - 1);
+    access(macro, 1'b1, 1'b0, address, '0);
+    first = read_data(macro);
     for (int cycle = 0; cycle < 8; cycle++) begin
-      address = $urandom_range(depth(macro) - 1);
-      access(macro, faulty("sram_idle"), 1'b0, address, '0);
-      if (four_state) begin
-        check({label, "_unknown_while_disabled"}, read_data(macro) === ({256{1'bx}} & width_mask(macro)),
-              $sformatf("read data is %h after an edge with enable low", read_data(macro)));
-      end
+      access(macro, faulty("sram_idle"), 1'b0, $urandom_range(depth(macro) - 1), '0);
+      check({label, "_held_while_disabled"}, read_data(macro) === first,
+            $sformatf("read data is %h after an edge with enable low, expected %h", read_data(macro), first));
     end
-    if (!four_state) begin
-      $display("NOTE %s_unknown_while_disabled not run: two-state simulator", label);
+
+    // In test mode every edge reaches the macro, whose outputs are then
+    // unknown after an edge with enable low
+    if (four_state) begin
+      test_mode = !faulty("sram_test_clock");
+      access(macro, 1'b0, 1'b0, address, '0);
+      check({label, "_unknown_in_test"}, read_data(macro) === ({256{1'bx}} & width_mask(macro)),
+            $sformatf("read data is %h after an edge with enable low in test mode", read_data(macro)));
+      test_mode = 1'b0;
+    end else begin
+      $display("NOTE %s_unknown_in_test not run: two-state simulator", label);
     end
     address = $urandom_range(depth(macro) - 1);
     access(macro, faulty("sram_disabled_write"), 1'b1, address, ~expected[address] & width_mask(macro));
@@ -221,6 +233,7 @@ module tb_cbf_sram;
       $display("NOTE fault injected: %s", fault);
     end
 
+    test_mode = 1'b0;
     gram_enable = 1'b0;
     gram_write_enable = 1'b0;
     gram_address = '0;

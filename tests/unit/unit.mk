@@ -86,8 +86,10 @@ UNIT_INFRA_FAULTS = \
   tb_cbf_sram:sram_read_during_write:tile_read_during_write \
   tb_cbf_sram:sram_lost_write:gram_write_landed \
   tb_cbf_sram:sram_lost_write:tile_write_landed \
-  tb_cbf_sram:sram_idle:gram_unknown_while_disabled \
-  tb_cbf_sram:sram_idle:tile_unknown_while_disabled \
+  tb_cbf_sram:sram_idle:gram_held_while_disabled \
+  tb_cbf_sram:sram_idle:tile_held_while_disabled \
+  tb_cbf_sram:sram_test_clock:gram_unknown_in_test \
+  tb_cbf_sram:sram_test_clock:tile_unknown_in_test \
   tb_cbf_sram:sram_disabled_write:gram_disabled_write_ignored \
   tb_cbf_sram:sram_disabled_write:tile_disabled_write_ignored \
   tb_cbf_clock_gate:gate_glitch:gate_follows_latched_enable \
