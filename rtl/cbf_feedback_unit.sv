@@ -4,6 +4,7 @@
 module cbf_feedback_unit (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_mode,
 
   // Groups in their places
   input  logic [1:0][15:0]    group_landed,
@@ -319,7 +320,6 @@ module cbf_feedback_unit (
   logic [11:0][8:0]      codes;
   instruction_t          instruction;
   logic [1:0][2:0][23:0] tile_element;
-  int                    load_row;
   logic                  issue;
   tag_t                  issue_tag;
 
@@ -577,16 +577,30 @@ module cbf_feedback_unit (
   // Group head and stream order
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (state == HEAD_DATA) begin
-      for (int stream = 0; stream < 4; stream++) begin
-        eigenvalue[stream] <= read_data[192 + 11 * stream +: 11];
-      end
-      exponent <= read_data[236 +: 5];
-      codebook <= read_data[241 +: 2];
-      offset   <= read_data[243 +: 10];
+  // Registers behind a clock gate see rst only through their gate, so
+  // every enable below holds rst.
+  logic head_enable;
+  logic head_clock;
+
+  assign head_enable = rst || state == HEAD_DATA;
+
+  cbf_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (test_mode),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    for (int stream = 0; stream < 4; stream++) begin
+      eigenvalue[stream] <= read_data[192 + 11 * stream +: 11];
     end
+    exponent <= read_data[236 +: 5];
+    codebook <= read_data[241 +: 2];
+    offset   <= read_data[243 +: 10];
   end
+
+  head_opens_in_reset: assert property (@(posedge clk) rst |-> head_enable);
 
   // Descending eigenvalue, lower index first on a tie
   always_comb begin
@@ -605,17 +619,28 @@ module cbf_feedback_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == SORT) begin
-      order <= order_next;
-    end
+  logic order_enable;
+  logic order_clock;
+
+  assign order_enable = rst || state == SORT;
+
+  cbf_clock_gate order_gate (
+    .clk         (clk),
+    .enable      (order_enable),
+    .test_enable (test_mode),
+    .gated_clk   (order_clock)
+  );
+
+  always_ff @(posedge order_clock) begin
+    order <= order_next;
   end
+
+  order_opens_in_reset: assert property (@(posedge clk) rst |-> order_enable);
 
   // ----------------------------------------------------------------
   // Working set
   // ----------------------------------------------------------------
 
-  assign load_row    = (state == HIGH_DATA) ? 2 : 0;
   assign instruction = program_entry(pc);
   assign issue       = (state == RUN) && (pc != PROGRAM_LENGTH) && !select_busy(busy, instruction.source_x) &&
                        !select_busy(busy, instruction.source_y);
@@ -658,24 +683,43 @@ module cbf_feedback_unit (
     end
   end
 
-  // Loads from the tile words and write-back from the pipeline
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 2; row++) begin
-      for (int column = 0; column < 3; column++) begin
-        if (state == LOW_DATA || state == HIGH_DATA) begin
-          working[6 * (row + load_row) + 2 * column]     <= {tile_element[row][column][11], tile_element[row][column][11:0], 3'd0};
-          working[6 * (row + load_row) + 2 * column + 1] <= {tile_element[row][column][23], tile_element[row][column][23:12], 3'd0};
-        end
-      end
+  // Loads from the tile words and write-back from the pipeline. Rows 0
+  // and 1 load in LOW_DATA, rows 2 and 3 in HIGH_DATA.
+  for (genvar register = 0; register < 24; register++) begin : working_registers
+    localparam int ROW    = (register / 6) % 2;
+    localparam int COLUMN = (register % 6) / 2;
+    localparam int PART   = register % 2;
+
+    logic        load;
+    logic        write_x;
+    logic        write_y;
+    logic [11:0] element;
+    logic        working_enable;
+    logic        gated_clock;
+    logic [15:0] value;
+
+    assign load    = (register < 12) ? state == LOW_DATA : state == HIGH_DATA;
+    assign write_x = cordic_valid && !cordic_hold && cordic_tag.target_x == 5'(register);
+    assign write_y = cordic_valid && !cordic_hold && cordic_tag.write_y && cordic_tag.target_y == 5'(register);
+    assign element = tile_element[ROW][COLUMN][12 * PART +: 12];
+
+    assign working_enable = rst || load || write_x || write_y;
+
+    cbf_clock_gate working_gate (
+      .clk         (clk),
+      .enable      (working_enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clock)
+    );
+
+    // y write-back first, then x, then the load
+    always_ff @(posedge gated_clock) begin
+      value <= write_y ? cordic_y : write_x ? cordic_x : {element[11], element, 3'd0};
     end
-    for (int register = 0; register < 24; register++) begin
-      if (cordic_valid && !cordic_hold && cordic_tag.target_x == 5'(register)) begin
-        working[register] <= cordic_x;
-      end
-      if (cordic_valid && !cordic_hold && cordic_tag.write_y && cordic_tag.target_y == 5'(register)) begin
-        working[register] <= cordic_y;
-      end
-    end
+
+    assign working[register] = value;
+
+    working_opens_in_reset: assert property (@(posedge clk) rst |-> working_enable);
   end
 
   cbf_feedback_cordic #(
@@ -700,12 +744,28 @@ module cbf_feedback_unit (
 
   assign cordic_tag = cordic_tag_bits;
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 12; index++) begin
-      if (cordic_valid && cordic_tag.angle_valid && cordic_tag.angle == 4'(index)) begin
-        codes[index] <= quantize(cordic_angle, angle_is_psi(index), codebook);
-      end
+  // Angle codes
+  for (genvar index = 0; index < 12; index++) begin : angle_codes
+    logic       code_enable;
+    logic       gated_clock;
+    logic [8:0] value;
+
+    assign code_enable = rst || (cordic_valid && cordic_tag.angle_valid && cordic_tag.angle == 4'(index));
+
+    cbf_clock_gate code_gate (
+      .clk         (clk),
+      .enable      (code_enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      value <= quantize(cordic_angle, angle_is_psi(index), codebook);
     end
+
+    assign codes[index] = value;
+
+    code_opens_in_reset: assert property (@(posedge clk) rst |-> code_enable);
   end
 
   // ----------------------------------------------------------------
@@ -747,27 +807,53 @@ module cbf_feedback_unit (
     .out_code      (converter_code)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sums <= '0;
-    end else if (state == FINISH) begin
-      sums <= '0;
-    end else if (converter_valid) begin
-      sums[converted_index] <= sums[converted_index] + 17'(converter_code);
+  // Code sums per stream
+  for (genvar stream = 0; stream < 4; stream++) begin : stream_sums
+    logic        sum_enable;
+    logic        gated_clock;
+    logic [16:0] value;
+
+    assign sum_enable = rst || state == FINISH || (converter_valid && converted_index == 2'(stream));
+
+    cbf_clock_gate sum_gate (
+      .clk         (clk),
+      .enable      (sum_enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      value <= (rst || state == FINISH) ? 17'd0 : value + 17'(converter_code);
     end
+
+    assign sums[stream] = value;
+
+    sum_opens_in_reset: assert property (@(posedge clk) rst |-> sum_enable);
   end
 
   // One byte per tone code, selected by group and stream
   for (genvar position = 0; position < 32; position++) begin : snr_bytes
-    always_ff @(posedge clk) begin
-      if (converter_valid) begin
-        if ({group[2:0], converted_index} == 5'(position)) begin
-          snr[8 * position +: 8] <= converter_code;
-        end
-      end else if (state == DELTA_DATA) begin
-        snr[8 * position +: 8] <= read_data[8 * position +: 8];
-      end
+    logic       snr_enable;
+    logic       gated_clock;
+    logic [7:0] value;
+
+    assign snr_enable = rst || (converter_valid && {group[2:0], converted_index} == 5'(position))
+                        || (!converter_valid && state == DELTA_DATA);
+
+    cbf_clock_gate snr_gate (
+      .clk         (clk),
+      .enable      (snr_enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      value <= converter_valid ? converter_code : read_data[8 * position +: 8];
     end
+
+    assign snr[8 * position +: 8] = value;
+
+    snr_opens_in_reset: assert property (@(posedge clk) rst |-> snr_enable);
   end
 
   // ----------------------------------------------------------------
@@ -786,12 +872,29 @@ module cbf_feedback_unit (
     .quotient    (divider_quotient)
   );
 
-  always_ff @(posedge clk) begin
-    if (state == TILE_DONE) begin
-      averages <= '0;
-    end else if (state == DIVIDE_WAIT && divider_done) begin
-      averages[divide_stream] <= divider_quotient;
+  // Averages per stream, cleared at every tile
+  for (genvar stream = 0; stream < 4; stream++) begin : stream_averages
+    logic       average_enable;
+    logic       gated_clock;
+    logic [7:0] value;
+
+    assign average_enable = rst || state == TILE_DONE
+                            || (state == DIVIDE_WAIT && divider_done && divide_stream == 2'(stream));
+
+    cbf_clock_gate average_gate (
+      .clk         (clk),
+      .enable      (average_enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      value <= (state == TILE_DONE) ? 8'd0 : divider_quotient;
     end
+
+    assign averages[stream] = value;
+
+    average_opens_in_reset: assert property (@(posedge clk) rst |-> average_enable);
   end
 
   always_comb begin
@@ -825,11 +928,23 @@ module cbf_feedback_unit (
     assign delta_next[4 * stream +: 4] = field;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DELTA_FIELD) begin
-      delta_field <= delta_next;
-    end
+  logic field_enable;
+  logic field_clock;
+
+  assign field_enable = rst || state == DELTA_FIELD;
+
+  cbf_clock_gate field_gate (
+    .clk         (clk),
+    .enable      (field_enable),
+    .test_enable (test_mode),
+    .gated_clk   (field_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
+    delta_field <= delta_next;
   end
+
+  field_opens_in_reset: assert property (@(posedge clk) rst |-> field_enable);
 
   // ----------------------------------------------------------------
   // Report items

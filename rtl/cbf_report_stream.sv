@@ -4,6 +4,7 @@
 module cbf_report_stream (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // Report items
   input  logic        item_valid,
@@ -105,26 +106,60 @@ module cbf_report_stream (
     if (rst) begin
       second_pending <= 1'b0;
       delta_count    <= 2'd0;
-      delta_bits     <= 32'd0;
     end else begin
       if (second_pending && space) begin
         second_pending <= 1'b0;
       end
       if (accept && item_type == BEAT_ANGLE && item_wide) begin
         second_pending <= 1'b1;
-        second_bits    <= item_payload[95:60];
       end
       if (accept && item_type == BEAT_DELTA) begin
         if (push) begin
           delta_count <= 2'd0;
-          delta_bits  <= 32'd0;
         end else begin
           delta_count <= delta_count + 2'd1;
-          delta_bits  <= delta_fields[31:0];
         end
       end
     end
   end
+
+  // Registers behind a clock gate see rst only through their gate, so
+  // every enable below holds rst.
+  logic second_enable;
+  logic second_clock;
+
+  assign second_enable = rst || (accept && item_type == BEAT_ANGLE && item_wide);
+
+  cbf_clock_gate second_gate (
+    .clk         (clk),
+    .enable      (second_enable),
+    .test_enable (test_mode),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_bits <= item_payload[95:60];
+  end
+
+  second_opens_in_reset: assert property (@(posedge clk) rst |-> second_enable);
+
+  logic delta_enable;
+  logic delta_clock;
+
+  assign delta_enable = rst || (accept && item_type == BEAT_DELTA);
+
+  cbf_clock_gate delta_gate (
+    .clk         (clk),
+    .enable      (delta_enable),
+    .test_enable (test_mode),
+    .gated_clk   (delta_clock)
+  );
+
+  always_ff @(posedge delta_clock) begin
+    delta_bits <= (rst || push) ? 32'd0 : delta_fields[31:0];
+  end
+
+  delta_opens_in_reset: assert property (@(posedge clk) rst |-> delta_enable);
 
   // Two-entry queue
   assign queue_write = push;
@@ -162,10 +197,29 @@ module cbf_report_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_write) begin
-      queue[write_pointer] <= beat;
+  for (genvar entry = 0; entry < 2; entry++) begin : queue_entries
+    logic        queue_enable;
+    logic        gated_clock;
+    logic [64:0] value;
+
+    assign queue_enable = rst || (queue_write && write_pointer == 1'(entry));
+
+    cbf_clock_gate #(
+      .DRIVE (3)
+    ) queue_gate (
+      .clk         (clk),
+      .enable      (queue_enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      value <= beat;
     end
+
+    assign queue[entry] = value;
+
+    queue_opens_in_reset: assert property (@(posedge clk) rst |-> queue_enable);
   end
 
   // Output register, loaded whenever it is empty or its beat is taken. m_axis_tready arrives
@@ -177,21 +231,36 @@ module cbf_report_stream (
     if (rst) begin
       reset_pending <= 1'b1;
       m_axis_tvalid <= 1'b0;
-      m_axis_tdata  <= 64'd0;
-      m_axis_tlast  <= 1'b0;
     end else if (reset_pending) begin
       reset_pending <= 1'b0;
       m_axis_tvalid <= 1'b1;
-      m_axis_tdata  <= RESET_BEAT;
-      m_axis_tlast  <= 1'b1;
     end else if (load) begin
       m_axis_tvalid <= queue_read;
-      if (queue_read) begin
-        m_axis_tdata <= queue[read_pointer][63:0];
-        m_axis_tlast <= queue[read_pointer][64];
-      end
     end
   end
+
+  // The beat register takes the reset beat after rst, so its gate opens
+  // on rst and reset_pending as well as on a queue read.
+  logic output_enable;
+  logic output_clock;
+
+  assign output_enable = rst || reset_pending || queue_read;
+
+  cbf_clock_gate #(
+    .DRIVE (3)
+  ) output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (test_mode),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    {m_axis_tlast, m_axis_tdata} <= rst           ? 65'd0 :
+                                    reset_pending ? {1'b1, RESET_BEAT} : queue[read_pointer];
+  end
+
+  output_opens_in_reset: assert property (@(posedge clk) rst |-> output_enable);
 
   // Events on accepted summary beats
   assign summary_taken = m_axis_tvalid && m_axis_tready && (m_axis_tdata[63:60] == BEAT_SUMMARY);

@@ -239,6 +239,7 @@ module cbf_top (
   cbf_feedback_unit u_feedback_unit (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .group_landed     (group_landed),
     .place_release    (place_release),
     .place_bank       (place_bank),
@@ -269,6 +270,7 @@ module cbf_top (
   cbf_report_stream u_report_stream (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .item_valid       (item_valid),
     .item_ready       (item_ready),
     .item_type        (item_type),

@@ -72,6 +72,7 @@ module cbf_feedback_tb;
   cbf_tile_buffer u_tile_buffer (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (1'b0),
     .rsv_valid        (rsv_valid),
     .rsv_is_end       (rsv_is_end),
     .rsv_ready        (rsv_ready),
@@ -101,6 +102,7 @@ module cbf_feedback_tb;
   cbf_feedback_unit u_feedback (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (1'b0),
     .group_landed     (group_landed),
     .place_release    (place_release),
     .place_bank       (place_bank),
@@ -128,6 +130,7 @@ module cbf_feedback_tb;
   cbf_report_stream u_report_stream (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (1'b0),
     .item_valid       (item_valid),
     .item_ready       (item_ready),
     .item_type        (item_type),
