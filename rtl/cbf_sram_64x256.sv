@@ -13,11 +13,11 @@ module cbf_sram_64x256 (
 
   // The macro charges clock energy on every edge, so its clock runs only
   // in the cycles that access it. Without an edge the outputs hold the
-  // last word read.
+  // last word read. The strongest gate drives the 25 fF clock pin alone.
   logic sram_clock;
 
   cbf_clock_gate #(
-    .DRIVE (2)
+    .DRIVE (4)
   ) u_clock_gate (
     .clk         (clk),
     .enable      (enable),
