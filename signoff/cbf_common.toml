@@ -31,7 +31,7 @@ model = ["tests/models/fakeram7_64x256.sv"]
 # ==================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the functional flops after the floorplan and are stitched after global placement"
