@@ -56,7 +56,7 @@ endef
 # into skew (-latency_as_skew), which gives them their lead.
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
                  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-                 CTS_ARGS=-latency_as_skew
+                 CTS_ARGS="-latency_as_skew -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120"
 
 # Run a layout Tcl script: $(1) script, $(2) log
 define run_layout_script
