@@ -72,8 +72,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
 
-# Lead of the SRAM clocks over the registers, ps at the slow corner
-export CBF_SRAM_CLOCK_LEAD   = 80
+# Lead of the SRAM clocks over the registers, ps at the slow corner. The
+# SRAM clock gates add about 80 ps between the tree and the SRAMs, and a
+# lead of 80 put the registers at 265 ps before routing.
+export CBF_SRAM_CLOCK_LEAD   = 60
 
 # Port budgets follow the tree, so the constraints are read again once
 # it is built and timing repair runs after that.
