@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# reports.mk  Worst paths and congestion map of the routed design
+# reports.mk  Worst paths, congestion map and power by unit
 # ------------------------------------------------------------------
 
 REPORTS_DIR  = $(FLOW_BUILD)/worst_paths
@@ -107,3 +107,74 @@ congestion-nets: $(DEFS)/5_1_grt.def $(DEFS)/6_final.def flow/congestion_nets.tc
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --names before,now $(WIRE_PLACES) \
 	    > $(REPORTS_DIR)/wire_growth.txt 2>&1; status=$$?; grep '^wire_growth: ' $(REPORTS_DIR)/wire_growth.txt; \
 	    test $$status -eq 0; }
+
+# ==================================================================
+# Power by unit
+# ==================================================================
+
+# Workload power of a finished sign-off run by group and by unit. The
+# run of this configuration unless POWER_RUN names another folder.
+POWER_RUN    ?= $(CONFIG_BUILD)/signoff/$(CONFIG).full
+POWER_LIMITS  = signoff/$(CONFIG).limits.toml
+POWER_DIR     = $(CONFIG_BUILD)/reports
+POWER_TEST    = $(POWER_DIR)/power_test
+
+# Report of one run folder: $(1) folder, $(2) log, $(3) extra options
+power_report_run = $(PYTHON) scripts/power_report.py $(1) --limits $(POWER_LIMITS) $(3) > $(2) 2>&1
+
+# A test case that links the run's files except those it replaces: $(1)
+# case, $(2) files replaced. The power folder is linked as a whole
+# unless instances.tsv is replaced.
+define power_case
+mkdir -p $(POWER_TEST)/$(1); \
+	for file in report.json layout $(if $(filter power/%,$(2)),,power); do \
+	    case " $(2) " in *" $$file "*) ;; *) ln -s $(abspath $(POWER_RUN))/$$file $(POWER_TEST)/$(1)/$$file ;; esac; \
+	done; \
+	$(if $(filter power/%,$(2)),mkdir -p $(POWER_TEST)/$(1)/power)
+endef
+
+# The report must fail on a case, with its message: $(1) case, $(2)
+# message after "FAIL "
+define power_refused
+$(call power_report_run,$(POWER_TEST)/$(1),$(POWER_TEST)/$(1).log); status=$$?; \
+	grep '^power_report: ' $(POWER_TEST)/$(1).log; \
+	test $$status -ne 0 && grep -q '^power_report: FAIL $(2)' $(POWER_TEST)/$(1).log
+endef
+
+.PHONY: power-report power-report-test
+
+power-report: scripts/power_report.py
+	mkdir -p $(POWER_DIR)
+	@$(call power_report_run,$(POWER_RUN),$(POWER_DIR)/power_report.txt,--out $(POWER_DIR)/power_report.csv); \
+	    status=$$?; cat $(POWER_DIR)/power_report.txt; test $$status -eq 0
+
+# The run itself must pass, and the report must refuse a report.json
+# without one figure, an instances.tsv with one line cut short, an
+# instance that the netlist lacks, a power_mw the instances do not add
+# up to and a run without its netlist. The two altered copies of
+# instances.tsv are removed by name once the test passes, because the
+# other cases link the run's own power folder.
+power-report-test: scripts/power_report.py
+	rm -rf $(POWER_TEST)
+	@$(call power_case,good,)
+	@$(call power_report_run,$(POWER_TEST)/good,$(POWER_TEST)/good.log); status=$$?; \
+	    grep '^power_report: ' $(POWER_TEST)/good.log; \
+	    test $$status -eq 0 && grep -q '^power_report: PASS power_mw' $(POWER_TEST)/good.log
+	@$(call power_case,no_figure,report.json)
+	sed '/^  "combinational_power_mw": /d' $(POWER_RUN)/report.json > $(POWER_TEST)/no_figure/report.json
+	@$(call power_refused,no_figure,.*report.json: figure combinational_power_mw missing)
+	@$(call power_case,short_line,power/instances.tsv)
+	awk '!cut && /^u_engine\./ { $$0 = substr($$0, 1, int(length($$0) / 2)); cut = 1 } { print }' \
+	    $(POWER_RUN)/power/instances.tsv > $(POWER_TEST)/short_line/power/instances.tsv
+	@$(call power_refused,short_line,.*instances.tsv line [0-9]*: )
+	@$(call power_case,unknown_instance,power/instances.tsv)
+	awk '!renamed && /^_[0-9]*_\t/ { sub(/^_/, "_absent_"); renamed = 1 } { print }' \
+	    $(POWER_RUN)/power/instances.tsv > $(POWER_TEST)/unknown_instance/power/instances.tsv
+	@$(call power_refused,unknown_instance,instance _absent_[0-9]*_ of instances.tsv not found)
+	@$(call power_case,sum_off,report.json)
+	sed 's/^\(  "power_mw": \)[0-9.]*/\1100.0/' $(POWER_RUN)/report.json > $(POWER_TEST)/sum_off/report.json
+	@$(call power_refused,sum_off,sum check: power_mw 100.0000 mW)
+	@$(call power_case,no_netlist,layout)
+	@$(call power_refused,no_netlist,.*final.v missing)
+	rm $(POWER_TEST)/short_line/power/instances.tsv $(POWER_TEST)/unknown_instance/power/instances.tsv
+	@echo "power_report_test: PASS the run passes and each of 5 bad cases fails"
