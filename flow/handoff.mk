@@ -260,3 +260,74 @@ handoff-test: $(HANDOFF_LEF) $(HANDOFF_RC_REPORT) $(HANDOFF)/lib/cbf_top_SS.lib 
 	! CBF_DB=$(abspath $(HANDOFF_DB)) CBF_LEF=$(abspath $(HANDOFF_TEST))/no_irq.lef \
 	    $(PNR_EXE) -no_init -exit flow/handoff_check_lef.tcl > $(HANDOFF_TEST)/no_irq.log 2>&1
 	grep 'check_lef: FAIL every port has a pin (missing: irq)' $(HANDOFF_TEST)/no_irq.log
+
+# ==================================================================
+# LEF against the released one
+# ==================================================================
+
+# Every release keeps the LEF a drop-in for the one of release 2.0: the
+# same outline, class and pins, with each pin's direction, use, layers
+# and rectangles. The obstructions may change.
+LEF_RELEASE   ?= 72dfb94
+LEF_NEW       ?= $(HANDOFF_LEF)
+LEF_CHECK      = $(CONFIG_BUILD)/lef_check
+LEF_REFERENCE  = $(LEF_CHECK)/cbf_top_$(LEF_RELEASE).lef
+
+.PHONY: lef-check lef-check-test
+
+# The reference is taken afresh on every run, because LEF_RELEASE may
+# name a branch.
+define lef_reference
+	mkdir -p $(LEF_CHECK)
+	git show $(LEF_RELEASE):$(CONFIG_VIEWS)/cbf_top.lef > $(LEF_REFERENCE)
+endef
+
+lef-check: $(LEF_NEW)
+	$(lef_reference)
+	$(PYTHON) scripts/lef_compare.py $(LEF_NEW) $(LEF_REFERENCE)
+
+# Doctored copies of the reference: the test pin moved by one M5 track
+# (48 nm) along the north edge, the same pin on M7, a rectangle that
+# cannot be read and a macro of another name. Each must fail with its
+# own fault, as must a missing file, and an unchanged copy must pass.
+LEF_TEST     = $(CONFIG_BUILD)/lef_check_test
+LEF_TEST_PIN = ahb_haddr[2]
+
+# A copy of the reference with the test pin changed: $(1) moved, layer
+# or unread
+define lef_test_copy
+	awk -v pin='$(LEF_TEST_PIN)' -v change=$(1) ' \
+	    $$1 == "PIN" { inside = ($$2 == pin) } \
+	    inside && change == "moved" && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048) } \
+	    inside && change == "layer" && $$1 == "LAYER" { $$2 = "M7" } \
+	    inside && change == "unread" && $$1 == "RECT" { $$5 = ";"; NF = 5 } \
+	    $$1 == "END" && $$2 == pin { inside = 0 } \
+	    { print }' $(LEF_REFERENCE) > $(LEF_TEST)/$(1).lef
+	! cmp -s $(LEF_REFERENCE) $(LEF_TEST)/$(1).lef
+	! $(PYTHON) scripts/lef_compare.py $(LEF_TEST)/$(1).lef $(LEF_REFERENCE) > $(LEF_TEST)/$(1).log
+endef
+
+lef-check-test:
+	$(lef_reference)
+	rm -rf $(LEF_TEST) && mkdir -p $(LEF_TEST)
+	cp $(LEF_REFERENCE) $(LEF_TEST)/copy.lef
+	$(PYTHON) scripts/lef_compare.py $(LEF_TEST)/copy.lef $(LEF_REFERENCE) > $(LEF_TEST)/copy.log
+	grep '^lef_compare: PASS' $(LEF_TEST)/copy.log
+
+	$(call lef_test_copy,moved)
+	test $$(grep -c '^lef_compare: FAIL' $(LEF_TEST)/moved.log) -eq 2
+	test $$(grep -cF 'lef_compare: FAIL pin $(LEF_TEST_PIN): M5 RECT ' $(LEF_TEST)/moved.log) -eq 2
+
+	$(call lef_test_copy,layer)
+	test $$(grep -c '^lef_compare: FAIL' $(LEF_TEST)/layer.log) -eq 2
+	grep -F 'lef_compare: FAIL pin $(LEF_TEST_PIN): M5 RECT ' $(LEF_TEST)/layer.log | grep ' missing$$'
+	grep -F 'lef_compare: FAIL pin $(LEF_TEST_PIN): M7 RECT ' $(LEF_TEST)/layer.log | grep ' not in the reference$$'
+
+	$(call lef_test_copy,unread)
+	grep -F "cannot parse 'RECT " $(LEF_TEST)/unread.log | grep -F 'in a port of pin $(LEF_TEST_PIN)'
+
+	sed 's/^\(MACRO\|END\) cbf_top$$/\1 cbf_other/' $(LEF_REFERENCE) > $(LEF_TEST)/other.lef
+	! $(PYTHON) scripts/lef_compare.py $(LEF_TEST)/other.lef $(LEF_REFERENCE) > $(LEF_TEST)/other.log
+	grep -x 'lef_compare: FAIL $(LEF_TEST)/other.lef: no macro cbf_top' $(LEF_TEST)/other.log
+	! $(PYTHON) scripts/lef_compare.py $(LEF_TEST)/none.lef $(LEF_REFERENCE) > $(LEF_TEST)/none.log
+	grep -F 'lef_compare: FAIL cannot read $(LEF_TEST)/none.lef' $(LEF_TEST)/none.log
