@@ -35,6 +35,9 @@ FLOW_CONFIG  = $(CONFIG_LAYOUT)
 # A setting of the flow configuration by name, the last one given
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG) | tail -n 1)
 
+# Pin plan of the configuration, none where its setting is empty
+PIN_PLAN = $(subst $$(FLOW_SCRIPTS)/,flow/,$(call flow_setting,CBF_PIN_PLAN))
+
 SYNTH_DIR     = $(CONFIG_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/cbf_top.v
 FLOW_BUILD    = $(CONFIG_BUILD)/flow
@@ -83,7 +86,7 @@ $(HASHES)/synth.sha: flow_always
 
 $(HASHES)/floorplan.sha: $(SYNTH_NETLIST) flow_always
 	$(call content_hash,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) flow/core_size.tcl flow/scan_swap.tcl \
-	    flow/pins.tcl flow/pin_plan.tcl flow/macros.tcl flow/pdn.tcl,$(FLOW_DONT_USE) $(ORFS_TOOL_VARS))
+	    flow/pins.tcl $(PIN_PLAN) flow/macros.tcl flow/pdn.tcl,$(FLOW_DONT_USE) $(ORFS_TOOL_VARS))
 
 $(HASHES)/global_place.sha: $(HASHES)/floorplan.sha flow_always
 	$(call content_hash,$(HASHES)/floorplan.sha flow/scan_stitch.tcl,)

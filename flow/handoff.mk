@@ -331,3 +331,51 @@ lef-check-test:
 	grep -x 'lef_compare: FAIL $(LEF_TEST)/other.lef: no macro cbf_top' $(LEF_TEST)/other.log
 	! $(PYTHON) scripts/lef_compare.py $(LEF_TEST)/none.lef $(LEF_REFERENCE) > $(LEF_TEST)/none.log
 	grep -F 'lef_compare: FAIL cannot read $(LEF_TEST)/none.lef' $(LEF_TEST)/none.log
+
+# ==================================================================
+# Pin plan from the released LEF
+# ==================================================================
+
+# The pin plan of each configuration is generated from its LEF of
+# release 2.0, the same LEF that lef-check holds the new one to.
+PIN_PLAN_RELEASE = 72dfb94
+PIN_PLAN_LABEL   = 2.0
+PIN_PLAN_CHECK   = $(CONFIG_BUILD)/pin_plan_check
+PIN_PLAN_LEF     = $(PIN_PLAN_CHECK)/cbf_top_$(PIN_PLAN_RELEASE).lef
+PIN_PLAN_NEW     = $(PIN_PLAN_CHECK)/$(notdir $(PIN_PLAN))
+
+.PHONY: pin-plan pin-plan-check pin-plan-check-test
+
+$(PIN_PLAN_NEW): scripts/pin_plan.py flow_always
+	test -n "$(PIN_PLAN)" || { echo "pin_plan: $(CONFIG) has no pin plan"; exit 1; }
+	mkdir -p $(PIN_PLAN_CHECK)
+	git show $(PIN_PLAN_RELEASE):$(CONFIG_VIEWS)/cbf_top.lef > $(PIN_PLAN_LEF)
+	$(PYTHON) scripts/pin_plan.py --release $(PIN_PLAN_LABEL) --name $(notdir $(PIN_PLAN)) $(PIN_PLAN_LEF) > $@
+
+# Compare a plan with the generated one: $(1) plan, $(2) log
+define pin_plan_compare
+	diff $(1) $(PIN_PLAN_NEW) > $(2); status=$$?; \
+	    if test $$status -eq 0; then echo "pin_plan: PASS $(1) equals the plan of release $(PIN_PLAN_LABEL)"; \
+	    else head -5 $(2); echo "pin_plan: FAIL $(1) differs from the plan of release $(PIN_PLAN_LABEL)"; fi; \
+	    test $$status -eq 0
+endef
+
+pin-plan: $(PIN_PLAN_NEW)
+	cp $(PIN_PLAN_NEW) $(PIN_PLAN)
+
+pin-plan-check: $(PIN_PLAN_NEW)
+	$(call pin_plan_compare,$(PIN_PLAN),$(PIN_PLAN_CHECK)/diff.log)
+
+# A copy of the committed plan with one pin moved by 1 nm must fail,
+# and an unchanged copy must pass.
+pin-plan-check-test: $(PIN_PLAN_NEW)
+	cp $(PIN_PLAN) $(PIN_PLAN_CHECK)/copy.tcl
+	{ $(call pin_plan_compare,$(PIN_PLAN_CHECK)/copy.tcl,$(PIN_PLAN_CHECK)/copy.log); } > $(PIN_PLAN_CHECK)/copy.out
+	grep '^pin_plan: PASS' $(PIN_PLAN_CHECK)/copy.out
+	awk '!done && $$1 == "released_pin" { $$4 = sprintf("%.3f", $$4 + 0.001); $$6 = sprintf("%.3f", $$6 + 0.001); done = 1 } { print }' \
+	    $(PIN_PLAN) > $(PIN_PLAN_CHECK)/moved.tcl
+	! cmp -s $(PIN_PLAN) $(PIN_PLAN_CHECK)/moved.tcl
+	! { $(call pin_plan_compare,$(PIN_PLAN_CHECK)/moved.tcl,$(PIN_PLAN_CHECK)/moved.log); } > $(PIN_PLAN_CHECK)/moved.out
+	grep -x 'pin_plan: FAIL $(PIN_PLAN_CHECK)/moved.tcl differs from the plan of release $(PIN_PLAN_LABEL)' \
+	    $(PIN_PLAN_CHECK)/moved.out
+	test $$(grep -c '^[<>] released_pin' $(PIN_PLAN_CHECK)/moved.log) -eq 2
