@@ -74,7 +74,7 @@ endef
 CHECKS_CLOCK_PASS       = ^clock_tree: [0-9]+ passed, 0 failed$$
 CHECKS_UTILIZATION_PASS = ^utilization: overall +[0-9.]+ +[0-9.]+ +[0-9.]+%$$
 
-.PHONY: checks checks-test checks-netlist $(CHECKS) $(addsuffix -test,$(CHECKS))
+.PHONY: checks checks-test checks-netlist $(CHECKS) $(addsuffix -test,$(CHECKS)) sram-clock sram-clock-test
 
 # ==================================================================
 # Netlist and cell models
@@ -180,6 +180,45 @@ check-clock-test:
 	    CHECKS_CLOCK_LOG=$(CHECKS_BUILD)/clock/tight.log
 	grep -E '^clock_tree: FAIL clk insertion .* limit 10 ps' $(CHECKS_BUILD)/clock/tight.log
 	grep -E '^clock_tree: FAIL clk skew .* limit 1 ps' $(CHECKS_BUILD)/clock/tight.log
+
+# ==================================================================
+# SRAM clock lead and hold buffers
+# ==================================================================
+
+# The FF cell libraries carry the SS names with the corner changed,
+# and the SRAM views serve every corner.
+CHECKS_FF_LIBS     = $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS)) $(SYNTH_MACRO_LIBS)
+CHECKS_FF_MISSING  = $(filter-out $(wildcard $(CHECKS_FF_LIBS)),$(CHECKS_FF_LIBS))
+CHECKS_SRAM_LOGS  ?= $(CHECKS_BUILD)/sram_clock
+CHECKS_SRAM_GATES ?= 1
+
+# A layout whose SRAM clock pins sit on the tree itself, such as that of
+# release 2.0, is read with CHECKS_SRAM_GATES=0.
+
+# One corner: $(1) corner, $(2) libraries, $(3) more variables
+define checks_sram_run
+$(call checks_layout_run,CBF_CORNER=$(1) CBF_DEF=$(CHECKS_DEF) CBF_SPEF=$(CHECKS_SPEF) CBF_SDC=$(CHECKS_SDC) \
+	    CBF_LIBS="$(2)" CBF_SRAM_GATES=$(CHECKS_SRAM_GATES) $(3),scripts/sram_clock.tcl,$(CHECKS_SRAM_LOGS)/$(1).log,^sram_clock: $(1) pass$$)
+endef
+
+# The DEF and SPEF are checked by the script, so that a missing one
+# shows in its log.
+sram-clock:
+	@test -z "$(CHECKS_FF_MISSING)" || { echo "checks: no FF library $(CHECKS_FF_MISSING)"; exit 1; }
+	@echo "checks: $@ on $(or $(CHECKS_DEF),no stage DEF)"
+	@failed=0; \
+	{ $(call checks_sram_run,SS,$(CHECKS_LIBS),CBF_SRAM_HOLD=1); } || failed=1; \
+	{ $(call checks_sram_run,FF,$(CHECKS_FF_LIBS),); } || failed=1; \
+	exit $$failed
+
+# Missing DEF and missing SPEF
+sram-clock-test:
+	! $(MAKE) --no-print-directory sram-clock CHECKS_DEF=$(CHECKS_BUILD)/sram_clock/missing.def \
+	    CHECKS_SRAM_LOGS=$(CHECKS_BUILD)/sram_clock/missing
+	grep -x 'sram_clock: FAIL no DEF ($(CHECKS_BUILD)/sram_clock/missing.def)' $(CHECKS_BUILD)/sram_clock/missing/SS.log
+	! $(MAKE) --no-print-directory sram-clock CHECKS_SPEF=$(CHECKS_BUILD)/sram_clock/missing.spef \
+	    CHECKS_SRAM_LOGS=$(CHECKS_BUILD)/sram_clock/missing
+	grep -x 'sram_clock: FAIL no SPEF ($(CHECKS_BUILD)/sram_clock/missing.spef)' $(CHECKS_BUILD)/sram_clock/missing/FF.log
 
 # ==================================================================
 # Register file slack and area
