@@ -372,7 +372,8 @@ signoff-early: $(DEFS)/3_place.def
 # to the RTL and the placed design is held to the floorplan targets.
 # Every step runs even after a failure, so that one landing shows all.
 CI_STEPS = design-files-check model-test vectors signoff-function bench-stall-test place check-design-test equivalence \
-           signoff-early check-floorplan-test check-floorplan k3-function k3-floorplan
+           signoff-early check-floorplan-test check-floorplan lef-check-test lef-check-placed pin-plan-check \
+           k3-function k3-floorplan
 
 .PHONY: design-files-check k3-function k3-floorplan
 
@@ -382,7 +383,8 @@ k3-function:
 	$(MAKE) --no-print-directory CONFIG=cbf_k3 signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
 
 k3-floorplan:
-	$(MAKE) --no-print-directory CONFIG=cbf_k3 check-floorplan check-floorplan-centre-test supply-points-check
+	$(MAKE) --no-print-directory CONFIG=cbf_k3 check-floorplan check-floorplan-centre-test supply-points-check \
+	    lef-check-placed pin-plan-check
 
 design-files-check:
 	$(PYTHON) scripts/design_files.py --check

@@ -286,6 +286,18 @@ lef-check: $(LEF_NEW)
 	$(lef_reference)
 	$(PYTHON) scripts/lef_compare.py $(LEF_NEW) $(LEF_REFERENCE)
 
+# The pins are fixed at the floorplan, so the abstract of the placed
+# database already shows whether the LEF stays a drop-in.
+LEF_PLACED = $(LEF_CHECK)/placed
+
+.PHONY: lef-check-placed
+
+lef-check-placed: $(DEFS)/3_place.def
+	mkdir -p $(LEF_PLACED)
+	CBF_DB=$(abspath $(RESULTS)/3_place.odb) CBF_HANDOFF=$(abspath $(LEF_PLACED)) \
+	    $(call run_layout_script,flow/handoff_layout.tcl,$(LEF_PLACED)/layout.log)
+	$(MAKE) --no-print-directory lef-check LEF_NEW=$(LEF_PLACED)/lef/cbf_top.lef
+
 # Doctored copies of the reference: the test pin moved by one M5 track
 # (48 nm) along the north edge, the same pin on M7, a rectangle that
 # cannot be read and a macro of another name. Each must fail with its
