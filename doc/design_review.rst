@@ -27,7 +27,10 @@ R29 from a reading of those of release 1.2. Rows R30 and R31 come from a
 review of the derivative's floorplan, clock plan and power grid, worked with
 the requirements, the plan and its first layout before its outline was
 frozen. That review found the outline, macros, grid, supply points, clock
-trees, SRAM hold lead, port budgets, scan chains and congestion sound.
+trees, SRAM hold lead, port budgets, scan chains and congestion sound. Rows
+R32 to R35 come from a review of the power-recovery plan of release 2.1,
+worked with the requirements, the plan, the specification, the RTL, the
+locked models and the sign-off configurations of release 2.0.
 
 The names in the last column are of four kinds. Bench runs of the top-level
 testbench are named by their plusargs (``+test=workload``). Model tests are
@@ -393,12 +396,18 @@ command and the project's own floorplan check.
        energy whether ``ce_in`` is high or not, so the power figure does not
        show the cost, but a real macro spends read energy on each access.
      - low
-     - Open, left for a power-recovery release: read the spare's slot once,
-       in the cycle before the pop that moves it up, with the pair idle
-       while it waits, keeping R25's result.
-     - ``make sram-reads`` before and after, ``cbf_gram_tb`` with the spare
-       held over idle cycles under the kit's idle behaviour, and the boundary
-       and empty-run cases at K = 2 and 3.
+     - Closed in release 2.1. Each SRAM has its own clock gate, opened only
+       by its ``ce_in``, so the spare's pair receives no edge while the spare
+       waits and its outputs hold. The repeated read is gone, and the
+       enables stay combinational, so R25's rate is kept
+       (*Torrevieja-CBF Specification*, sections 4.1 and 4.3).
+     - ``make sram-reads``: 370,802 Gram pair reads at commit 72dfb94 and
+       1,273 now on the workload. ``cbf_gram_tb`` with assertion
+       ``spare_pair_idle`` (fault ``spare_read``) and the ring check failing
+       when the spare's pair is clocked in test mode (fault
+       ``spare_clock``); the SRAM wrapper bench (``*_held_while_disabled``,
+       ``*_unknown_in_test``); the twelve top-level runs at K = 2 and 3,
+       empty runs included.
    * - R29
      - From release 1.1 to 1.2 the routed wire grew from 391,692 to 428,743
        um and the gcells over capacity from 30 to 57 (37 on M6), for two
@@ -440,14 +449,74 @@ command and the project's own floorplan check.
        tile bank 0. A later netlist change can move any port under a top
        level that already connects to it.
      - low
-     - Open. Release 2.0 is the derivative's first view, and every later
-       release of ``cbf_k3`` must place its pins by a plan generated from
-       the LEF of release 2.0, as cbf keeps those of release 1.0. Fixing
-       them in release 2.0 moved the placement and cost 17 ps of setup
-       slack, and spans below Gram pair A and west of tile bank 0 cost 20
-       ps, so neither was kept.
-     - The released LEF ``views/cbf_k3/cbf_top.lef`` and its pin positions
-       in *Torrevieja-CBF Integration Notes*.
+     - Closed in release 2.1. Release 2.0 was the derivative's first view,
+       and release 2.1 places every pin of ``cbf_k3`` by a plan generated
+       from the LEF of release 2.0 (``flow/pin_plan_k3.tcl``), which sets
+       each released rectangle exactly, since ``place_pin`` grows an odd
+       side of 0.069 um to 0.070. ``cbf`` takes its plan from its own
+       release 2.0 LEF, with the pins of release 1.0.
+     - ``make lef-check`` of each configuration's new LEF against its
+       release 2.0 LEF, seen to fail on a pin moved by one track;
+       ``make lef-check-placed`` and ``make pin-plan-check`` in CI for both
+       configurations.
+   * - R32
+     - Every clk register resets synchronously on ``rst``. A unit clock gate
+       opened only by its unit's load, such as the report stream's output
+       register loaded on ``!m_axis_tvalid || m_axis_tready``, stays closed
+       in reset while the testbench holds ``m_axis_tready`` low, so after a
+       power-on from all ones the all-ones beat leaves instead of the reset
+       summary beat. RTL runs start at zero and an unknown enable gives an
+       edge in the gate's model, so only a power-on from ones shows it.
+     - high
+     - Every unit gate's enable is the OR of its group's write conditions
+       and ``rst``, with an assertion per gate that ``rst`` implies the
+       enable (*Torrevieja-CBF Specification*, section 12.2).
+     - Gate-level simulation from all ones and from three random starts at
+       K = 2 and 3 and the four-state reset check in the sign-off runs; the
+       output gate's and delta field's assertions seen to fire with
+       ``rst`` removed from their enables.
+   * - R33
+     - On the workload the hclk domain and the crossings' synchronizers
+       change rarely, so a rule that gates what holds for many cycles
+       selects them. Gated by an AHB access, the done event's request is
+       never sampled while firmware waits for ``irq``; gated by an accepted
+       beat, the configuration capture that ``s_axis_tready`` waits for
+       after reset never happens.
+     - high
+     - No gate on ``cbf_sync`` stages, the reset synchronizers, the request
+       and acknowledge registers of either crossing or their held data, and
+       none in the hclk domain.
+     - The sign-off's crossing check, the testbench's interrupt and
+       reset-configuration runs, and gate-level simulation.
+   * - R34
+     - The macros' 50 ps hold was met by a lead set on each SRAM clock pin
+       and built as skew. Behind a gate the SRAM arrives a gate delay late,
+       and hold is then met only by buffers on the SRAM inputs. One gate per
+       pair is worse, since the two SRAMs of a pair have their pins on
+       opposite faces 33 um apart. The gate's enable must also set up
+       against the early clock at SS.
+     - high
+     - One ``ICGx4`` gate per SRAM, placed beside the SRAM's clock pin, its
+       net left unbuffered. The tree builder times the SRAM pin through the
+       gate, so the lead of 60 ps is asked at the SRAM pin and the gate's
+       clock pin comes about 80 ps earlier. The enables stay combinational,
+       so the Gram buffer's rate is unchanged (*Torrevieja-CBF
+       Specification*, section 8.3).
+     - ``make sram-clock`` with the gate and SRAM arrivals and leads at SS
+       and FF and the hold buffers on SRAM inputs against release 2.0, the
+       own clock-tree check, hold at FF and setup at SS in the sign-off,
+       and the empty-run cases at K = 3 (run record "Power recovery").
+   * - R35
+     - The mutant check runs without assertions, and only the locked
+       testbench counts, so an enable stuck at 1 over registers that keep
+       their own hold multiplexer changes no output. A stuck test enable
+       shows only with ``test_mode`` at 1.
+     - medium
+     - Every gate is its registers' only enable, with no hold multiplexer
+       behind it. ``test_mode`` is held at 0 beside ``scan_en`` for the
+       sign-off's comparisons.
+     - The mutant check at the default seed and at seeds 11 and 12 on the
+       gated RTL, at K = 2 and 3 (run record "Power recovery").
 
 One point was noted without a change. K is chosen by its cell-count rule
 (*Torrevieja-CBF Specification*, section 1) and not by throughput. The sum of the estimates (50,900 cells at K = 3, 46,000 at K = 2)

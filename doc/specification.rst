@@ -403,25 +403,31 @@ in its output register and the sums of one more group, and then holds
 
 Each pair has one port. A write always goes ahead. The reader prefetches the
 records at the ring head into a head register and a spare behind it. The spare
-is the last word read, kept at the SRAM outputs of its pair. Because SRAM
-outputs are valid only after an enabled clock edge (section 4.3), the pair
-reads the spare's slot again in every cycle that may keep the spare. The
-reader issues a read whenever the head, the spare and a read in flight hold
-fewer than two records once the pop of the current cycle is counted, so the
-spare moves up in the cycle after a pop and the sequencer can take one record
-every two cycles. Two empty soundings in a row then cost no step period at
-K = 3 (section 6). A read issued in the cycle of a pop takes the port ahead of
-the repeated read. A write to the spare's pair replaces the SRAM outputs, so
-the spare is dropped and its slot is read again. A read of the pair that is
-being written in the same cycle is not issued, and it goes out in the first
-cycle without a write to that pair. A read of one pair and a write of the
-other are served in the same cycle. The delays lose and repeat no record.
+is the last word read, kept at the SRAM outputs of its pair. Each SRAM is
+clocked through its own clock gate, enabled by the same signal as its
+``ce_in`` (section 8.3), so a pair that is not accessed receives no clock
+edge and its outputs hold the last word read. While the spare is kept, no read
+is issued and no write reaches its pair, since a write would drop it. The
+spare's pair therefore stays stopped until the pop that moves the spare up,
+and the kit's rule that an edge without enable makes the outputs unknown
+(section 4.3) never acts on it. The assertion ``spare_pair_idle`` states this.
+The reader issues a read whenever the head, the spare and a read in flight
+hold fewer than two records once the pop of the current cycle is counted, so
+the spare moves up in the cycle after a pop and the sequencer can take one
+record every two cycles. Two empty soundings in a row then cost no step
+period at K = 3 (section 6). A write to the spare's pair replaces the SRAM
+outputs, so the spare is dropped and its slot is read again. A read of the
+pair that is being written in the same cycle is not issued, and it goes out in
+the first cycle without a write to that pair. A read of one pair and a write
+of the other are served in the same cycle. The delays lose and repeat no
+record.
 
-The repeated read keeps one pair enabled in nearly every cycle while records
-wait. On the workload run the Gram pairs see 370,802 reads against 1,273
-without it (``make sram-reads``, commit a32db66), each a read of two macros.
-The macros' Liberty views charge their clock energy in every cycle, enabled or
-not, so the sign-off's power figure does not show this cost.
+Releases 1.2 to 2.0 kept the spare by reading its slot again in every cycle
+that could keep it, since every edge reached the macros. On the workload run
+that made 370,802 Gram pair reads. Release 2.1 stops the pair instead, and the
+workload makes 1,273 pair reads and 768 pair writes (``make sram-reads``,
+section 12). The SRAM enables are combinational as before, so the rate of one
+record every two cycles is unchanged.
 
 A group record has bit 255 at 0 and the fields below.
 
@@ -554,13 +560,15 @@ does not, and is not used. The kit gives no behaviour for
 - A write replaces the addressed word.
 - Read data appear one cycle after an enabled clock edge and stay valid until
   the next clock edge. Every clock edge with the macro not enabled makes them
-  unknown, as in the kit's model.
+  unknown, as in the kit's model. In functional operation no such edge reaches
+  a macro, whose clock gate opens only with ``ce_in`` (section 8.3), so read
+  data hold until the next access. With ``test_mode`` at 1 every edge reaches
+  the macros.
 - A read of the address being written returns the old word.
 - Contents start unknown and are never read before they are written.
 
-No unit keeps data at idle SRAM outputs. The feedback unit takes tile words in
-the cycle after their read, and the Gram buffer reads its spare again in every
-cycle that keeps it (section 4.1).
+The Gram buffer keeps its spare at the outputs of a stopped pair (section
+4.1). The feedback unit takes tile words in the cycle after their read.
 
 5 Jacobi schedule
 =================
@@ -1172,8 +1180,10 @@ Utilization is measured overall and per region by the project's own script.
 Signals route on M1 to M7.
 
 The pins are placed by interface as follows. From release 1.1 on, every pin
-is fixed at its position in the LEF of release 1.0 by a pin plan generated
-from that LEF, so that a new netlist moves no port under the top level.
+is fixed at its position in the released LEF by a pin plan generated from
+that LEF, so that a new netlist moves no port under the top level. Release
+2.1 takes the plan from the LEF of release 2.0, whose pins are those of
+release 1.0, and sets each pin's rectangle exactly as released.
 
 ======  ================================================================
 Edge    Pins
@@ -1200,18 +1210,30 @@ sign-off run.
 8.3 Clock plan
 --------------
 
-clk and hclk have separate trees. The clk tree is built on M5 wire estimates.
-The SRAM clock pins hang on the register tree and are clocked early enough to
-meet the macros' 50 ps hold by skew rather than by buffers. At the SS corner
-each tree must have an insertion delay of at most 300 ps and a skew of at most
-40 ps, measured by the project's own script.
+clk and hclk have separate trees. The clk tree is built on M5 wire estimates
+from LVT clock buffers. At the SS corner each tree must have an insertion
+delay of at most 300 ps and a skew of at most 40 ps, measured by the project's
+own script.
+
+Each SRAM is clocked through its own ``ICGx4_ASAP7_75t_R``, enabled by the
+macro's ``ce_in``, which drives the 25 fF clock pin alone. The gate is placed
+beside the SRAM's clock pin, on the macro face that holds it, because the two
+SRAMs of a pair have their pins on opposite faces 33 um apart. The gate's
+clock pin hangs on the register tree, and the tree is asked to reach the SRAM
+pin 60 ps before the registers, counted through the gate, so that the macros'
+50 ps hold is met by skew rather than by buffers on the SRAM inputs. The gate
+adds about 80 ps at SS between the tree and the SRAM, so a larger lead would
+push the registers past the insertion limit. The SRAM enables set up at the
+gates against this early clock. ``make sram-clock`` reports the gate and SRAM
+arrivals, the lead at SS and FF and the hold buffers on the SRAM inputs.
 
 The register file is clocked through one ``ICGx2_ASAP7_75t_R`` per 12-bit half
 word, enabled by a write to that half word. That is 2 x 26 x K gates (156 at
 K = 3), each driving 12 flops, sized to keep the clock-pin slew within 60 ps.
 The output register of each built read port is gated the same way, one gate per
-half word enabled by a read, which adds 12 gates. Every clock gate is behind the ``cbf_clock_gate`` wrapper and has its test
-enable (SE) on ``test_mode``.
+half word enabled by a read, which adds 12 gates. The units' own clock gates
+are listed in section 12. Every clock gate is behind the ``cbf_clock_gate``
+wrapper and has its test enable (SE) on ``test_mode``.
 
 8.4 Scan
 --------
@@ -1220,8 +1242,10 @@ The design is full scan with eight chains, stitched by location after global
 placement. Chain 0 holds the hclk registers and chains 1 to 7 the clk registers,
 balanced in length, so no chain crosses a clock domain and no lockup latch is
 needed. The reset synchronizer flops are left out of the chains. Shift runs at
-10 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. The scan outputs
-are tied low in the RTL and connected by the stitching.
+10 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` at
+1 opens every clock gate, the SRAM gates included, so every chain flop and
+every macro is clocked in each shift and capture cycle. The scan outputs are
+tied low in the RTL and connected by the stitching.
 
 8.5 Threshold voltages
 ----------------------
@@ -1426,9 +1450,10 @@ and both lanes, would need 3,915 um2, a band of 48.5 um at 63% against the
 44.7 um built (finding R30). The floorplan check fails when more than 1% of
 the register file's cells lie west of Gram pair B.
 
-The pins take the spans of section 8.1 and are placed by the flow. Release
-2.0 is the derivative's first view, and later releases keep its pin
-positions by a pin plan generated from its LEF (finding R31).
+The pins took the spans of section 8.1 in release 2.0, the derivative's
+first view. From release 2.1 every pin is fixed where the LEF of release 2.0
+has it, by a pin plan generated from that LEF (``flow/pin_plan_k3.tcl``,
+finding R31).
 
 11.4 Cells by unit
 ------------------
@@ -1455,3 +1480,122 @@ Total                    58,864      61,161      +2,297
 
 The routed derivative has 59,654 cells without taps, 2,809 more than
 ``cbf`` (56,845).
+
+12 Power
+========
+
+12.1 Workload power
+-------------------
+
+Power is judged on the sustained workload run (``+test=workload``) at TT,
+with the activity of the final netlist and the extracted parasitics. The
+SRAM views charge 1.345 pJ at each clock edge, enabled or not, and the locked
+limits add a fixed 3 mW for each ``fakeram_256x128`` and 4 mW for each
+``fakeram7_64x256`` (20 mW together) for the static drop. The goal of release
+2.1 is 15% below release 2.0: at most 46.4 mW for ``cbf`` and 48.5 mW for
+``cbf_k3``. ``make power-report`` splits a sign-off run's power by group and
+by unit.
+
+The table below gives the power by group in releases 2.0 and 2.1, in mW.
+
+==================================  ==========  ==========  ==========  ==========
+Group                               ``cbf``     ``cbf``     ``cbf_k3``  ``cbf_k3``
+                                    2.0         2.1         2.0         2.1
+==================================  ==========  ==========  ==========  ==========
+Clock (tree and gates)              5.389       4.747       6.091       4.954
+Sequential                          10.631      7.942       11.077      8.457
+Combinational                       2.262       2.228       3.616       3.454
+SRAM views' own power               16.284      0.833       16.288      0.862
+Fixed macro power of the limits     20.000      20.000      20.000      20.000
+Total                               54.566      35.750      57.071      37.727
+Leakage, included above             0.852       0.844       0.889       0.839
+==================================  ==========  ==========  ==========  ==========
+
+Release 2.1 lowers the power by 34.5% in ``cbf`` and by 33.9% in
+``cbf_k3`` (runs power-cbf-1 and power-k3-1, against release-2.0-cbf and
+release-2.0-k3). The static drop falls with it, to 1.45% on VSS in ``cbf``
+and 1.63% in ``cbf_k3``.
+
+The table below gives the power by unit, in mW, with the SRAM views' own
+power in the unit that holds them and the fixed macro power apart.
+
+==============================  ==========  ==========  ==========  ==========
+Unit                            ``cbf``     ``cbf``     ``cbf_k3``  ``cbf_k3``
+                                2.0         2.1         2.0         2.1
+==============================  ==========  ==========  ==========  ==========
+Register file                   0.324       0.264       0.512       0.461
+Sweep sequencer                 0.993       0.989       1.175       1.183
+Rotation lanes                  5.697       5.651       6.627       6.570
+Angle unit                      0.873       0.860       1.166       1.089
+Gram unit                       1.822       0.974       1.883       1.033
+Gram buffer with its SRAMs      11.132      0.588       11.136      0.605
+Tile buffer with its SRAMs      5.798       0.443       5.820       0.474
+Feedback unit                   2.208       1.225       2.353       1.371
+Report stream                   0.308       0.019       0.308       0.020
+AHB registers and crossings     0.071       0.072       0.071       0.074
+Clock tree                      5.341       4.663       6.021       4.847
+Fixed macro power               20.000      20.000      20.000      20.000
+==============================  ==========  ==========  ==========  ==========
+
+Cells without a unit's name after the flat synthesis are counted with the
+unit whose registers they feed, and clock gates with the registers they
+clock.
+
+Three causes of power that served no function were removed. Every SRAM clock
+pin toggled in every cycle, although the workload accesses a macro in under
+1% of the cycles. The Gram buffer read its spare again in nearly every cycle
+(section 4.1). Registers that hold between bursts (the Gram unit between
+groups, the feedback unit and the tile writer between tiles, the report
+stream between reports) were clocked in every cycle, and each kept its value
+through a hold multiplexer. The rotation lanes, the angle unit and the sweep
+sequencer work in nearly every cycle and keep their free-running clocks. The
+fixed macro power of the limits is unchanged.
+
+12.2 Clock gates
+----------------
+
+Besides the register file's gates (section 8.3), the design has the clock
+gates below. Every gate is a ``cbf_clock_gate`` with its test enable on
+``test_mode``, and every unit gate's enable includes ``rst``.
+
+==============  ===================================  ==========  =====  ==============================================
+Unit            Registers                            Bits        Gates  Enable besides ``rst``
+==============  ===================================  ==========  =====  ==============================================
+Gram buffer     SRAM clocks                          (macros)    4      the SRAM's ``ce_in``, no ``rst``
+Tile buffer     SRAM clocks                          (macros)    2      the SRAM's ``ce_in``, no ``rst``
+Gram unit       Input beat and its last flag         97          1      a beat accepted
+Gram unit       Accumulators of each lane            4 x 108     4      a term accumulated or a sum drained
+Gram unit       Trace                                28          1      the last row's diagonal terms
+Gram unit       Record, by write phase               66, 3 x 48  4      an end record or that phase's write
+Gram buffer     Head record                          256         1      a pop, or read data into an empty head
+Tile buffer     Second word of a group               197         1      a group result
+Feedback unit   Group head (eigenvalues, exponent)   61          1      state HEAD_DATA
+Feedback unit   Stream order                         8           1      state SORT
+Feedback unit   Working set                          24 x 16     24     its row's tile load or a write-back to it
+Feedback unit   Angle codes                          12 x 9      12     its angle's result
+Feedback unit   Code sums                            4 x 17      4      state FINISH or its stream's code
+Feedback unit   SNR bytes                            32 x 8      32     its code, or state DELTA_DATA
+Feedback unit   Averages                             4 x 8       4      state TILE_DONE or its stream's quotient
+Feedback unit   Delta field                          16          1      state DELTA_FIELD
+Report stream   Queue entries                        2 x 65      2      a write to that entry
+Report stream   Output beat (data and last)          65          1      the reset beat or a queue read
+Report stream   Second half of a wide angle item     36          1      a wide angle item accepted
+Report stream   Delta bits                           32          1      a delta item accepted
+==============  ===================================  ==========  =====  ==============================================
+
+Each gated group had a hold condition before, and its enable is that
+condition, so every register takes the same value in every cycle out of
+reset as before. A gate is its registers' only enable. Behind it each
+register takes its next value at every gated edge, with no hold multiplexer,
+so a wrong enable changes what the testbench compares.
+
+A register behind a gate sees the synchronous reset only through its gate,
+so every unit gate also opens while ``rst`` is asserted, and an assertion per
+gate (``*_opens_in_reset``) states that ``rst`` implies the enable. Groups
+without a reset value then load their next value in reset, which is written
+again before it is read. No gate is placed on a ``cbf_sync`` stage, on the
+reset synchronizers, on the request and acknowledge registers of the two
+crossings or on their held data, and the hclk domain has no unit gate.
+
+Nothing in the gating costs a cycle. The workload keeps 486.00 cycles per
+group at K = 2 and 324.00 at K = 3 (section 6).
