@@ -212,6 +212,33 @@ module cbf_gram_tb;
   end
 
   // ----------------------------------------------------------------
+  // Gram SRAM reads
+  // ----------------------------------------------------------------
+
+  // Slots of each pair read since the last write to that pair
+  logic [255:0] slots_read [2];
+  int           spares_lost = 0;
+
+  always @(posedge clk) begin
+    if (!rst && u_buffer.spare_lost) begin
+      spares_lost <= spares_lost + 1;
+    end
+
+    // a slot is read again only after a write to its pair, which drops the spare or refills the slot
+    for (int pair = 0; pair < 2; pair++) begin
+      if (rst || u_buffer.pair_write[pair]) begin
+        slots_read[pair] = '0;
+      end else if (u_buffer.pair_enable[pair]) begin
+        if (slots_read[pair][u_buffer.pair_address[pair]]) begin
+          fail("spare_read_once", $sformatf("slot %0d read again with no write to its pair",
+                         256 * pair + int'(u_buffer.pair_address[pair])));
+        end
+        slots_read[pair][u_buffer.pair_address[pair]] = 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Reader
   // ----------------------------------------------------------------
 
@@ -280,6 +307,7 @@ module cbf_gram_tb;
              ring_full_cycles, stream_stall_cycles, largest_level);
     $display("beats at the 4-cycle limit %0d, drains beside a restart %0d, row 0 held %0d cycles",
              close_beats, overlapped_drains, row_zero_held);
+    $display("spares dropped %0d", spares_lost);
     $display("%0d errors with %s", errors, vector_file);
     if (errors != 0) begin
       $display("UNIT FAIL");
@@ -517,6 +545,17 @@ module cbf_gram_tb;
       wait (u_buffer.pop);
       next_cycle();
       release u_buffer.test_mode;
+    end
+    if ($test$plusargs("fault=reread")) begin
+      do begin
+        @(posedge clk);
+        #0.2;
+      end while (rst || !u_buffer.spare_valid || u_buffer.pop
+                 || u_buffer.pair_write[u_buffer.read_pair]);
+      force u_buffer.spare_lost = 1'b1;
+      @(posedge clk);
+      #0.1;
+      release u_buffer.spare_lost;
     end
     if ($test$plusargs("fault=spare_read")) begin
       wait (!rst && u_buffer.spare_valid && !u_buffer.pop);

@@ -114,6 +114,7 @@ GRAM_FAULTS = \
   ring:fault=read_behind_spare:spare_is_last_read \
   ring:fault=read_on_lost:no_read_on_lost_spare \
   ring:fault=spare_read:spare_pair_idle \
+  ring:fault=reread:spare_read_once \
   ring:fault=spare_clock:ring_record
 
 # A bench check passes its fault run with UNIT FAIL and a line naming

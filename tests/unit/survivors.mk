@@ -62,9 +62,30 @@ define survivor_feedback
 	fi
 endef
 
-.PHONY: unit-survivors unit-survivors-bench unit-survivors-feedback
+# ==================================================================
+# Gram bench
+# ==================================================================
 
-unit-survivors: unit-survivors-bench unit-survivors-feedback
+# $(1) name, $(2) source file, $(3) sed expression, $(4) test, $(5) check that must fail
+define survivor_gram
+	@cd $(SURVIVOR_ROOT) && mkdir -p $(SURVIVOR_BUILD) && \
+	sed -e '$(strip $(3))' $(strip $(2)) > $(SURVIVOR_BUILD)/$(1).sv && \
+	if cmp -s $(strip $(2)) $(SURVIVOR_BUILD)/$(1).sv; then \
+	  echo "MISS  $(1)  the fault was not applied to $(strip $(2))"; exit 1; \
+	fi && \
+	sed 's#^$(strip $(2))$$#$(SURVIVOR_BUILD)/$(1).sv#' $(GRAM_FILES) > $(SURVIVOR_BUILD)/$(1).f && \
+	$(call SIM_CMD,$(SURVIVOR_BUILD)/$(1).f,$(GRAM_BENCH),1) +vectors=$(GRAM_VECTORS)/gram_$(strip $(4)).vec \
+	  > $(SURVIVOR_BUILD)/$(1).log 2>&1; \
+	if grep -qx 'UNIT FAIL' $(SURVIVOR_BUILD)/$(1).log && grep -q '^CHECK $(strip $(5)) FAIL' $(SURVIVOR_BUILD)/$(1).log; then \
+	  echo "seen  $(1)  $$(grep -m 1 '^CHECK $(strip $(5)) FAIL' $(SURVIVOR_BUILD)/$(1).log)"; \
+	else \
+	  echo "MISS  $(1)  $(strip $(5)) not reported  see $(SURVIVOR_BUILD)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: unit-survivors unit-survivors-bench unit-survivors-feedback unit-survivors-gram
+
+unit-survivors: unit-survivors-bench unit-survivors-feedback unit-survivors-gram
 
 # End reservations counted down in idle cycles, and the configuration
 # left valid through a fabric reset
@@ -85,3 +106,9 @@ unit-survivors-feedback: $(FEEDBACK_ROOT)/$(FEEDBACK_VECTORS)
 	$(call survivor_feedback,busy_without_output,rtl/cbf_feedback_cordic.sv,\
 	  s/assign busy = (|valid) || out_valid;/assign busy = (|valid);/,\
 	  program_drained)
+
+# A spare dropped although no write took its pair
+unit-survivors-gram: $(GRAM_ROOT)/$(GRAM_VECTORS)/.done
+	$(call survivor_gram,spare_lost_without_write,rtl/cbf_gram_buffer.sv,\
+	  s/assign spare_lost = spare_next && pair_write\[read_pair\];/assign spare_lost = spare_next;/,\
+	  ring,spare_read_once)
