@@ -473,3 +473,48 @@ parallel-prefix form of the CORDIC add and subtract in synthesis
 (section 6, item 1) shortens every such stage. The Gram unit's operand
 registers drive 14 to 18 loads each and would take a copy per lane.
 
+
+11. Release 2.1, gated layouts
+==============================
+
+``make worst-paths images`` and ``make CONFIG=cbf_k3 worst-paths images``
+were run on the gated layouts of release 2.1 (runs power-cbf-1 and
+power-k3-1, whose final DEFs the record runs rebuild). The five worst
+setup paths at SS on a fresh extraction are listed below, in ps.
+
+========  =====  ==================================================  =====  ===========
+Layout    Slack  Start and end                                       Cells  Contributor
+========  =====  ==================================================  =====  ===========
+cbf       +25.4  lane 1 ``u_real[9][5]`` to ``u_real[10][15]``       25     skew 32 ps
+cbf       +25.9  lane 1 ``w_imaginary[10][6]`` to ``[11][15]``       26     depth
+cbf       +26.9  lane 1 ``w_imaginary[10][6]`` to ``[11][14]``       26     depth
+cbf       +26.9  lane 0 ``rotation[9][0]`` to ``u_real[10][15]``     28     depth
+cbf       +27.2  lane 0 ``raw_first[1][0]`` to ``u_real[2][13]``     25     skew 28 ps
+cbf_k3    +20.4  lane 1 ``u_imaginary[13][3]`` to ``out_first[17]``  27     depth
+cbf_k3    +22.4  Gram unit ``product_phase[0]`` to lane 1 ``term``   27     depth
+cbf_k3    +23.2  Gram lane 0 ``second_low[0]`` to ``term[23]``       29     skew 29 ps
+cbf_k3    +23.8  Gram lane 0 ``second_low[0]`` to ``term[24]``       30     skew 29 ps
+cbf_k3    +24.0  Gram lane 1 ``running[3][3]`` to ``trace[26]``      24     skew 25 ps
+========  =====  ==================================================  =====  ===========
+
+In ``cbf`` the worst setup is +25.4 ps against +25.8 ps in release 2.0,
+still in the rotation lanes' CORDIC stages. In ``cbf_k3`` it fell from
++41.2 to +20.4 ps. The pins now stand where release 2.0 put them, which
+cost 17 ps when tried on the first layout (section 10), and the Gram
+unit's paths now come within 24 ps, three of them with 25 to 29 ps of
+clock skew against them, where the accumulators and trace sit behind
+their new gates. The worst hold at FF is +9.9 ps in ``cbf`` and +10.1 ps in
+``cbf_k3``, both from AHB inputs to the register block, which take no
+input delay in the hold check.
+
+The congestion maps show 17 gcell layers over capacity in ``cbf`` (8 on
+M6), against 57 in release 1.2, and 31 in ``cbf_k3`` (17 on M6), all at
+the west faces of the tile SRAMs and of Gram SRAM 2.
+
+What to try next. On the lane paths, the carry-select or parallel-prefix
+form of the CORDIC add and subtract of section 6 still applies. On the
+Gram unit's paths in ``cbf_k3``, the skew comes from the gated
+accumulators: a useful-skew target of 20 to 30 ps on the product and term
+registers (``insert_buffer -load_pins`` after the tree) would give it
+back, if the paths out of those registers can spare it, which was not
+measured.
