@@ -9,14 +9,18 @@ Torrevieja-CBF Integration Notes
 ``cbf_top`` is delivered as a hard block of 192.348 x 129.330 um with its
 supply pins on M9, six SRAM macros inside and two asynchronous clocks. The
 views below come from the routed and filled layout that the whole sign-off
-run passed. Every figure names the run that made it. Release 2.0 (commit
-72dfb94) is the release handed off, for ``cbf`` and for the derivative
-``cbf_k3`` of section 11. The layout of ``cbf`` in release 2.0 is that of
-release 1.2 (commit 591ad1d), with the same final DEF, views and sign-off
-figures, so the figures of its release run (release-1.2) and of the views
-built in that run hold for it unless another run is named; run
-release-2.0-cbf gave the same. Releases 1.1 (commit 6390fcb) and 1.0
-(commit d8c3f4a) have the same outline and pins.
+run passed. Every figure names the run that made it. Release 2.1 is the
+release handed off, for ``cbf`` and for the derivative ``cbf_k3`` of
+section 11. It adds clock gates to the SRAMs and to the registers that
+hold between bursts (*Torrevieja-CBF Specification*, section 12), which
+lowers the workload power by about a third and moves the clock trees, the
+timing models and the drop. Its LEF of each configuration is a drop-in for
+that of release 2.0 (commit 72dfb94): the same size, pins, directions,
+layers and rectangles, byte for byte. The figures below come from the
+layouts that the release runs rebuild (runs power-cbf-1 and power-k3-1,
+and the views built from them). Releases 2.0, 1.2 (commit 591ad1d), 1.1
+(commit 6390fcb) and 1.0 (commit d8c3f4a) have the same outline and pins
+for ``cbf``.
 
 1 Views
 =======
@@ -65,7 +69,8 @@ no model.
 The area of each model is the footprint of the block, 192.348 x 129.330
 um = 24,876.4 um2, because a top level counts a hard block by its
 Liberty area. The placed cell area without fill, which the model writer
-gives, is 17,258.5 um2 (17,166.0 um2 in release 1.1).
+gives, is 16,969.4 um2 (17,258.5 um2 in release 2.0), since the gates
+replace the hold multiplexers of the gated registers.
 
 1.1 Agreement of the models
 ---------------------------
@@ -118,10 +123,12 @@ layers' preferred direction.
 Signal pins are on the die edge, each a single rectangle of 0.024 x 0.084
 um on M4 or M5 or of 0.032 x 0.070 um on M6 or M7. Every pin stays where
 release 1.0 put it. The floorplan places each pin from the pin plan, which
-is generated from the LEF of release 1.0, so the pins no longer follow the
-netlist. A pin on M6 or M7 reaches 1 nm further into the block than in
-release 1.0 (0.069 um then), because a pin is centred on the 1 nm grid, and
-it still covers the shape of release 1.0. The place by edge is given below.
+is generated from the LEF of release 2.0 and sets each released rectangle
+exactly, so the pins no longer follow the netlist. A pin on M6 or M7 has
+reached 1 nm further into the block than in release 1.0 (0.069 um then)
+since release 1.1, and still covers the shape of release 1.0.
+``make lef-check`` compares a new LEF with that of release 2.0. The place
+by edge is given below.
 
 ======  ===============================================  ==========  =====================
 Edge    Pins                                             Layers      Span (um)
@@ -169,9 +176,10 @@ VSS    46.36, 89.56, 100.36, 143.56                          15, 20, 25, 65, 70,
                                                              115, 120, 125
 =====  ====================================================  =======================
 
-The worst static drop was 2.38% (16.6 mV) on ``VSS`` and 1.92% (13.5 mV)
-on ``VDD`` in run release-1.2 (2.36% and 1.92% in release 1.1), against
-the limit of 3% per rail. The
+The worst static drop was 1.45% (10.2 mV) on ``VSS`` and 1.20% (8.4 mV)
+on ``VDD`` in run power-cbf-1 (2.38% and 1.92% in release 2.0), against
+the limit of 3% per rail, with 35.75 mW on the workload at TT, of which
+20 mW are the fixed SRAM power of the limits. The
 sign-off computes it at the typical corner, as a share of its 0.70 V
 supply, with the workload's power at TT. The limit counts from the M9
 pins. The drop in the SoC's grid up to those pins adds to it and must be
@@ -190,29 +198,32 @@ Each clock has its own tree. The insertion delay is the late arrival at the
 register clock pins, derates included, from an ideal edge at the block's
 clock pin, and the skew is the spread of those arrivals. The figures below
 were read in the sessions that wrote the timing models, on the sign-off's
-extraction, in run release-1.2.
+extraction, from the layout of run power-cbf-1.
 
 ======  ======  =================  =========  ===================
 Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
 ======  ======  =================  =========  ===================
-clk     SS      207.6 to 236.6     29.0       138.7 to 148.4
-clk     TT      160.8 to 181.3     20.5       106.8 to 117.2
-clk     FF      131.9 to 151.3     19.4       90.0 to 100.5
-hclk    SS      43.2 to 44.7       1.5
-hclk    TT      33.6 to 35.2       1.5
-hclk    FF      28.4 to 30.0       1.6
+clk     SS      248.9 to 263.7     14.9       190.2 to 202.1
+clk     TT      184.8 to 196.3     11.5       139.4 to 147.0
+clk     FF      148.9 to 162.8     13.9       111.2 to 117.8
+hclk    SS      56.2 to 56.9       0.7
+hclk    TT      42.0 to 42.9       0.9
+hclk    FF      33.9 to 34.9       1.0
 ======  ======  =================  =========  ===================
 
 With the ``BUFx4_ASAP7_75t_R`` driver of the constraints at the clock pins
-the SS insertion is 244.7 ps for ``clk`` and 57.6 ps for ``hclk``
-(own clock tree check, run release-1.2), within the 300 ps of the
-requirements, against 222.0 ps and 53.4 ps in release 1.1. The SRAM
-clock pins lead the registers by about 80 ps at SS on purpose, so that the
-SRAM inputs meet their 50 ps hold by skew. The timing models give the
+the SS insertion is 273.6 ps for ``clk`` and 66.5 ps for ``hclk``
+(own clock tree check, run power-cbf-1), within the 300 ps of the
+requirements, against 244.7 ps and 57.6 ps in release 2.0. The insertion
+grew because each SRAM is now clocked through a clock gate, about 80 ps at
+SS, and still leads the registers, by 53 to 65 ps at SS and 40 to 45 ps at
+FF (``make sram-clock``), so that the SRAM inputs meet their 50 ps hold by
+skew; no SRAM input has a hold buffer. The clock gates of the registers sit
+inside the tree and need nothing from the top level. The timing models give the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 clock pin. The top-level tree must balance to those figures, not to zero.
-The clock pins load ``clk`` with 2.6 fF and ``hclk`` with 3.6 fF at SS in
-the timing models (run release-1.2).
+The clock pins load ``clk`` with 2.7 fF and ``hclk`` with 1.9 fF at SS in
+the timing models (run power-cbf-1).
 
 5 Resets
 ========
@@ -362,8 +373,8 @@ The following limits apply to the views and to the sign-off behind them:
   registers, so it settles those points only as far as the block's outputs
   and SRAM pins see them.
 - The model's area is the footprint (24,876.4 um2), not the placed cell
-  area, and its leakage is the block total at the corner (1.24 mW at SS,
-  0.84 mW at TT, 0.81 mW at FF, run release-1.2).
+  area, and its leakage is the block total at the corner (1.17 mW at SS,
+  0.83 mW at TT, 0.81 mW at FF, run power-cbf-1).
 - The stand-alone SDC files name, for ``clk``, another register near the
   mean arrival than the sign-off picks. Its late arrival differs from
   that of the sign-off's register by at most 1.0 ps (trial run on the
@@ -394,9 +405,8 @@ modes, port budgets, scan chains and register map are those of ``cbf``,
 and sections 4 to 9 hold for it except where this section gives its own
 figures. A 250-group sounding takes 84.3 us at 1.041 ns, so the MAC sees
 reports 1.5 times as often as from ``cbf``. The figures below are those of
-its first layout (run k3-first) and of the views built from it. Its
-release run (release-2.0-k3) rebuilt the same final DEF and gave the same
-figures.
+its gated layout of release 2.1 (run power-k3-1) and of the views built
+from it.
 
 11.1 Views
 ----------
@@ -414,9 +424,10 @@ arc between two outputs of a cell.
 
 The block is 196.020 x 132.570 um with its origin at (0, 0), and the core
 is 191.700 x 128.250 um at (2.16, 2.16). The pins keep the edges and
-layers of section 2.2, with the spans below. Release 2.0 is the first view
-of ``cbf_k3``, so its pins were placed by the flow. Every later release
-keeps them where this LEF has them.
+layers of section 2.2, with the spans below. Release 2.0 was the first view
+of ``cbf_k3``, and its pins were placed by the flow. Release 2.1 fixes
+every pin where the LEF of release 2.0 has it, by a pin plan generated
+from that LEF, and its LEF equals that of release 2.0.
 
 ======  ===============================================  ==========  =====================
 Edge    Pins                                             Layers      Span (um)
@@ -437,29 +448,31 @@ The blockages are those of section 2.3.
 2.151 to 130.419 um, on the same x positions as in ``cbf``. The static
 drop analysis used the bump pattern of section 3, which over this die
 gives the same 36 points for each net, since the next column of ``VSS``
-bumps would overhang the east edge. The worst static drop was 2.64% (18.5
-mV) on ``VSS`` at tile bank 0 and 2.05% (14.3 mV) on ``VDD`` at tile bank
-1, against the limit of 3% per rail. The power at TT on the workload was
-57.1 mW, 36.3 mW of it in the SRAM views. These are estimates, since the
-SRAM views are abstract.
+bumps would overhang the east edge. The worst static drop was 1.63% (11.4
+mV) on ``VSS`` at tile bank 0 and 1.28% (9.0 mV) on ``VDD`` at tile bank
+1 (2.64% and 2.05% in release 2.0), against the limit of 3% per rail. The
+power at TT on the workload was 37.7 mW (57.1 mW in release 2.0), 20.9 mW
+of it in the SRAM views and the fixed SRAM power of the limits. These are
+estimates, since the SRAM views are abstract.
 
 11.4 Timing
 -----------
 
-Setup slack at SS was +41.2 ps and hold slack +9.5 ps, by the sign-off
-command on the sign-off's extraction. The clock trees are given below,
-read in the sessions that wrote the timing models.
+Setup slack at SS was +20.4 ps and hold slack +10.3 ps, by the sign-off
+command on the sign-off's extraction (+41.2 and +9.5 ps in release 2.0).
+The clock trees are given below, read in the sessions that wrote the
+timing models.
 
 ======  ======  =================  =========  ===================
 Clock   Corner  Insertion (ps)     Skew (ps)  SRAM clock pins (ps)
 ======  ======  =================  =========  ===================
-clk     SS      218.8 to 234.3     15.5       145.3 to 155.2
-clk     TT      170.0 to 184.7     14.7       115.6 to 124.0
-clk     FF      142.9 to 158.0     15.1       99.7 to 107.8
-hclk    SS      43.4 to 44.4       1.0
-hclk    TT      33.6 to 34.7       1.2
-hclk    FF      28.5 to 29.8       1.3
+clk     SS      261.5 to 280.0     18.5       206.5 to 212.4
+clk     TT      196.4 to 209.0     12.6       149.8 to 154.4
+clk     FF      156.9 to 171.0     14.1       118.3 to 122.4
+hclk    SS      54.0 to 54.7       0.7
+hclk    TT      40.6 to 41.3       0.7
+hclk    FF      32.7 to 33.6       0.9
 ======  ======  =================  =========  ===================
 
-With the constraints' driver at the clock pins the SS insertion is 244.6
-ps for ``clk`` and 52.0 ps for ``hclk`` (own clock tree check).
+With the constraints' driver at the clock pins the SS insertion is 272.9
+ps for ``clk`` and 62.1 ps for ``hclk`` (own clock tree check).
