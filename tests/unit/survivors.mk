@@ -98,7 +98,8 @@ unit-survivors-bench:
 	  +test=reset_fabric +seed=5,s_axis_tready is 1 [0-9]* clk edges into hresetn)
 
 # Source y of an instruction checked against register 10 (select up to
-# 10 and past 23), and the CORDIC idle while its last result is out
+# 10 and past 23), the CORDIC idle while its last result is out, and
+# every operand checked against register 23's busy flag
 unit-survivors-feedback: $(FEEDBACK_ROOT)/$(FEEDBACK_VECTORS)
 	$(call survivor_feedback,issue_register_ten,rtl/cbf_feedback_unit.sv,\
 	  s/!select_busy(busy$(COMMA) instruction.source_y)/!((instruction.source_y <= 5'\''d10 || instruction.source_y >= 5'\''d24) ? busy[10] : select_busy(busy$(COMMA) instruction.source_y))/,\
@@ -106,6 +107,9 @@ unit-survivors-feedback: $(FEEDBACK_ROOT)/$(FEEDBACK_VECTORS)
 	$(call survivor_feedback,busy_without_output,rtl/cbf_feedback_cordic.sv,\
 	  s/assign busy = (|valid) || out_valid;/assign busy = (|valid);/,\
 	  program_drained)
+	$(call survivor_feedback,busy_of_last_register,rtl/cbf_feedback_unit.sv,\
+	  /function automatic logic select_busy/$(COMMA)/endfunction/s/if (index == 5'\''(register)) begin/if (1'\''b1) begin/,\
+	  issue_hazard)
 
 # A spare dropped although no write took its pair
 unit-survivors-gram: $(GRAM_ROOT)/$(GRAM_VECTORS)/.done
