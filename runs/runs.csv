@@ -41,3 +41,5 @@ release-2.0-cbf-record,1b1207b,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,whole si
 release-2.0-k3-record,6e84fb2,signoff,3,41.2,0.0,9.5,0,0,9259.2,59654,whole sign-off of cbf_k3 with --record in a fresh clone with an empty build folder at 4 threads; SIGNOFF PASS with 28 checks (lock not applicable outside the project folder); 16 figures written to runs/signoff.csv; final DEF equal to k3-first; own checks 6 of 6; make equivalence-final 1689 of 1689 proved
 release-2.0-cbf,72dfb94,signoff,2,25.8,0.0,10.2,0,0,8719.9,56845,make signoff-release from a clean checkout at 4 threads beside release-2.0-k3; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1533 of 1533 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.9 ps); final DEF equal to release-1.2
 release-2.0-k3,72dfb94,signoff,3,41.2,0.0,9.5,0,0,9259.2,59654,make CONFIG=cbf_k3 signoff-release from a clean checkout at 4 threads beside release-2.0-cbf; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1689 of 1689 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.8 ps); final DEF equal to k3-first
+power-cbf-1,2a9b763,signoff,2,25.4,0.0,10.1,0,,16969.4,,gated RTL (SRAM clock gates with R28 and 96 unit gates) with LVT clock cells and a 60 ps SRAM lead; --only slack electrical clocks (pass) and power ir (35.75 mW at TT; drop 1.45% VSS); own checks 6 of 6 with clk insertion 273.6 ps and skew 16.0 ps; final DEF rebuilt unchanged at ff87b9a
+power-k3-1,f950277,signoff,3,20.4,0.0,10.3,0,,17620.2,,gated RTL at K = 3 with the pins of release 2.0 fixed by flow/pin_plan_k3.tcl; --only slack electrical clocks (pass) and power ir (37.73 mW at TT; drop 1.63% VSS); own checks 6 of 6 with clk insertion 272.9 ps and skew 16.4 ps
