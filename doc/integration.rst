@@ -474,5 +474,6 @@ hclk    TT      40.6 to 41.3       0.7
 hclk    FF      32.7 to 33.6       0.9
 ======  ======  =================  =========  ===================
 
-With the constraints' driver at the clock pins the SS insertion is 272.9
-ps for ``clk`` and 62.1 ps for ``hclk`` (own clock tree check).
+With the constraints' driver at the clock pins the SS insertion is 290.2
+ps for ``clk`` and 64.7 ps for ``hclk`` (own clock tree check), within
+the 300 ps of the requirements by 9.8 ps.

@@ -10,10 +10,10 @@ SRAM macros, closing at 960 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of `cbf` at release 1.2, commit 591ad1d,
-whose final DEF release 2.0 rebuilds unchanged (`make images` writes it,
-the routed one and the congestion map). The derivative `cbf_k3` has its
-own in [doc/images/cbf_k3/](doc/images/cbf_k3/placed.png).
+The picture is the placed design of `cbf` at release 2.1 (run
+release-2.1-cbf-record; `make images` writes it, the routed one and the
+congestion map). The derivative `cbf_k3` has its own in
+[doc/images/cbf_k3/](doc/images/cbf_k3/placed.png).
 
 The block comes in two configurations of the same RTL. `cbf` holds K = 2
 tone groups in flight and is the default of every target; `cbf_k3` holds
@@ -22,32 +22,46 @@ CONFIG=cbf_k3 ...`, *Torrevieja-CBF Specification*, section 11).
 
 ## Results
 
-The table compares the targets with the measured figures of release 2.0,
-commit 72dfb94, built from a clean checkout for each configuration: run
-release-2.0-cbf and run release-2.0-k3 (run record
-[runs/release_2_0.rst](runs/release_2_0.rst)). Figures of other runs name
-their run. Releases 1.2 (commit 591ad1d,
+The table compares the targets with the measured figures of the release
+2.1 candidate, commit afa51f1, each configuration judged by a whole
+`--record` run in a clean checkout: run release-2.1-cbf-record and run
+release-2.1-k3-record (run record [runs/power_2_1.rst](runs/power_2_1.rst)). Figures of
+other runs name their run. Release 2.1 adds clock gates to the SRAMs and
+to the registers that hold between bursts, at the outlines, pins and
+timing bars of release 2.0 (commit 72dfb94,
+[run record](runs/release_2_0.rst)). Releases 1.2 (commit 591ad1d,
 [run record](runs/release_1_2.rst)), 1.1 (6390fcb) and 1.0 (d8c3f4a) are
-of `cbf` alone; the layout of `cbf` in release 2.0 is that of release 1.2.
+of `cbf` alone.
 
-| Target | `cbf`, release-2.0-cbf | `cbf_k3`, release-2.0-k3 |
+| Target | `cbf`, release-2.1-cbf-record | `cbf_k3`, release-2.1-k3-record |
 |---|---|---|
-| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +25.8 ps, TNS 0 | +41.2 ps, TNS 0 |
-| Hold, 8 ps uncertainty, at every corner | worst +10.2 ps (FF) | +9.5 ps (FF) |
-| Scan shift at 100 MHz, `shift` | setup WNS +5,498 ps, hold as `func` | +5,546 ps |
+| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +25.4 ps, TNS 0 (release 2.0: +25.8) | +20.4 ps, TNS 0 (+41.2) |
+| Hold, 8 ps uncertainty, at every corner | worst +10.1 ps (FF) | +10.3 ps (FF) |
+| Scan shift at 100 MHz, `shift` | setup WNS +5,518 ps, hold as `func` | +5,525 ps |
 | Cycles per group x K at most 972 | 486.00 x 2 = 972.0 | 324.00 x 3 = 972.0, groups in flight exactly 3 |
 | 250-group sounding (80 MHz, Ng = 4) | 126.5 us | 84.3 us (about 85 us planned) |
-| About 48,000 placed cells | 56,845 | 59,654 |
-| Starting utilization 56%, 3:2, outline fixed | 56.6% in the core 188.028 x 125.010 um; 59.6% routed, centre 61.5% (limit 65%) | 56.0% in the core 191.700 x 128.250 um; 59.0% routed, centre 61.1% |
-| Insertion at most 300 ps, skew at most 40 ps at SS | clk 244.7 / 28.4 ps; hclk 57.6 / 1.5 ps | clk 244.6 / 17.3 ps; hclk 52.0 / 1.1 ps |
-| Static IR drop at most 3% per rail | 2.38% (16.6 mV) on VSS, 1.92% on VDD | 2.64% (18.5 mV) on VSS, 2.05% on VDD |
-| SLVT on at most 25% of instances | 8.0% | 13.9% |
+| About 48,000 placed cells | 54,298 | 58,380 |
+| Starting utilization 56%, 3:2, outline fixed | **54.9%** of the frozen core 188.028 x 125.010 um (the floorplan check's band is 55 to 57%, a listed miss); 57.7% routed, centre 59.6% (limit 65%) | 55.0% of the frozen core 191.700 x 128.250 um; 57.8% routed, centre 59.7% |
+| Insertion at most 300 ps, skew at most 40 ps at SS | clk 273.6 / 16.0 ps; hclk 66.5 / 0.8 ps | clk 290.2 / 20.5 ps; hclk 64.7 / 1.0 ps |
+| Static IR drop at most 3% per rail | 1.45% (10.2 mV) on VSS, 1.20% on VDD | 1.63% (11.4 mV) on VSS, 1.28% on VDD |
+| SLVT on at most 25% of instances | 9.4% | 7.0% |
 | Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (sampled windows) and LVS pass | pass |
-| Register file: worst read and write slack, share of cell area | read +328.0 ps, write +109.8 ps; 6.2% (12.4% with the logic that feeds only it) | +378.0, +153.6 ps; 8.4% (16.0%) |
-| Coverage at least 90% of lines and branches | 98.9% lines, 97.4% branches | 98.9% lines, 97.5% branches |
-| Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Power on the sustained workload | 54.6 mW at TT (SRAMs as specified) | 57.1 mW |
-| Hand-off views from the signed-off run | `make handoff`; models within 0.9 ps of flat timing, no worst port path across an arc between two outputs of a cell | `make CONFIG=cbf_k3 handoff`; models within 0.8 ps of flat timing, no worst port path across such an arc |
+| Register file: worst read and write slack, share of cell area | read +479.7 ps, write +142.4 ps; 6.4% (12.2% with the logic that feeds only it) | +466.8, +134.3 ps; 8.6% (16.3%) |
+| Coverage at least 90% of lines and branches | 98.95% lines, 97.47% branches | 98.95% lines, 97.61% branches |
+| Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (seeds 11 and 12: 29/15, 29/17) | 30 of 30, 20 of 20 (29/14, 29/17) |
+| Power on the sustained workload at TT, goal 46.4 / 48.5 mW | **35.75 mW** (release 2.0: 54.57 mW, -34.5%) | **37.73 mW** (57.07 mW, -33.9%) |
+| LEF a drop-in for release 2.0's | equal byte for byte (`make lef-check`) | equal byte for byte |
+
+The power by group, in mW (*Torrevieja-CBF Specification*, section 12):
+
+| Group | `cbf` 2.0 | `cbf` 2.1 | `cbf_k3` 2.0 | `cbf_k3` 2.1 |
+|---|---|---|---|---|
+| Clock (tree and gates) | 5.389 | 4.747 | 6.091 | 4.954 |
+| Sequential | 10.631 | 7.942 | 11.077 | 8.457 |
+| Combinational | 2.262 | 2.228 | 3.616 | 3.454 |
+| SRAM views' own power | 16.284 | 0.833 | 16.288 | 0.862 |
+| Fixed SRAM power of the limits | 20.000 | 20.000 | 20.000 | 20.000 |
+| Total | 54.566 | 35.750 | 57.071 | 37.727 |
 
 ## Deviations from the requirements
 
@@ -60,40 +74,49 @@ its reason and figure in *Torrevieja-CBF Specification*, sections 10 and
 - `cbf` holds K = 2 groups, the count that comes nearest the planned cell
   count, so a 250-group sounding takes 126.5 us at 1.041 ns; `cbf_k3`
   holds the planned K = 3 and takes 84.3 us;
-- 56,845 cells are placed in `cbf` and 59,654 in `cbf_k3`, against about
+- 54,298 cells are placed in `cbf` and 58,380 in `cbf_k3`, against about
   48,000, because the plan's estimates were low for the rotation lanes
   (about 8,300 cells each against 5,400) and the feedback unit (10,200
   against 6,000); the planned size is corrected, and the design is neither
   padded nor cut;
 - the static drop is computed by the sign-off command at the typical
-  corner, as a share of its 0.70 V supply (16.6 mV for `cbf` and 18.5 mV
-  for `cbf_k3` are 2.6% and 2.9% of the SS supply of 0.63 V); the drop
-  with SS currents was not computed.
+  corner, as a share of its 0.70 V supply (10.2 mV for `cbf` and 11.4 mV
+  for `cbf_k3` are 1.6% and 1.8% of the SS supply of 0.63 V); the drop
+  with SS currents was not computed;
+- the frozen outline of `cbf` holds the gated netlist at 54.9% starting
+  utilization, below the 55 to 57% band of the floorplan check, because
+  the gates replaced the hold multiplexers; release 2.1 must keep the
+  outline of release 2.0, so the outline was not resized and the check's
+  failure is listed.
 
 ## Status
 
-**Release 2.0 is commit 72dfb94**, for both configurations. Each was
-first judged by a whole `--record` run of its candidate (release-2.0-cbf-record
-at 1b1207b, release-2.0-k3-record at 6e84fb2, both SIGNOFF PASS), whose
-figures stand in `runs/signoff.csv`. Runs release-2.0-cbf and
-release-2.0-k3 then built the release commit in two clean checkouts with
-empty `build/` folders, side by side at 4 threads each: the whole flow to
-GDS, the hand-off views on the sign-off's own extraction, the sign-off
-command at the release bars in both modes at SS, TT and FF, the own checks
-and the proof of the final netlist, then `make handoff` and `make
-handoff-compare`. Both ended **SIGNOFF PASS** with 30 checks, lock, record and rebuilt views among them, the own checks 6 of 6 and the final netlists proved (1,533 and 1,689 compare points); `make handoff` wrote 19 files for each and `make handoff-compare` passed at SS, TT and FF for each, with no pending row (run record
-[runs/release_2_0.rst](runs/release_2_0.rst), with excerpts and manifests
-of both). A clone carries no tags; the owner of the repository can name
-the releases with `git tag -a v2.0 72dfb94 -m "Release 2.0"`, `git tag
--a v1.2 591ad1d -m "Release 1.2"`, `git tag -a v1.1 6390fcb -m "Release
-1.1"` and `git tag -a v1.0 d8c3f4a -m "Release 1.0"`.
+**Release 2.0 is commit 72dfb94**, for both configurations (run record
+[runs/release_2_0.rst](runs/release_2_0.rst)). **Release 2.1**, the power
+recovery, has its candidate at commit afa51f1: each configuration was judged
+by a whole `--record` run in a clean checkout beside the project with an
+empty `build/` at 4 threads, one after the other. Run
+release-2.1-cbf-record (commit a11c30e, 83 minutes) ended
+**SIGNOFF PASS** with 29 checks, lock and rebuilt views among them, the
+own checks 6 of 6 and the final netlist proved (1,839 compare points).
+Run
+release-2.1-k3-record (commit a72bce0, 89 minutes) ended **SIGNOFF
+PASS** with 29 checks, the own checks 6 of 6 and the final netlist proved
+(1,995 compare points). Their figures stand in `runs/signoff.csv`. Commit afa51f1 holds both
+records and is the release 2.1 candidate. Its release runs
+(release-2.1-cbf and release-2.1-k3, clean checkouts side by side at 4
+threads, with `make handoff`, `make handoff-compare` and `make
+lef-check`) had not finished when this README was written, so release
+2.1 is not yet declared.
 
-`cbf` in release 2.0 has the RTL, outline, pins, views and final DEF of
-release 1.2; its record is within 2% of release 1.2's (the same figures).
-`cbf_k3` is new: the same RTL at K = 3 (`design_k3.json`,
-`flow/cbf_k3.mk`, `signoff/cbf_k3.toml`, `views/cbf_k3/`), on its own
-outline, frozen at its first layout (run record
-[runs/k3_derivative.rst](runs/k3_derivative.rst)).
+Release 2.1 changed the RTL, the clock tree and the views, not the
+outlines or the pins: each SRAM is clocked through its own gate (R34), the
+Gram buffer's spare waits at a stopped pair (R28), and 96 unit clock
+gates replace the hold multiplexers of the registers that hold between
+bursts (R32, R33, R35). The LEF of each configuration is equal to that of
+release 2.0, and the pins of `cbf_k3` are now fixed by a plan generated
+from its release 2.0 LEF (R31). The work is in the run record
+[runs/power_2_1.rst](runs/power_2_1.rst).
 
 The hand-off views are rebuilt by `make handoff` (and `make CONFIG=cbf_k3
 handoff`) from the database that the last whole sign-off run judged, and
@@ -108,8 +131,16 @@ failing test gives, named in the commit.
 
 Closed, for both configurations unless named:
 
-- specification, interface, hand-off notes and review table (R1 to R31;
-  R28 stays open, below);
+- specification, interface, hand-off notes and review table (R1 to R35;
+  R28 and R31 closed in release 2.1);
+- power recovery of release 2.1: SRAM clock gates with their lead, the
+  spare at a stopped pair (R28: 370,802 Gram pair reads down to 1,273,
+  `make sram-reads`), 96 unit clock gates, each its registers' only
+  enable and open in reset, with an assertion each; power 35.75 mW and
+  37.73 mW against goals of 46.4 and 48.5 mW, `make power-report` by
+  group and unit, `make sram-clock` with the SRAM leads at SS and FF and
+  no hold buffer on an SRAM input, `make lef-check` and the pin plans in
+  CI;
 - bit-exact reference model with its self-tests, vectors in `tests/cases`;
 - full-size RTL with K chosen at build time, unit benches for every block,
   the locked top-level testbench with twelve runs, the throughput stall
@@ -121,7 +152,7 @@ Closed, for both configurations unless named:
   GDS and the release runs;
 - own checks: scan shift, four-state reset, clock tree, register file,
   utilization, SLVT share, floorplan and scan targets, supply points;
-- `cbf_k3`: outline at 56% with its centre at 59.6% on the first global
+- `cbf_k3`: pins fixed where release 2.0 put them (R31); outline at 56% with its centre at 59.6% on the first global
   placement (R24), frozen with die and core area goals; supply points
   generated from its straps; the register file held east of Gram pair B
   by the floorplan check (R29); its final netlist proved equal to its RTL
@@ -150,6 +181,8 @@ listed below. Release 2.0 changed no RTL.
 | 7e038d3 | the spare held at the outputs of its SRAM pair instead of 211 flops | the spare's flops took the frozen outline to 57.6% starting utilization and the `clk` tree to 318.5 ps insertion (run release-1.1) |
 | 8207b44 | the spare's SRAM pair reads the spare's slot again in every cycle that keeps it (release 1.2) | SRAM read data are unknown after an idle edge in the kit's model, and the spare turned unknown (R26) |
 | a32db66 | the report stream's queue count selected by the read, no adder after `m_axis_tready` (release 1.2) | the port's worst path crossed a full adder's CON-to-SN arc, which the timing models leave out (R27) |
+| 8cc5874, 7bf89d2 | one `ICGx4` clock gate per SRAM, enabled by its `ce_in`; the spare kept at its stopped pair, no repeated read (release 2.1) | every SRAM clock pin toggled in every cycle (15.5 mW), and R28 |
+| cb12364, 829f26d | 96 unit clock gates in the Gram unit, Gram buffer, tile buffer, feedback unit and report stream, in place of hold multiplexers (release 2.1) | registers that hold between bursts were clocked in every cycle (power table, run record "Power recovery"; R32, R33, R35) |
 
 The outline of `cbf` is fixed: die 192.348 x 129.330 um, core 188.028 x
 125.010 um at (2.16, 2.16), set in `flow/config.mk` (`CBF_FROZEN_CORE`)
@@ -161,17 +194,28 @@ the die-area and core-area goals of `signoff/cbf_k3.toml`.
 
 Open:
 
-- R28: the spare's repeated read keeps one Gram SRAM pair enabled in
-  nearly every cycle while records wait (370,802 pair reads on the
-  workload against 1,273, `make sram-reads`); the SRAM views cannot show
-  its power, and a read ahead of the pop would cost less (left for a
-  power-recovery release);
+- the floorplan check of `cbf` fails on its starting utilization: the
+  gated netlist fills 54.9% of the frozen outline, below the check's band
+  of 55 to 57%, and the outline is held by the release (CI lists the
+  step as failed);
 - R30: in `cbf_k3` rotation lane 1 sits under Gram pair A, not in the
   centre, because the plan's centre contents would take 68.3% of it; the
   two regions tried to hold it there cost 18 ps of slack and 20.6% of
   wire, or emptied the centre ([run record](runs/k3_derivative.rst));
-- R31: the pins of `cbf_k3` were placed by the flow in release 2.0; later
-  releases must keep them by a pin plan generated from its LEF;
+- the `clk` insertion of `cbf_k3` is 290.2 ps at SS (own check), 9.8 ps
+  inside its limit of 300 ps, since the SRAM gates lengthen the SRAM
+  branches and the registers follow them to keep the lead;
+- the setup slack of `cbf_k3` fell from +41.2 to +20.4 ps, with its pins
+  fixed and its Gram accumulators gated ([run record](runs/worst_paths.rst),
+  section 11); `cbf_k3` passes the control draw of the mutants at seed 11
+  with no margin (14 of 20);
+- the Gram unit's free-running pipeline registers, the rotation lanes, the
+  angle unit and the sequencer keep free clocks; a gate over registers
+  without a hold would add an enable whose stuck-at-1 mutant changes
+  nothing (R35);
+- two mutant survivors of the gated RTL are equivalent only given the
+  fixed feedback program or the order of the states, and no tool proved
+  them so ([run record](runs/power_2_1.rst), section 5);
 - the throughput goal holds with no margin in both configurations (972.0
   against 972), so any lost step period fails it;
 - runs of more than K + 1 empty soundings in a row lose step periods; the
@@ -196,7 +240,7 @@ Open:
   the 48,000 placed cells of the requirements; that bound is not binding
   here and is left as locked;
 - the sign-off's lock check is not applicable in a checkout that lies
-  outside the project's folder, as in the two record runs.
+  outside the project's folder, as in the two record runs of release 2.0.
 
 ## Build and test
 
@@ -206,13 +250,15 @@ vectors are the generator's, the sign-off command on the design, the
 testbench and its throughput stall self-test, mutants and coverage, the
 flow through detailed placement, the equivalence proof of the placed
 netlist, the early sign-off on the placed DEF and the floorplan and scan
-check, all for `cbf`. For `cbf_k3` it runs the sign-off command's lock,
-design and bench checks and, on its own placement, the floorplan check
-with its register-file test and the supply points. It took 2,184 s (36
-minutes) on commit 6c55603, the release 2.0 candidate with one more
-document commit, in a fresh clone with an empty HOME, with all 13 steps
-passed (2,190 s on commit 6370b0b; 1,752 s and 11 steps on commit 591ad1d
-before `cbf_k3`).
+check, the LEF check of the placed abstract against release 2.0 and its
+self-test, and the pin plan against its release LEF, all for `cbf`. For
+`cbf_k3` it runs the sign-off command's lock, design and bench checks and,
+on its own placement, the floorplan check with its register-file test,
+the supply points, the LEF check and the pin plan. It took 2,216 s (37
+minutes) on commit 098b489, in a fresh clone with an empty HOME, with 15
+of 16 steps passed: `check-floorplan` of `cbf` failed on its starting
+utilization (54.9%, see Open). Release 2.0's 13 steps took 2,184 s on
+commit 6c55603.
 
 Every target takes `CONFIG=cbf_k3` to build and judge the derivative in
 `build/cbf_k3/` (for example `make CONFIG=cbf_k3 signoff handoff
@@ -238,6 +284,11 @@ for `cbf`.
 | `make supply-points` | writes the static-drop supply points of the configuration from its floorplan's M9 straps |
 | `make congestion-nets` | the nets through the gcells over capacity, and with `WIRE_BEFORE=DEF` the wire by unit against an earlier layout |
 | `make model-test` | the reference model's self-tests |
+| `make power-report` | workload power by group and by unit from the last whole sign-off run (`POWER_RUN=` another run folder) |
+| `make sram-clock` | each SRAM's gate and clock arrivals, its lead at SS and FF, and the hold buffers on SRAM inputs |
+| `make lef-check` | the new LEF against the configuration's release 2.0 LEF (`lef-check-placed` on the placed database) |
+| `make pin-plan-check` | the committed pin plan against the one generated from the release 2.0 LEF |
+| `make sram-reads` | SRAM accesses on the workload, beside those of an earlier commit |
 
 The design needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator,
