@@ -17,8 +17,9 @@ lowers the workload power by about a third and moves the clock trees, the
 timing models and the drop. Its LEF of each configuration is a drop-in for
 that of release 2.0 (commit 72dfb94): the same size, pins, directions,
 layers and rectangles, byte for byte. The figures below come from the
-layouts that the release runs rebuild (runs power-cbf-1 and power-k3-1,
-and the views built from them). Releases 2.0, 1.2 (commit 591ad1d), 1.1
+layouts that the release runs rebuilt with equal final DEFs (runs
+power-cbf-1 and power-k3-1, and the views built from them; release runs
+release-2.1-cbf and release-2.1-k3). Releases 2.0, 1.2 (commit 591ad1d), 1.1
 (commit 6390fcb) and 1.0 (commit d8c3f4a) have the same outline and pins
 for ``cbf``.
 
@@ -78,21 +79,19 @@ replace the hold multiplexers of the gated registers.
 Each model was held to two flat timings of the same database, SPEF and
 constraints: that of the session that wrote it, and that of OpenROAD, the
 sign-off's timer. All of them, and the sign-off's own timing, read one
-SPEF (SHA-256 ``9dd041a4...f6f52dbc`` without its date line, at every
-corner). OpenROAD's slack equalled the sign-off's within 0.001 ps at
-every one of the 62,653 endpoints of each corner, so its figures stand
-for the sign-off's. The largest differences over the 48 bus figures of
-each corner in run release-1.2 (``make handoff-compare`` in its
-checkout) are given below.
+SPEF at every corner. OpenROAD's slack equalled the sign-off's within
+0.001 ps at every one of the 63,013 endpoints of each corner, so its
+figures stand for the sign-off's. The largest differences over the 48 bus
+figures of each corner in run release-2.1-cbf (``make handoff-compare`` in
+its checkout) are given below.
 
 ======  ==================  ======================  ===================================
 Corner  Model - flat (ps)   Model - sign-off (ps)   Figure
 ======  ==================  ======================  ===================================
-SS      +0.8                +0.9                    ``ahb_hsize`` setup, ``scan_out``
-                                                    clock to output (max)
-TT      +0.5                +0.6                    ``ahb_hsize`` setup, ``scan_out``
-                                                    clock to output (max)
-FF      +0.5                +0.6                    ``s_axis_tready`` clock to output
+SS      0.8                 0.8                     ``ahb_hsize`` setup
+TT      0.7                 0.7                     ``s_axis_tready`` clock to output
+                                                    (max)
+FF      0.5                 0.6                     ``s_axis_tready`` clock to output
                                                     (max)
 ======  ==================  ======================  ===================================
 
@@ -364,9 +363,9 @@ The following limits apply to the views and to the sign-off behind them:
   that still reads them should keep 6 ps of margin on hold at the
   block's ports.
 - The final netlist was proved equal to the RTL by the project's own
-  equivalence job (``make equivalence-final``, run release-1.2): all 1,533
-  compare points of the reference (102 outputs, 1,086 macro pins and 345
-  register inputs) proved, none undecided, with ``scan_en`` at 0. The
+  equivalence job (``make equivalence-final``, run release-2.1-cbf): all
+  1,839 compare points of the reference (102 outputs, 1,086 macro pins and
+  651 register inputs) proved, none undecided, with ``scan_en`` at 0. The
   sign-off's own rtl check proves the next state of 9,521 of the 10,036
   registers and leaves the other 515 on random simulation (the angle unit's
   ``real_x`` and ``scaled`` registers). The project's proof does not pair
@@ -415,9 +414,10 @@ from it.
 ``build/cbf_k3/handoff/``, from the database that ``make CONFIG=cbf_k3
 signoff`` judged, and ``make CONFIG=cbf_k3 handoff-compare`` holds them to
 flat timing. The LEF and the timing models are committed in
-``views/cbf_k3/``. All 48 port figures of the models agreed with flat
-timing within 5 ps at SS, TT and FF, and no worst port path crossed an
-arc between two outputs of a cell.
+``views/cbf_k3/``. In run release-2.1-k3 all 48 port figures of the
+models agreed with flat timing within 0.7 ps at SS, TT and FF, and no
+worst port path crossed an arc between two outputs of a cell. Its LEF
+equals that of release 2.0.
 
 11.2 Outline and pins
 ---------------------

@@ -45,3 +45,5 @@ power-cbf-1,2a9b763,signoff,2,25.4,0.0,10.1,0,,16969.4,,gated RTL (SRAM clock ga
 power-k3-1,f950277,signoff,3,20.4,0.0,10.3,0,,17620.2,,gated RTL at K = 3 with the pins of release 2.0 fixed by flow/pin_plan_k3.tcl; --only slack electrical clocks (pass) and power ir (37.73 mW at TT; drop 1.63% VSS); own checks 6 of 6 with clk insertion 290.2 ps and skew 20.5 ps
 release-2.1-cbf-record,a11c30e,signoff,2,25.4,0.0,10.1,0,0,8430.8,54298,whole sign-off of cbf with --record in a fresh clone beside the project with an empty build folder at 4 threads; SIGNOFF PASS with 29 checks including lock and rebuilt; power 35.75 mW at TT; own checks 6 of 6; make equivalence-final 1839 of 1839 proved; 83 min
 release-2.1-k3-record,a72bce0,signoff,3,20.4,0.0,10.3,0,0,9081.6,58380,whole sign-off of cbf_k3 with --record in a fresh clone beside the project with an empty build folder at 4 threads; SIGNOFF PASS with 29 checks including lock and rebuilt; power 37.73 mW at TT; own checks 6 of 6 with clk insertion 290.2 ps; make equivalence-final 1995 of 1995 proved; 89 min
+release-2.1-cbf,afa51f1,signoff,2,25.4,0.0,10.1,0,0,8430.8,54298,make signoff-release from a clean checkout beside the project at 4 threads beside release-2.1-k3; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1839 of 1839 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.8 ps); make lef-check passed; final DEF equal to release-2.1-cbf-record; 81 min
+release-2.1-k3,afa51f1,signoff,3,20.4,0.0,10.3,0,0,9081.6,58380,make CONFIG=cbf_k3 signoff-release from a clean checkout beside the project at 4 threads beside release-2.1-cbf; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1995 of 1995 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.7 ps); make lef-check passed; final DEF equal to release-2.1-k3-record; 87 min

@@ -22,10 +22,12 @@ CONFIG=cbf_k3 ...`, *Torrevieja-CBF Specification*, section 11).
 
 ## Results
 
-The table compares the targets with the measured figures of the release
-2.1 candidate, commit afa51f1, each configuration judged by a whole
-`--record` run in a clean checkout: run release-2.1-cbf-record and run
-release-2.1-k3-record (run record [runs/power_2_1.rst](runs/power_2_1.rst)). Figures of
+The table compares the targets with the measured figures of release 2.1,
+commit afa51f1, judged for each configuration by a whole `--record` run
+and rebuilt with equal final DEFs and figures by its release run from a
+clean checkout: runs release-2.1-cbf-record and release-2.1-k3-record
+(run records [runs/power_2_1.rst](runs/power_2_1.rst) and
+[runs/release_2_1.rst](runs/release_2_1.rst)). Figures of
 other runs name their run. Release 2.1 adds clock gates to the SRAMs and
 to the registers that hold between bursts, at the outlines, pins and
 timing bars of release 2.0 (commit 72dfb94,
@@ -50,7 +52,8 @@ of `cbf` alone.
 | Coverage at least 90% of lines and branches | 98.95% lines, 97.47% branches | 98.95% lines, 97.61% branches |
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (seeds 11 and 12: 29/15, 29/17) | 30 of 30, 20 of 20 (29/14, 29/17) |
 | Power on the sustained workload at TT, goal 46.4 / 48.5 mW | **35.75 mW** (release 2.0: 54.57 mW, -34.5%) | **37.73 mW** (57.07 mW, -33.9%) |
-| LEF a drop-in for release 2.0's | equal byte for byte (`make lef-check`) | equal byte for byte |
+| LEF a drop-in for release 2.0's | equal byte for byte (`make lef-check` in release-2.1-cbf) | equal byte for byte (release-2.1-k3) |
+| Hand-off views from the signed-off run | `make handoff`; models within 0.8 ps of flat timing at SS, TT and FF | models within 0.7 ps |
 
 The power by group, in mW (*Torrevieja-CBF Specification*, section 12):
 
@@ -102,12 +105,21 @@ own checks 6 of 6 and the final netlist proved (1,839 compare points).
 Run
 release-2.1-k3-record (commit a72bce0, 89 minutes) ended **SIGNOFF
 PASS** with 29 checks, the own checks 6 of 6 and the final netlist proved
-(1,995 compare points). Their figures stand in `runs/signoff.csv`. Commit afa51f1 holds both
-records and is the release 2.1 candidate. Its release runs
-(release-2.1-cbf and release-2.1-k3, clean checkouts side by side at 4
-threads, with `make handoff`, `make handoff-compare` and `make
-lef-check`) had not finished when this README was written, so release
-2.1 is not yet declared.
+(1,995 compare points). Their figures stand in `runs/signoff.csv`. **Release 2.1 is commit afa51f1**, which
+holds both records. Runs release-2.1-cbf and release-2.1-k3 built it in
+two clean checkouts beside the project with empty `build/` folders, side
+by side at 4 threads each, in 81 and 87 minutes: both ended **SIGNOFF
+PASS** with 30 checks, lock, record and rebuilt views among them, the own
+checks 6 of 6 and the final netlists proved (1,839 and 1,995 compare
+points); `make handoff` wrote 19 files for each, `make handoff-compare`
+passed at SS, TT and FF (models within 0.8 and 0.7 ps of flat timing, no
+worst port path across an arc between two outputs of a cell), and `make
+lef-check` passed on both new LEFs against release 2.0's (run record
+[runs/release_2_1.rst](runs/release_2_1.rst), with excerpts and
+manifests). A clone carries no tags; the owner can name the releases with
+`git tag -a v2.1 afa51f1 -m "Release 2.1"`, `git tag -a v2.0 72dfb94`,
+`git tag -a v1.2 591ad1d`, `git tag -a v1.1 6390fcb` and `git tag -a v1.0
+d8c3f4a`.
 
 Release 2.1 changed the RTL, the clock tree and the views, not the
 outlines or the pins: each SRAM is clocked through its own gate (R34), the
