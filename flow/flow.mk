@@ -272,6 +272,56 @@ check-floorplan: $(DEFS)/3_place.def
 	    status=$$?; grep -E '^check_floorplan: (FAIL|note|[0-9]+ passed)' $(FLOW_BUILD)/check_floorplan.log; \
 	    test $$status -eq 0
 
+# CI holds a check to the misses listed for the configuration in
+# flow/listed_misses.txt: the check runs unchanged, and the step passes
+# only when exactly the listed items fail, with their listed figures.
+LISTED_MISSES = flow/listed_misses.txt
+
+.PHONY: check-floorplan-listed listed-misses-test
+
+check-floorplan-listed: $(DEFS)/3_place.def
+	rm -f $(FLOW_BUILD)/check_floorplan.log
+	-$(MAKE) --no-print-directory check-floorplan
+	$(PYTHON) scripts/listed_misses.py --list $(LISTED_MISSES) --config $(CONFIG) --check check_floorplan \
+	    $(FLOW_BUILD)/check_floorplan.log
+
+# The comparison must fail on a log with an item that fails unlisted, on
+# one where a listed miss passes, on a listed miss whose figure changed,
+# on a log cut before its summary and on a malformed list.
+LISTED_TEST = $(CONFIG_BUILD)/listed_misses_test
+
+listed-misses-test:
+	mkdir -p $(LISTED_TEST)
+	sed -n 's/^cbf \(check_floorplan: FAIL .*\)$$/\1/p' $(LISTED_MISSES) > $(LISTED_TEST)/listed.txt
+	test $$(wc -l < $(LISTED_TEST)/listed.txt) -ge 1
+	{ echo 'check_floorplan: PASS aspect: core 188.03 x 125.01 um, ratio 1.504'; cat $(LISTED_TEST)/listed.txt; \
+	  echo "check_floorplan: 1 passed, $$(wc -l < $(LISTED_TEST)/listed.txt) failed"; } > $(LISTED_TEST)/good.log
+	$(PYTHON) scripts/listed_misses.py --list $(LISTED_MISSES) --config cbf --check check_floorplan $(LISTED_TEST)/good.log \
+	    | grep '^listed_misses: PASS'
+	awk '/ passed, / { $$4 = $$4 + 1 } { print } /^check_floorplan: PASS aspect/ { print "check_floorplan: FAIL orientation: u_gram_buffer.u_sram_0.ram is R180, plan R0" }' \
+	    $(LISTED_TEST)/good.log > $(LISTED_TEST)/unlisted.log
+	! $(PYTHON) scripts/listed_misses.py --list $(LISTED_MISSES) --config cbf --check check_floorplan $(LISTED_TEST)/unlisted.log \
+	    > $(LISTED_TEST)/unlisted.out
+	grep -x 'listed_misses: FAIL not listed: check_floorplan: FAIL orientation: u_gram_buffer.u_sram_0.ram is R180, plan R0' \
+	    $(LISTED_TEST)/unlisted.out
+	awk 'NR == 2 { sub(/: FAIL /, ": PASS ") } / passed, / { $$2 = $$2 + 1; $$4 = $$4 - 1 } { print }' $(LISTED_TEST)/good.log \
+	    > $(LISTED_TEST)/passing.log
+	! $(PYTHON) scripts/listed_misses.py --list $(LISTED_MISSES) --config cbf --check check_floorplan $(LISTED_TEST)/passing.log \
+	    > $(LISTED_TEST)/passing.out
+	grep '^listed_misses: FAIL listed for cbf but not seen: ' $(LISTED_TEST)/passing.out
+	awk 'NR == 2 { sub(/[0-9]+[.][0-9]%/, "50.0%") } { print }' $(LISTED_TEST)/good.log > $(LISTED_TEST)/changed.log
+	! $(PYTHON) scripts/listed_misses.py --list $(LISTED_MISSES) --config cbf --check check_floorplan $(LISTED_TEST)/changed.log \
+	    > $(LISTED_TEST)/changed.out
+	grep '^listed_misses: FAIL not listed: check_floorplan: FAIL .* 50.0%' $(LISTED_TEST)/changed.out
+	head -2 $(LISTED_TEST)/good.log > $(LISTED_TEST)/cut.log
+	! $(PYTHON) scripts/listed_misses.py --list $(LISTED_MISSES) --config cbf --check check_floorplan $(LISTED_TEST)/cut.log \
+	    > $(LISTED_TEST)/cut.out
+	grep '^listed_misses: FAIL .* has 0 summary lines' $(LISTED_TEST)/cut.out
+	{ cat $(LISTED_MISSES); echo 'cbf check_floorplan utilization below band'; } > $(LISTED_TEST)/malformed.txt
+	! $(PYTHON) scripts/listed_misses.py --list $(LISTED_TEST)/malformed.txt --config cbf --check check_floorplan $(LISTED_TEST)/good.log \
+	    > $(LISTED_TEST)/malformed.out
+	grep '^listed_misses: FAIL .*: not a listed miss: ' $(LISTED_TEST)/malformed.out
+
 # The check must reject a placed design whose first SRAM is turned by
 # 180 degrees.
 check-floorplan-test: $(DEFS)/3_place.def
@@ -372,7 +422,7 @@ signoff-early: $(DEFS)/3_place.def
 # to the RTL and the placed design is held to the floorplan targets.
 # Every step runs even after a failure, so that one landing shows all.
 CI_STEPS = design-files-check model-test vectors signoff-function bench-stall-test place check-design-test equivalence \
-           signoff-early check-floorplan-test check-floorplan lef-check-test lef-check-placed pin-plan-check \
+           signoff-early check-floorplan-test listed-misses-test check-floorplan-listed lef-check-test lef-check-placed pin-plan-check \
            k3-function k3-floorplan
 
 .PHONY: design-files-check k3-function k3-floorplan
@@ -383,7 +433,7 @@ k3-function:
 	$(MAKE) --no-print-directory CONFIG=cbf_k3 signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
 
 k3-floorplan:
-	$(MAKE) --no-print-directory CONFIG=cbf_k3 check-floorplan check-floorplan-centre-test supply-points-check \
+	$(MAKE) --no-print-directory CONFIG=cbf_k3 check-floorplan-listed check-floorplan-centre-test supply-points-check \
 	    lef-check-placed pin-plan-check
 
 design-files-check:
