@@ -215,8 +215,10 @@ the SS insertion is 273.6 ps for ``clk`` and 66.5 ps for ``hclk``
 (own clock tree check, run power-cbf-1), within the 300 ps of the
 requirements, against 244.7 ps and 57.6 ps in release 2.0. The insertion
 grew because each SRAM is now clocked through a clock gate, about 80 ps at
-SS, and still leads the registers, by 53 to 65 ps at SS and 40 to 45 ps at
-FF (``make sram-clock``), so that the SRAM inputs meet their 50 ps hold by
+SS, and still leads the registers, by 51.9 to 63.7 ps at SS and 37.9 to
+44.5 ps at FF (``make sram-clock`` on the sign-off's extraction of each
+corner, run release-2.1-cbf; 59.0 to 64.9 and 42.3 to 46.4 ps in
+``cbf_k3``, run release-2.1-k3), so that the SRAM inputs meet their 50 ps hold by
 skew; no SRAM input has a hold buffer. The clock gates of the registers sit
 inside the tree and need nothing from the top level. The timing models give the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each

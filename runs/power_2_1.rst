@@ -139,6 +139,29 @@ stands on any of the 1,080 SRAM input pins, as in release 2.0. In
 no hold buffer on an SRAM input. A first layout of ``cbf_k3`` without the
 pin plan had 12 hold buffers on data inputs of Gram SRAM 0.
 
+On the release layouts (runs release-2.1-cbf and release-2.1-k3, final
+DEFs equal to the record runs'), ``make sram-clock`` now reads each
+corner from the sign-off's own extraction of that corner, the one that
+the hand-off views rest on, where it read the flow's single SPEF at SS
+and FF alike. The leads in ps:
+
+======================  ==========  ==========  ==============  ==============
+SRAM                    ``cbf`` SS  ``cbf`` FF  ``cbf_k3`` SS   ``cbf_k3`` FF
+======================  ==========  ==========  ==============  ==============
+Gram SRAM 0             57.1        37.9        62.9            43.8
+Gram SRAM 1             61.1        41.5        64.3            45.7
+Gram SRAM 2             63.7        44.5        64.9            46.4
+Gram SRAM 3             60.1        40.6        59.0            42.5
+Tile bank 0             51.9        39.2        62.0            45.2
+Tile bank 1             52.4        39.9        60.2            42.3
+======================  ==========  ==========  ==============  ==============
+
+The register mean is 265.7 ps at SS and 160.9 ps at FF in ``cbf``, 282.7
+and 169.7 ps in ``cbf_k3``. Read from the flow's SPEF at both corners, the
+smallest leads were 52.8 and 39.6 ps in ``cbf`` and 59.5 and 42.3 ps in
+``cbf_k3``, within 1.7 ps of these. No hold buffer stands on an SRAM input
+in either layout.
+
 4. Results
 ==========
 
@@ -252,8 +275,6 @@ behaviour, now caught by a unit bench, which the draw does not run.
   edge, so the SRAM figures are estimates. The views charge no read or
   write energy of their own, so R28's 369,529 dropped reads show only as
   clock edges.
-- ``make sram-clock`` reads the flow's own SPEF at SS and FF alike, not
-  the sign-off's per-corner extraction.
 - The Gram unit's free-running pipeline registers, the rotation lanes,
   the angle unit and the sweep sequencer keep free clocks (section 4).
 - ``cbf_k3`` passes the control draw at seed 11 with no margin (14 of 20).

@@ -195,30 +195,42 @@ CHECKS_SRAM_GATES ?= 1
 # A layout whose SRAM clock pins sit on the tree itself, such as that of
 # release 2.0, is read with CHECKS_SRAM_GATES=0.
 
+# On the final layout, each corner reads the sign-off's own extraction
+# of that corner where the hand-off has run it on the same DEF (make
+# handoff-views), since one SPEF read at both corners leaves the fast
+# corner's figures off; elsewhere, or with CHECKS_SRAM_RC= empty, the
+# flow's SPEF of the stage serves both.
+CHECKS_SRAM_RC ?= $(if $(filter 6_final,$(CHECKS_STAGE)),$(patsubst %/report.json,%,$(wildcard $(CONFIG_BUILD)/handoff/signoff-parasitics/report.json)))
+checks_sram_spef = $(if $(CHECKS_SRAM_RC),$(CHECKS_SRAM_RC)/parasitics/$(1).spef,$(CHECKS_SPEF))
+
 # One corner: $(1) corner, $(2) libraries, $(3) more variables
 define checks_sram_run
-$(call checks_layout_run,CBF_CORNER=$(1) CBF_DEF=$(CHECKS_DEF) CBF_SPEF=$(CHECKS_SPEF) CBF_SDC=$(CHECKS_SDC) \
+$(call checks_layout_run,CBF_CORNER=$(1) CBF_DEF=$(CHECKS_DEF) CBF_SPEF=$(call checks_sram_spef,$(1)) CBF_SDC=$(CHECKS_SDC) \
 	    CBF_LIBS="$(2)" CBF_SRAM_GATES=$(CHECKS_SRAM_GATES) $(3),scripts/sram_clock.tcl,$(CHECKS_SRAM_LOGS)/$(1).log,^sram_clock: $(1) pass$$)
 endef
 
 # The DEF and SPEF are checked by the script, so that a missing one
-# shows in its log.
+# shows in its log. A sign-off extraction must be of the DEF read.
 sram-clock:
 	@test -z "$(CHECKS_FF_MISSING)" || { echo "checks: no FF library $(CHECKS_FF_MISSING)"; exit 1; }
 	@echo "checks: $@ on $(or $(CHECKS_DEF),no stage DEF)"
+	@test -z "$(CHECKS_SRAM_RC)" || $(PYTHON) scripts/handoff.py extraction --folder $(CHECKS_SRAM_RC) --corners SS FF -- $(CHECKS_DEF)
 	@failed=0; \
 	{ $(call checks_sram_run,SS,$(CHECKS_LIBS),CBF_SRAM_HOLD=1); } || failed=1; \
 	{ $(call checks_sram_run,FF,$(CHECKS_FF_LIBS),); } || failed=1; \
 	exit $$failed
 
-# Missing DEF and missing SPEF
+# Missing DEF, missing SPEF and a missing sign-off extraction
 sram-clock-test:
 	! $(MAKE) --no-print-directory sram-clock CHECKS_DEF=$(CHECKS_BUILD)/sram_clock/missing.def \
 	    CHECKS_SRAM_LOGS=$(CHECKS_BUILD)/sram_clock/missing
 	grep -x 'sram_clock: FAIL no DEF ($(CHECKS_BUILD)/sram_clock/missing.def)' $(CHECKS_BUILD)/sram_clock/missing/SS.log
-	! $(MAKE) --no-print-directory sram-clock CHECKS_SPEF=$(CHECKS_BUILD)/sram_clock/missing.spef \
+	! $(MAKE) --no-print-directory sram-clock CHECKS_SPEF=$(CHECKS_BUILD)/sram_clock/missing.spef CHECKS_SRAM_RC= \
 	    CHECKS_SRAM_LOGS=$(CHECKS_BUILD)/sram_clock/missing
 	grep -x 'sram_clock: FAIL no SPEF ($(CHECKS_BUILD)/sram_clock/missing.spef)' $(CHECKS_BUILD)/sram_clock/missing/FF.log
+	! $(MAKE) --no-print-directory sram-clock CHECKS_SRAM_RC=$(CHECKS_BUILD)/sram_clock/missing_rc \
+	    CHECKS_SRAM_LOGS=$(CHECKS_BUILD)/sram_clock/missing > $(CHECKS_BUILD)/sram_clock/missing/rc.log 2>&1
+	grep '^handoff: FAIL' $(CHECKS_BUILD)/sram_clock/missing/rc.log
 
 # ==================================================================
 # Register file slack and area
