@@ -421,16 +421,20 @@ signoff-early: $(DEFS)/3_place.def
 # open supply (global_place), then the placed netlist is proved equal
 # to the RTL and the placed design is held to the floorplan targets.
 # Every step runs even after a failure, so that one landing shows all.
-CI_STEPS = design-files-check model-test vectors signoff-function bench-stall-test place check-design-test equivalence \
-           signoff-early check-floorplan-test listed-misses-test check-floorplan-listed lef-check-test lef-check-placed pin-plan-check \
-           k3-function k3-floorplan
+# The steps of cbf_k3 build only in build/cbf_k3/ and run beside those
+# of cbf, each with SIGNOFF_CORES and TOOL_THREADS of its own.
+CI_STEPS    = design-files-check model-test vectors signoff-function bench-stall-test place check-design-test equivalence \
+              signoff-early check-floorplan-test listed-misses-test check-floorplan-listed lef-check-test lef-check-placed \
+              pin-plan-check
+CI_STEPS_K3 = k3-function k3-floorplan
+CI_LOGS     = $(CONFIG_BUILD)/ci
 
-.PHONY: design-files-check k3-function k3-floorplan
+.PHONY: design-files-check k3-function k3-floorplan ci-steps
 
-# The derivative at K = 3: its lock, design and bench checks, and the
-# floorplan check on its placement
+# The derivative at K = 3: its lock, design, bench, mutant and coverage
+# checks, and the floorplan check on its placement
 k3-function:
-	$(MAKE) --no-print-directory CONFIG=cbf_k3 signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory CONFIG=cbf_k3 signoff-function
 
 k3-floorplan:
 	$(MAKE) --no-print-directory CONFIG=cbf_k3 check-floorplan-listed check-floorplan-centre-test supply-points-check \
@@ -439,11 +443,30 @@ k3-floorplan:
 design-files-check:
 	$(PYTHON) scripts/design_files.py --check
 
-ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+# One stream of steps, one verdict line each
+ci-steps:
+	@for step in $(CI_STREAM); do \
 	    echo "=== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "ci: step $$step passed"; \
+	    else \
+	        echo "ci: step $$step FAILED"; \
+	    fi; \
+	done
+
+# The steps of cbf print as they run, those of cbf_k3 after them. A step
+# without its verdict line, as when a stream is killed, counts as failed.
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/cbf.log $(CI_LOGS)/cbf_k3.log
+	@$(MAKE) --no-print-directory ci-steps CI_STREAM="$(CI_STEPS_K3)" > $(CI_LOGS)/cbf_k3.log 2>&1 & k3=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_STREAM="$(CI_STEPS)" 2>&1 | tee $(CI_LOGS)/cbf.log; \
+	wait $$k3; \
+	echo "=== ci: steps of cbf_k3, run beside those of cbf"; \
+	cat $(CI_LOGS)/cbf_k3.log; \
+	passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS) $(CI_STEPS_K3); do \
+	    if cat $(CI_LOGS)/cbf.log $(CI_LOGS)/cbf_k3.log | grep -qx "ci: step $$step passed"; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); failures="$$failures $$step"; \
