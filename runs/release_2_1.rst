@@ -110,6 +110,11 @@ an arc.
 
 - The floorplan check of ``cbf`` is not part of a sign-off run. In CI it
   fails on the starting utilization of the gated netlist, 54.9% of the
-  frozen outline against its band of 55 to 57%.
-- Mutants, coverage and gate-level simulation of ``cbf_k3`` run only in
-  its sign-off runs, not in CI.
+  frozen outline against its band of 55 to 57%. CI at commit 098b489
+  failed on it (15 of 16 steps). Since commit e7cad5e the check runs
+  unchanged and still fails, and CI's step holds its failures to the
+  misses listed in ``flow/listed_misses.txt``; CI then passed 17 of 17
+  steps at commit 4250f08 in 1,453 s.
+- Gate-level simulation of ``cbf_k3`` runs only in its sign-off runs,
+  not in CI. Its mutants and coverage joined CI at commit 4250f08 (the
+  default draw, both passed), after the release.
