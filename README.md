@@ -274,9 +274,10 @@ self-test, and the pin plan against its release LEF, all for `cbf`.
 Beside them, in `build/cbf_k3/`, it runs for `cbf_k3` the sign-off
 command's lock, design, bench, mutant and coverage checks and, on its own
 placement, the floorplan check with its register-file test, the supply
-points, the LEF check and the pin plan. It took 1,453 s (24 minutes) on
-commit 4250f08, in a fresh clone with an empty HOME, with 17 of 17 steps
-passed (while another clone's CI used four more cores). Run one step
+points, the LEF check and the pin plan. It took 1,542 s (26 minutes) on
+commit 5419e9e, in a fresh clone with an empty HOME, with 17 of 17 steps
+passed (1,453 s on commit 4250f08, while another clone's CI used four
+more cores). Run one step
 after another, without the mutants and coverage of `cbf_k3`, the same
 steps took 1,953 s on commit e7cad5e, and release 2.1's took 2,216 s on
 commit 098b489, where `check-floorplan` of `cbf` failed on its starting
