@@ -63,7 +63,11 @@ export CBF_SCAN_CHAINS      = 8
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spares_and_scan.tcl
+
+# Spare clusters on a square grid of this pitch (um), which puts every
+# free site of the core within 25 um of a cluster in a straight line
+export CBF_SPARE_PITCH = 25
 
 # ==================================================================
 # Clock tree and repair

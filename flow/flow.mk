@@ -89,7 +89,7 @@ $(HASHES)/floorplan.sha: $(SYNTH_NETLIST) flow_always
 	    flow/pins.tcl $(PIN_PLAN) flow/macros.tcl flow/pdn.tcl,$(FLOW_DONT_USE) $(ORFS_TOOL_VARS))
 
 $(HASHES)/global_place.sha: $(HASHES)/floorplan.sha flow_always
-	$(call content_hash,$(HASHES)/floorplan.sha flow/scan_stitch.tcl,)
+	$(call content_hash,$(HASHES)/floorplan.sha flow/spares_and_scan.tcl flow/spare_cells.tcl flow/scan_stitch.tcl,)
 
 $(HASHES)/place.sha: $(HASHES)/global_place.sha flow_always
 	$(call content_hash,$(HASHES)/global_place.sha,)
