@@ -53,6 +53,7 @@ include flow/handoff.mk
 -include tests/unit/feedback.mk
 -include scripts/checks.mk
 -include tests/tb/bench.mk
+-include eco/eco.mk
 
 # ==================================================================
 # Model and unit benches

@@ -18,6 +18,14 @@ DERIVED = {
     pathlib.Path("design_k3.json"): {"CBF_SLOTS": 3},
 }
 
+# ECO configurations: the RTL and testbench of the copy that make patches
+# in the build folder (eco/eco.mk), with the defines of their base
+ECO_SOURCE = "build/eco/src/"
+ECO_DERIVED = {
+    pathlib.Path("design_eco.json"): {},
+    pathlib.Path("design_k3_eco.json"): {"CBF_SLOTS": 3},
+}
+
 
 def rtl_files():
     """cbf_pkg.sv first, then the other packages, then the modules."""
@@ -34,6 +42,18 @@ def derived(design, path, defines):
     result.update(json.loads(json.dumps(design)))
     result["defines"] = dict(defines)
     result["bench"]["defines"] = dict(defines)
+    return result
+
+
+def eco_derived(design, path, defines):
+    """A derivative whose RTL and testbench come from the patched copy."""
+    result = derived(design, path, defines)
+    if not defines:
+        del result["defines"]
+        del result["bench"]["defines"]
+    result["files"] = [ECO_SOURCE + name for name in design["files"]]
+    result["bench"]["files"] = [ECO_SOURCE + name if name.startswith("tests/tb/") else name
+                                for name in design["bench"]["files"]]
     return result
 
 
@@ -65,6 +85,8 @@ def main():
         DESIGN.write_text(text(base))
         for path, defines in DERIVED.items():
             path.write_text(text(derived(base, path, defines)))
+        for path, defines in ECO_DERIVED.items():
+            path.write_text(text(eco_derived(base, path, defines)))
         return 0
 
     failed = 0
@@ -74,6 +96,10 @@ def main():
     for path, defines in DERIVED.items():
         if not path.exists() or path.read_text() != text(derived(base, path, defines)):
             print(f"{path} differs from {DESIGN} with {defines}: run make design-files")
+            failed = 1
+    for path, defines in ECO_DERIVED.items():
+        if not path.exists() or path.read_text() != text(eco_derived(base, path, defines)):
+            print(f"{path} differs from {DESIGN} on the patched copy: run make design-files")
             failed = 1
     return failed
 
