@@ -49,7 +49,7 @@ CHECKS_SCAN_SEED   ?= 1
 CHECKS_RESET_SEEDS ?= 1 2 3
 
 # Checks and tool calls
-CHECKS = check-scan check-reset check-clock check-register-file check-utilization check-vt
+CHECKS = check-scan check-reset check-clock check-register-file check-utilization check-vt check-spares
 
 CHECKS_LAYOUT = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 CHECKS_TIMING = CBF_LIBS="$(CHECKS_LIBS)" CBF_SDC=$(CHECKS_SDC) CBF_SPEF=$(CHECKS_SPEF)
@@ -277,6 +277,40 @@ check-vt-test:
 	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECKS_DEF) > $(CHECKS_BUILD)/vt/slvt.def
 	@! { $(call checks_layout_run,CBF_DESIGN=$(CHECKS_BUILD)/vt/slvt.def,scripts/vt_share.tcl,$(CHECKS_BUILD)/vt/slvt.log,^vt_share: pass); }
 	grep '^vt_share: FAIL' $(CHECKS_BUILD)/vt/slvt.log
+
+# ==================================================================
+# Spare cells
+# ==================================================================
+
+# Every spare input is tied on a base, and tied or on the design's logic
+# after an ECO.
+CHECKS_SPARE_STAGE ?= $(if $(CONFIG_BASE),eco,base)
+CHECKS_SPARE_RUN    = CBF_SPARE_STAGE=$(CHECKS_SPARE_STAGE) FLOW_HOME=$(FLOW_HOME)
+
+check-spares:
+	$(checks_need_def)
+	@$(call checks_layout_run,$(CHECKS_SPARE_RUN) CBF_DEF=$(CHECKS_DEF),scripts/spare_report.tcl,$(CHECKS_BUILD)/spares/report.log,^spare_report: PASS$$)
+
+# One spare input cut from its tie, one spare flop's scan input cut, and
+# one spare flop clocked by the gate of another cluster
+check-spares-test:
+	$(checks_need_def)
+	mkdir -p $(CHECKS_BUILD)/spares
+	cluster=$$(grep -o -m 1 'spare_x[0-9]*y[0-9]*\.gate ' $(CHECKS_DEF) | cut -d. -f1); \
+	other=$$(grep -o 'spare_x[0-9]*y[0-9]*\.gate ' $(CHECKS_DEF) | cut -d. -f1 | grep -v -x $$cluster | head -1); \
+	perl -pe "s/ \( $$cluster\.nand1 B \)//" $(CHECKS_DEF) > $(CHECKS_BUILD)/spares/untied.def; \
+	perl -pe "s/ \( $$cluster\.flop2 SI \)//" $(CHECKS_DEF) > $(CHECKS_BUILD)/spares/unchained.def; \
+	perl -pe "s/ \( $$cluster\.flop1 CLK \)//; s/^(    - $$other\.gated_clock) /\$$1 ( $$cluster.flop1 CLK ) /" $(CHECKS_DEF) \
+	    > $(CHECKS_BUILD)/spares/regated.def; \
+	echo "$$cluster $$other" > $(CHECKS_BUILD)/spares/clusters.txt
+	@for fault in untied unchained regated; do \
+	    ! { $(call checks_layout_run,$(CHECKS_SPARE_RUN) CBF_DEF=$(CHECKS_BUILD)/spares/$$fault.def,scripts/spare_report.tcl,$(CHECKS_BUILD)/spares/$$fault.log,^spare_report: PASS$$); } \
+	    > /dev/null || { echo "check-spares-test: the $$fault layout passed"; exit 1; }; \
+	done
+	read cluster other < $(CHECKS_BUILD)/spares/clusters.txt; \
+	grep -x "spare_report: FAIL $$cluster.nand1/B is open" $(CHECKS_BUILD)/spares/untied.log && \
+	grep -E "^spare_report: FAIL [0-9]+ spare flops off every scan chain, first $$cluster.flop2$$" $(CHECKS_BUILD)/spares/unchained.log && \
+	grep -x "spare_report: FAIL $$cluster.flop1 is clocked by $$other.gate, not by $$cluster.gate" $(CHECKS_BUILD)/spares/regated.log
 
 # ==================================================================
 # All checks
