@@ -11,7 +11,9 @@
 # cbf holds K = 2 groups in flight and is the default of every target.
 # make CONFIG=cbf_k3 TARGET builds the derivative at K = 3 from its own
 # design description, flow settings and sign-off configuration, in its
-# own folder.
+# own folder. cbf_eco and cbf_k3_eco are the metal-only ECO of release
+# 2.2 on the final layout of their base (CONFIG_BASE), with the RTL and
+# testbench of the patched copy (eco/eco.mk).
 CONFIG ?= cbf
 
 ifeq ($(CONFIG),cbf)
@@ -28,8 +30,24 @@ CONFIG_LAYOUT = flow/config.mk flow/cbf_k3.mk
 CONFIG_VIEWS  = views/cbf_k3
 CONFIG_IMAGES = doc/images/cbf_k3
 CONFIG_SLOTS  = 3
+else ifeq ($(CONFIG),cbf_eco)
+CONFIG_BUILD  = build/cbf_eco
+CONFIG_DESIGN = design_eco.json
+CONFIG_LAYOUT = flow/config.mk
+CONFIG_VIEWS  = views/cbf_eco
+CONFIG_IMAGES = doc/images/cbf_eco
+CONFIG_SLOTS  = 2
+CONFIG_BASE   = cbf
+else ifeq ($(CONFIG),cbf_k3_eco)
+CONFIG_BUILD  = build/cbf_k3_eco
+CONFIG_DESIGN = design_k3_eco.json
+CONFIG_LAYOUT = flow/config.mk flow/cbf_k3.mk
+CONFIG_VIEWS  = views/cbf_k3_eco
+CONFIG_IMAGES = doc/images/cbf_k3_eco
+CONFIG_SLOTS  = 3
+CONFIG_BASE   = cbf_k3
 else
-$(error CONFIG=$(CONFIG) is not a configuration: cbf or cbf_k3)
+$(error CONFIG=$(CONFIG) is not a configuration: cbf, cbf_k3, cbf_eco or cbf_k3_eco)
 endif
 CONFIG_SIGNOFF = signoff/$(CONFIG).toml
 
@@ -43,6 +61,7 @@ CONFIG_DEFINES := $(shell python3 scripts/design_files.py --design $(CONFIG_DESI
 SLOTS        ?= $(CONFIG_SLOTS)
 SLOTS_DEFINE  = $(if $(filter-out 2,$(SLOTS)),+define+CBF_SLOTS=$(SLOTS))
 
+include eco/eco.mk
 include flow/flow.mk
 include flow/reports.mk
 include flow/handoff.mk
@@ -53,7 +72,7 @@ include flow/handoff.mk
 -include tests/unit/feedback.mk
 -include scripts/checks.mk
 -include tests/tb/bench.mk
--include eco/eco.mk
+-include eco/unit/unit.mk
 
 # ==================================================================
 # Model and unit benches

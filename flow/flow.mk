@@ -137,6 +137,8 @@ $(SYNTH_NETLIST): $(HASHES)/synth.sha
 	    || { cat $(SYNTH_DIR)/vt_share.txt; exit 1; }
 	tail -3 $(SYNTH_DIR)/vt_share.txt
 
+ifndef CONFIG_BASE
+
 $(DEFS)/2_floorplan.def: $(HASHES)/floorplan.sha
 	mkdir -p $(FLOW_BUILD) $(RESULTS) $(LOGS)
 	CBF_NETLIST=$(abspath $(SYNTH_NETLIST)) CBF_CORE_FILE=$(abspath $(CORE_FILE)) \
@@ -208,6 +210,47 @@ $(DEFS)/6_final.def: $(HASHES)/final.sha $(DEFS)/5_route.def
 
 $(RESULTS)/6_final.gds: $(DEFS)/6_final.def
 	$(ORFS) do-gds
+
+else
+
+# ==================================================================
+# ECO stage on the base's final layout
+# ==================================================================
+
+# The base is rebuilt from its own sources first. The ECO writes the
+# fill stage's database in its own folder, and the flow's final report
+# and GDS merge then run on it as on the base.
+BASE_BUILD   = $(if $(filter cbf,$(CONFIG_BASE)),build,build/$(CONFIG_BASE))
+BASE_FLOW    = $(BASE_BUILD)/flow
+BASE_RESULTS = $(BASE_FLOW)/results/asap7/cbf/base
+ECO_SCRIPT   = eco/report_events.tcl
+
+$(HASHES)/synth.sha: $(ECO_SOURCE)/applied
+
+$(BASE_FLOW)/def/6_final.def: flow_always
+	$(MAKE) --no-print-directory CONFIG=$(CONFIG_BASE) final
+
+$(HASHES)/eco_stage.sha: $(BASE_FLOW)/def/6_final.def flow_always
+	$(call content_hash,$(BASE_FLOW)/def/6_final.def $(ECO_SCRIPT) flow/parasitics.tcl $(FUNC_SDC),)
+
+$(RESULTS)/6_1_fill.odb: $(HASHES)/eco_stage.sha
+	mkdir -p $(RESULTS) $(LOGS) $(DEFS)
+	cp $(BASE_FLOW)/core.env $(CORE_FILE)
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco \
+	    CBF_BASE_DB=$(abspath $(BASE_RESULTS))/6_final.odb CBF_SDC=$(abspath $(FUNC_SDC)) > /dev/null \
+	    || { grep '^eco:' $(LOGS)/6_0_eco.log; tail -20 $(LOGS)/6_0_eco.log; rm -f $@; exit 1; }
+	grep '^eco:' $(LOGS)/6_0_eco.log
+
+$(DEFS)/6_final.def: $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report
+	cp $(RESULTS)/6_final.def $@
+
+$(RESULTS)/6_final.gds: $(DEFS)/6_final.def
+	$(ORFS) do-gds
+
+endif
 
 # ==================================================================
 # Own checks of the placed design
