@@ -238,8 +238,7 @@ proc take_spare {master_pattern {cluster_only ""}} {
     exit 1
 }
 
-# The two flops that hold the summary flags come from one cluster, whose
-# gate is opened by metal.
+# The two flops that hold the summary flags come from one cluster.
 set flop_cluster ""
 foreach cluster $clusters {
     set free 0
@@ -366,11 +365,56 @@ foreach {flop next} [list $held_overflow_flop $next_o $held_partial_flop $next_p
     lappend used [list [$flop getName] [[$flop getMaster] getName] [$next getName]]
 }
 
-# The cluster's clock gate is opened by metal: its enable goes from the
-# low tie to the high tie.
-set gate [find_one $flop_cluster.gate]
-rewire $gate ENA [pin_net [find_one $flop_cluster.tiehi0] H]
-lappend used [list [$gate getName] [[$gate getMaster] getName] "ENA on $flop_cluster.tiehi0"]
+# Each used flop moves its clock pin from the cluster's gate to the
+# nearest ungated leaf of the clk tree: a net of a clock buffer that
+# drives flop clock pins and reaches the clk port through buffers alone.
+# The gate and the cluster's other flops stay as they are, so the gate's
+# closed clock keeps them out of the functional state.
+proc ungated_leaf {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk"}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return 0
+        }
+        set net [pin_net $driver A]
+    }
+    return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer $driver]} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0 || ![ungated_leaf $net]} continue
+    lappend leaves [list $net [centre_of $driver]]
+}
+if {[llength $leaves] == 0} {
+    puts "eco: FAIL no ungated leaf of the clk tree"
+    exit 1
+}
+
+foreach flop [list $held_overflow_flop $held_partial_flop] {
+    set best ""
+    foreach leaf $leaves {
+        set here [distance [lindex $leaf 1] [centre_of $flop]]
+        if {$best eq "" || $here < [lindex $best 1]} {
+            set best [list [lindex $leaf 0] $here]
+        }
+    }
+    set leaf [lindex $best 0]
+    rewire $flop CLK $leaf
+    lappend used [list [$flop getName] [[$flop getMaster] getName] "CLK on [$leaf getName]"]
+}
 
 foreach item $used {
     puts [format "eco: spare %-22s %-22s %s" {*}$item]

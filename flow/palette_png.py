@@ -53,7 +53,51 @@ def write_png(path, pixels, comment):
         stream.write(chunk(b"IEND", b""))
 
 
+# Outlines of marked boxes: spare clusters in white, used spares in red.
+# Boxes are given in um, on a picture that spans the area line exactly.
+MARK_COLOURS = {"cluster": (255, 255, 255), "used": (255, 0, 0)}
+
+
+def draw_marks(pixels, path):
+    pixels = pixels.copy()
+    height, width, _ = pixels.shape
+    area = None
+    for line in open(path):
+        fields = line.split()
+        if fields and fields[0] == "area":
+            area = [float(value) for value in fields[1:5]]
+    if area is None:
+        sys.exit(f"{path}: no area line")
+    left, bottom, right, top = area
+
+    def column(x):
+        return min(width - 1, max(0, int(round((x - left) / (right - left) * (width - 1)))))
+
+    def row(y):
+        return min(height - 1, max(0, int(round((top - y) / (top - bottom) * (height - 1)))))
+
+    order = sorted((line.split() for line in open(path)), key=lambda fields: fields[0] == "used")
+    for fields in order:
+        if not fields or fields[0] not in MARK_COLOURS:
+            continue
+        x0, y0, x1, y1 = (float(value) for value in fields[1:5])
+        colour = MARK_COLOURS[fields[0]]
+        grow = 2 if fields[0] == "cluster" else 1
+        c0, c1 = column(x0) - grow, column(x1) + grow
+        r0, r1 = row(y1) - grow, row(y0) + grow
+        c0, r0 = max(c0, 0), max(r0, 0)
+        c1, r1 = min(c1, width - 1), min(r1, height - 1)
+        pixels[r0:r1 + 1, [c0, c1]] = colour
+        pixels[[r0, r1], c0:c1 + 1] = colour
+        if fields[0] == "used":
+            pixels[r0:r1 + 1, c0:c1 + 1] = colour
+    return pixels
+
+
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: palette_png.py PICTURE.ppm PICTURE.png COMMENT")
-    write_png(sys.argv[2], read_ppm(sys.argv[1]), sys.argv[3])
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: palette_png.py PICTURE.ppm PICTURE.png COMMENT [MARKS]")
+    picture = read_ppm(sys.argv[1])
+    if len(sys.argv) == 5:
+        picture = draw_marks(picture, sys.argv[4])
+    write_png(sys.argv[2], picture, sys.argv[3])
