@@ -96,6 +96,17 @@ set_input_delay  {*}$hclk_edge -min 0            [get_ports {scan_in[0]}]
 set_output_delay {*}$hclk_edge -max $hclk_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$hclk_edge -min 0            [get_ports {scan_out[0]}]
 
+# Spare clock gates have their enable tied low and open on test_mode, so
+# their flops shift in scan. The timer stops a clock at a gate whose
+# enable is a constant 0, whatever its test enable, and would leave the
+# spares' scan paths and the chain end behind them untimed. The enables
+# are cased to 1 so that those paths are timed as if the gates were open,
+# which only adds checks. The spares appear after the floorplan.
+set spare_enables [get_pins -quiet {spare_*.gate/ENA}]
+if {[llength $spare_enables] > 0} {
+    set_case_analysis 1 $spare_enables
+}
+
 # ==================================================================
 # Crossings and asynchronous inputs
 # ==================================================================

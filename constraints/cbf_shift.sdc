@@ -27,6 +27,14 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode enables every clock gate and the reset bypass
 set_case_analysis 1 [get_ports test_mode]
 
+# The spare clock gates open on test_mode as well, but the timer stops a
+# clock at a gate whose enable is a constant 0. Their enables are cased
+# to 1, which gives the gate's output that test_mode gives it in shift.
+set spare_enables [get_pins -quiet {spare_*.gate/ENA}]
+if {[llength $spare_enables] > 0} {
+    set_case_analysis 1 $spare_enables
+}
+
 # ==================================================================
 # Derates, drivers and loads
 # ==================================================================
