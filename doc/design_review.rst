@@ -30,7 +30,13 @@ frozen. That review found the outline, macros, grid, supply points, clock
 trees, SRAM hold lead, port budgets, scan chains and congestion sound. Rows
 R32 to R35 come from a review of the power-recovery plan of release 2.1,
 worked with the requirements, the plan, the specification, the RTL, the
-locked models and the sign-off configurations of release 2.0.
+locked models and the sign-off configurations of release 2.0. Rows R36 to R39
+come from a review of the plan of release 2.2, the report's events at its last
+beat made as a metal-only ECO on a base with spare cells, worked with the
+requirements, the plan and the project's RTL, testbench, flow scripts and
+checks of release 2.1. That review found the functional change itself sound in
+normal traffic, with backpressure, for empty soundings and the reset summary
+beat, at K = 2 and K = 3.
 
 The names in the last column are of four kinds. Bench runs of the top-level
 testbench are named by their plusargs (``+test=workload``). Model tests are
@@ -517,6 +523,70 @@ command and the project's own floorplan check.
        sign-off's comparisons.
      - The mutant check at the default seed and at seeds 11 and 12 on the
        gated RTL, at K = 2 and 3 (run record "Power recovery").
+
+   * - R36
+     - With the changed RTL in ``rtl/``, the locked testbench fails on it (a
+       MAC stall of 2,000 cycles after the summary beat of a 40-group report
+       and an IRQ_STATUS read 1 us later give "IRQ_STATUS bit 0 missing",
+       since the testbench asks for the bit 300 ns after the summary beat).
+       Edited in place, the testbench fails the lock in every configuration,
+       and a base rebuilt from a committed netlist is compared with the
+       changed RTL by the proofs.
+     - high
+     - ``rtl/`` and ``tests/`` stay as release 2.1 left them and rebuild the
+       base. The RTL and testbench change is a patch in ``eco/`` that make
+       applies to a copy in the build folder. Each configuration's ECO has
+       its own sign-off configuration (``cbf_eco``, ``cbf_k3_eco``) with the
+       same limits, a frozen table, its own goals, build folder and views.
+     - ``signoff lock`` and the bench on the unchanged tree, the ECO
+       configurations' lock, design and bench checks on the patched copy,
+       ``make eco-bench-test`` (the cut report fails the released RTL with
+       IRQ_STATUS 0x9 and passes the patched RTL), and ``make signoff`` in a
+       clean checkout rebuilding base and ECO (run record "Release 2.2").
+   * - R37
+     - 48 spare scan flops with their clock tied and outside the chains stop
+       the scan stitch, which counts every scan flop against the flops on the
+       clocks, or fail the design check (unclocked register pins) and the
+       floorplan check (scan flops outside every chain). Two used spares
+       joined to a chain by metal make it two flops longer than the stitch
+       log says, and the scan-shift check and the balance rule fail.
+     - high
+     - The spare flops are stitched into the chains with the design's flops
+       and clocked through one spare gate per cluster, enable tied low and
+       test enable on ``test_mode``. The ECO opens a used flop's gate by
+       metal and leaves the chains as they are. No spare flop or gate is
+       ``dont_touch``.
+     - The own scan-shift, floorplan and spare checks and the sign-off's
+       design and scan-mode timing checks on the bases and on the ECO
+       layouts (``make check-spares-test`` shows the spare check failing
+       on an untied input, an unchained spare flop and a flop on another
+       cluster's gate).
+   * - R38
+     - The platform's layer map lists only the gate and V0 layers below M1,
+       while the cells also carry n-well, fin, gate cut, active, select,
+       local interconnect, SDT and the VT layers, and 38 cells have M2 and V1
+       inside. A cell swapped from RVT to LVT differs only on the LVT layer
+       and would pass an own comparison of the GDS below M1.
+     - high
+     - The metal-only claim is the sign-off's frozen check with
+       ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``ports``,
+       and goals of zero cells added, removed, resized and moved. The project
+       writes no comparison of its own. The run record takes the changed
+       layers from the router's figures.
+     - The frozen check of ``cbf_eco`` and ``cbf_k3_eco`` (0 cells added,
+       removed, resized or moved, 40 nets rerouted in ``cbf_eco``).
+   * - R39
+     - The two flops that hold the summary flags keep their spare names,
+       while the patched RTL names them under the report stream, so a proof
+       that pairs registers by name is left with two unpaired registers on
+       each side. After a functional change the sign-off's equivalence
+       compares the layout with the synthesis of the RTL, which a rebuild
+       that never synthesizes the patched copy does not have.
+     - medium
+     - Each ECO configuration's ``files.synth`` is the synthesis of the
+       patched copy, made by its own build.
+     - The sign-off's equiv and rtl checks and the own proof of the final
+       netlist on each ECO layout (run record "Release 2.2").
 
 One point was noted without a change. K is chosen by its cell-count rule
 (*Torrevieja-CBF Specification*, section 1) and not by throughput. The sum of the estimates (50,900 cells at K = 3, 46,000 at K = 2)

@@ -252,8 +252,9 @@ start of a new sounding.
 
 After a compute reset alone the block drops the remainder of a sounding that was
 in progress, so the PHY may go on sending. The report in progress is lost, and
-IRQ_STATUS bit 3 is set when the MAC accepts the reset summary beat. No done
-interrupt follows for the lost report.
+IRQ_STATUS bit 3 is set when the MAC accepts the reset summary beat. From
+release 2.2 on no done interrupt is raised for the lost report, also when the
+reset comes in its delta beats.
 
 After a fabric reset alone CONFIG and IRQ_ENABLE are 0. The PHY stream is held
 (``s_axis_tready`` low) from at most 5 clk cycles after ``hresetn`` falls until
@@ -277,19 +278,19 @@ hresetn   4 hclk and 8 clk cycles
 6 Scan and test mode
 ====================
 
-The design is full scan with eight chains, stitched by location. In shift
-both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
-The chains of run release-1.2 are listed below (release 1.1 had 1,423 or
-1,424 flops on each ``clk`` chain).
+The design is full scan with eight chains. In shift both clocks run at 10 ns
+(100 MHz) with ``scan_en`` and ``test_mode`` at 1. The chains of the release 2.2
+layouts are listed below. They hold the 128 spare flops of the spare clusters
+(*Torrevieja-CBF Specification*, section 8.6), which the ECO leaves in place.
 
-=====  =======================  =====  =================================
+=====  =======================  =====  ==========================================
 Chain  Ports                    Clock  Length (flops)
-=====  =======================  =====  =================================
+=====  =======================  =====  ==========================================
 0      ``scan_in[0]``,          hclk   58
        ``scan_out[0]``
-1-7    ``scan_in[1:7]``,        clk    1,424 (chains 1 to 3, 5, 6), 1,425
-       ``scan_out[1:7]``               (chains 4, 7)
-=====  =======================  =====  =================================
+1-7    ``scan_in[1:7]``,        clk    ``cbf``: 1,441 (chains 1, 2, 4, 6), 1,442
+       ``scan_out[1:7]``               (chains 3, 5, 7). ``cbf_k3``: 1,548
+=====  =======================  =====  ==========================================
 
 The chains invert, because the kit's scan flop has only an inverted
 output. The reset synchronizer flops are not in the chains. ``test_mode``
@@ -337,9 +338,14 @@ beat is a summary beat with bit 44 set. Such a packet is either the reset
 summary beat alone or the fragment of a report cut off by a compute reset
 followed by that beat.
 
-The done interrupt is raised when the MAC accepts a summary beat, before the
-delta beats of that report. A report is complete only at its
-``m_axis_tlast``.
+From release 2.2 on, the done interrupt is raised when the MAC accepts the last
+beat (``m_axis_tlast``) of a sounding's report, so done marks a report that the
+MAC holds in full. A report cut by a compute reset raises no done, and a done
+raised less than the event crossing's delay before a compute reset can be lost
+with it (*Torrevieja-CBF Interface*, sections 4.2 and 6). Releases 1.0 to 2.1
+raise done at the summary beat, before the delta beats of that report, and
+firmware written for them must wait for ``m_axis_tlast`` before it takes a
+report as complete.
 
 9 Known limits
 ==============

@@ -241,24 +241,31 @@ Bits   Field       Description
                    or in progress
 =====  ==========  ===========================================================
 
-IRQ_STATUS and IRQ_ENABLE share the bit assignment below. A bit of IRQ_STATUS is
-set by its event and cleared by writing 1 to it.
+IRQ_STATUS and IRQ_ENABLE share the bit assignment below, which holds from
+release 2.2 on. A bit of IRQ_STATUS is set by its event and cleared by writing
+1 to it.
 
 =====  ==============  ========================================================
 Bit    Event           Set when
 =====  ==============  ========================================================
-0      done            The MAC accepts a sounding's summary beat
-1      overflow        The MAC accepts the summary beat of a sounding with its
-                       overflow flag set
-2      partial         The MAC accepts the summary beat of a sounding with its
-                       partial flag set
+0      done            The MAC accepts the last beat (``m_axis_tlast``) of a
+                       sounding's report
+1      overflow        The MAC accepts the last beat of a report whose summary
+                       beat has its overflow flag set
+2      partial         The MAC accepts the last beat of a report whose summary
+                       beat has its partial flag set
 3      reset seen      The MAC accepts the reset summary beat
 =====  ==============  ========================================================
 
-The reset summary beat sets only bit 3. Note that done is raised at the summary
-beat, before the delta beats of the same report have left. ``irq`` is a
-register that is high when any bit is set in both IRQ_STATUS and IRQ_ENABLE. It
-follows a change of either one hclk cycle later.
+A sounding with no groups raises its events at its summary beat, which is its
+last beat. The reset summary beat sets only bit 3, and a report cut by a compute
+reset sets none of bits 0 to 2. ``irq`` is a register that is high when any bit
+is set in both IRQ_STATUS and IRQ_ENABLE. It follows a change of either one
+hclk cycle later.
+
+Releases 1.0 to 2.1 set bits 0 to 2 when the MAC accepts the summary beat,
+before the delta beats of the same report have left. There, a compute reset in
+the delta beats cuts a report for which done has already been raised.
 
 4.3 Configuration transfer
 --------------------------
@@ -311,6 +318,16 @@ is given below.
        with the value it started with, and another transfer with the latest
        value follows. STATUS bit 0 stays 1 until that one completes. Only the
        last value written is sure to reach the compute domain.
+   * - A compute reset while the delta beats of a report are outstanding
+     - The report is cut and raises no done, overflow or partial event. The
+       reset summary beat raises reset seen (from release 2.2 on; earlier
+       releases have raised done at the summary beat already).
+   * - A report's last beat accepted at the first clk edge at which the
+       synchronized compute reset is active
+     - The MAC holds the complete report, but its events are cleared with the
+       reset and are not raised. A last beat accepted one or more cycles
+       before that edge raises its events, which are then delivered only if
+       they have crossed to hclk before the reset (section 6).
    * - A write of 1 to an IRQ_STATUS bit in the cycle in which its event
        arrives
      - The event wins and the bit stays set.
@@ -374,7 +391,10 @@ transfer in progress at each interface is summarized below.
        staging copy (value 0) arrives.
      - Both ends are cleared and the copy is re-sent.
    * - Event crossing
-     - Events not yet delivered are dropped.
+     - Events not yet delivered are dropped. From release 2.2 on that takes
+       the done, overflow and partial events of a report whose last beat was
+       accepted shortly before the reset, as well as those of a report that
+       the reset cuts, which are never raised.
      - The transfer in flight is lost. Events raised during the reset are
        delivered after it.
      - Everything is cleared.

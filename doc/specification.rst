@@ -1238,10 +1238,14 @@ wrapper and has its test enable (SE) on ``test_mode``.
 8.4 Scan
 --------
 
-The design is full scan with eight chains, stitched by location after global
-placement. Chain 0 holds the hclk registers and chains 1 to 7 the clk registers,
-balanced in length, so no chain crosses a clock domain and no lockup latch is
-needed. The reset synchronizer flops are left out of the chains. Shift runs at
+The design is full scan with eight chains. They are stitched at the hook after
+the first global placement, which the flow skips because every pin is already
+placed, so the stitch meets unplaced cells and takes the flops in netlist order.
+The global placement that follows then pulls chain neighbours together: on the
+cbf base of release 2.2, 9,301 direct flop-to-flop links have a median length
+of 1.4 um and a total of 23.4 mm at placement. Chain 0 holds the hclk registers
+and chains 1 to 7 the clk registers, balanced in length, so no chain crosses a
+clock domain and no lockup latch is needed. The reset synchronizer flops are left out of the chains. Shift runs at
 10 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` at
 1 opens every clock gate, the SRAM gates included, so every chain flop and
 every macro is clocked in each shift and capture cycle. The scan outputs are
@@ -1252,6 +1256,68 @@ tied low in the RTL and connected by the stitching.
 
 SLVT cells are used on at most 25% of the cell instances. LVT and RVT are used
 freely.
+
+8.6 Spare cells
+---------------
+
+From release 2.2 on, both configurations carry clusters of spare cells, so that
+a functional change after the base layers are fixed can be made in metal alone.
+The clusters stand on a square grid of 25 um centred on the core. A grid point
+on a macro or its halo moves to the nearest pair of rows with room for a
+cluster, and a moved point that then lies within half a pitch (12.5 um,
+Manhattan) of another cluster is dropped. The pitch is set by the rule that
+every free site of the core lies within 25 um of a cluster in a straight line,
+and not by any change. The clusters are placed and fixed before the first global
+placement, so that placement, the clock tree, repair and fill work around them.
+
+Each cluster takes two rows of 6.4 um and holds the cells below. The flops and
+the logic gates cover an ECO's next-state and decode terms: the kit has no 2:1
+multiplexer, so AO22 and AOI22 stand in for one. Every cell is RVT.
+
+=====================  ==============================  ===============================================
+Cells                  Kit cells                       Connection in the base
+=====================  ==============================  ===============================================
+Spare clock gate       ``ICGx1``                       CLK on ``clk``, ENA on a low tie, SE on
+                                                       ``test_mode``
+Four scan flops        ``SDFHx1``                      CLK on the cluster's gate, D on a low tie, SE on
+                                                       ``scan_en``, SI and QN in a scan chain
+Inverters              ``INVx1``, ``INVx2``            input tied low, output open
+Buffers                ``BUFx2``, ``BUFx4``            input tied low, output open
+Gates                  2 ``NAND2x1``, 2 ``NOR2x1``,    inputs tied low, outputs open
+                       ``AND2x2``, ``OR2x2``,
+                       ``XOR2x2``, ``AOI21x1``,
+                       ``OAI21x1``, ``AO22x1``,
+                       ``AOI22x1``
+Ties                   3 ``TIELOx1``, ``TIEHIx1``      two low ties for the gates, one for the flops
+                                                       and the gate enable, the high tie open
+=====================  ==============================  ===============================================
+
+The spare flops are stitched into the chains with the design's flops, so they
+shift and are tested in scan, and their gate, closed in functional mode, keeps
+them from drawing clock power. An ECO clocks a used flop by moving its gate's
+enable to the cluster's high tie. The gates and ties are ``dont_touch``, so
+that repair and buffer removal leave them alone. The flops and their gate are
+not, because the tree builder does not accept a ``dont_touch`` sink.
+
+The counts and areas of the release 2.2 bases, from the project's spare report
+on the final layouts, are as follows.
+
+==============================================  ===========  ===========
+Figure                                          ``cbf``      ``cbf_k3``
+==============================================  ===========  ===========
+Clusters (on grid points, moved, dropped)       32 (26, 6,   32 (26, 6,
+                                                8)           8)
+Spare cells                                     768          768
+Spare flops                                     128          128
+Spare area                                      107.8 um2    107.8 um2
+Share of the other standard-cell area           1.27%        1.19%
+Farthest cell from a cluster, straight line     17.8 um      20.0 um
+Farthest cell from a cluster, Manhattan         25.1 um      28.3 um
+==============================================  ===========  ===========
+
+The spare area is reported apart from the design's own cells. The outline and
+the floorplan check's starting utilization are taken from the synthesized
+netlist, which holds no spares.
 
 9 Fallback CORDIC
 =================
