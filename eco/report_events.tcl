@@ -365,6 +365,27 @@ foreach {flop next} [list $held_overflow_flop $next_o $held_partial_flop $next_p
     lappend used [list [$flop getName] [[$flop getMaster] getName] [$next getName]]
 }
 
+# The used flops keep their spare names, so that the layout keeps every
+# cell of the base. The proof of the final netlist pairs registers by
+# name, so the stage writes a map from each used flop to the name that
+# synthesis gives its register in the patched RTL.
+set synthesized [open $::env(CBF_ECO_SYNTH)]
+set netlist [read $synthesized]
+close $synthesized
+set register_map {}
+foreach {flop register} [list $held_overflow_flop held_overflow $held_partial_flop held_partial] {
+    set matches [regexp -all -inline -line "^\\s*DFF\\S+ \\\\(u_report_stream\\.$register\\S*) +\\(" $netlist]
+    set names [lsort -unique [lmap {match name} $matches {set name}]]
+    if {[llength $names] != 1} {
+        puts "eco: FAIL [llength $names] registers named u_report_stream.$register in the patched synthesis"
+        exit 1
+    }
+    lappend register_map [list [$flop getName] [lindex $names 0]]
+}
+foreach item $register_map {
+    puts [format "eco: register %s is %s" {*}$item]
+}
+
 # Each used flop moves its clock pin from the cluster's gate to the
 # nearest ungated leaf of the clk tree: a net of a clock buffer that
 # drives flop clock pins and reaches the clk port through buffers alone.
@@ -502,6 +523,12 @@ foreach flop $endpoints {
             >> $reports/eco_paths.txt
     }
 }
+
+set map_file [open $reports/eco_register_map.txt w]
+foreach item $register_map {
+    puts $map_file [join $item]
+}
+close $map_file
 
 set changes [open $reports/eco_changes.txt w]
 puts $changes "# Spares used and nets changed by eco/report_events.tcl"

@@ -281,12 +281,27 @@ equivalence: $(DEFS)/3_place.def
 
 # The same proof on the netlist of the final layout, with its clock
 # trees, hold buffers and ECO changes
+# After an ECO the used spare flops keep their spare names in the layout,
+# and the proof's copy of the netlist takes the register names of the
+# patched synthesis from the ECO stage's map, so that the registers pair.
+ECO_REGISTER_MAP = $(FLOW_BUILD)/reports/asap7/cbf/base/eco_register_map.txt
+EQUIV_FINAL_NETLIST = $(EQUIV_FINAL_DIR)/$(if $(CONFIG_BASE),final_mapped.v,final.v)
+
 equivalence-final: $(DEFS)/6_final.def
 	mkdir -p $(EQUIV_FINAL_DIR)
 	CBF_DB=$(abspath $(RESULTS))/6_final.odb CBF_NETLIST=$(abspath $(EQUIV_FINAL_DIR))/final.v \
 	    $(PNR_EXE) -no_init -exit flow/write_netlist.tcl > $(EQUIV_FINAL_DIR)/write_netlist.log 2>&1 \
 	    || { tail -20 $(EQUIV_FINAL_DIR)/write_netlist.log; exit 1; }
-	$(call run_equivalence,$(EQUIV_FINAL_DIR)/final.v,$(EQUIV_FINAL_DIR))
+ifdef CONFIG_BASE
+	test -s $(ECO_REGISTER_MAP)
+	cp $(EQUIV_FINAL_DIR)/final.v $(EQUIV_FINAL_NETLIST)
+	while read -r spare register; do \
+	    grep -qF "\\$$spare " $(EQUIV_FINAL_NETLIST) || { echo "equivalence: $$spare not in the netlist"; exit 1; }; \
+	    SPARE="$$spare" REGISTER="$$register" perl -pi -e 's/\\\Q$$ENV{SPARE}\E /\\$$ENV{REGISTER} /g' $(EQUIV_FINAL_NETLIST); \
+	    echo "equivalence: $$spare taken as $$register"; \
+	done < $(ECO_REGISTER_MAP)
+endif
+	$(call run_equivalence,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR))
 
 # Supply points of the static-drop analysis, from the floorplan's M9
 # straps into the configuration's sign-off file

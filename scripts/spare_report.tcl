@@ -204,8 +204,14 @@ dict for {cluster insts} $clusters {
         if {![string match flop* $role]} continue
         incr flops
         set clock [[$inst findITerm CLK] getNet]
-        set gate [expr {$clock eq "NULL" ? "" : [lindex [source_of $clock] 0]}]
-        if {$gate eq "" || [$gate getName] ne "$cluster.gate"} {
+        lassign [expr {$clock eq "NULL" ? [list "" ""] : [source_of $clock]}] gate root
+        if {[$inst getName] in $used} {
+            # A used flop is clocked from the clk tree, ungated
+            if {$gate ne "" || $root eq "" || [lindex [$root getBTerms] 0] eq ""
+                || [[lindex [$root getBTerms] 0] getName] ne "clk"} {
+                fail "used [$inst getName] is not clocked from the clk tree through buffers alone"
+            }
+        } elseif {$gate eq "" || [$gate getName] ne "$cluster.gate"} {
             fail "[$inst getName] is clocked by [expr {$gate eq "" ? "no cell" : [$gate getName]}], not by $cluster.gate"
         }
     }
