@@ -38,6 +38,7 @@ CONFIG_VIEWS  = views/cbf_eco
 CONFIG_IMAGES = doc/images/cbf_eco
 CONFIG_SLOTS  = 2
 CONFIG_BASE   = cbf
+CONFIG_BASE_VIEWS = views
 else ifeq ($(CONFIG),cbf_k3_eco)
 CONFIG_BUILD  = build/cbf_k3_eco
 CONFIG_DESIGN = design_k3_eco.json
@@ -46,6 +47,7 @@ CONFIG_VIEWS  = views/cbf_k3_eco
 CONFIG_IMAGES = doc/images/cbf_k3_eco
 CONFIG_SLOTS  = 3
 CONFIG_BASE   = cbf_k3
+CONFIG_BASE_VIEWS = views/cbf_k3
 else
 $(error CONFIG=$(CONFIG) is not a configuration: cbf, cbf_k3, cbf_eco or cbf_k3_eco)
 endif

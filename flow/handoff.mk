@@ -276,10 +276,10 @@ LEF_REFERENCE  = $(LEF_CHECK)/cbf_top_$(LEF_RELEASE).lef
 .PHONY: lef-check lef-check-test
 
 # The reference is taken afresh on every run, because LEF_RELEASE may
-# name a branch.
+# name a branch. An ECO is held to its base's LEF of that release.
 define lef_reference
 	mkdir -p $(LEF_CHECK)
-	git show $(LEF_RELEASE):$(CONFIG_VIEWS)/cbf_top.lef > $(LEF_REFERENCE)
+	git show $(LEF_RELEASE):$(or $(CONFIG_BASE_VIEWS),$(CONFIG_VIEWS))/cbf_top.lef > $(LEF_REFERENCE)
 endef
 
 lef-check: $(LEF_NEW)
