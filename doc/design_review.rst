@@ -584,7 +584,12 @@ command and the project's own floorplan check.
        that never synthesizes the patched copy does not have.
      - medium
      - Each ECO configuration's ``files.synth`` is the synthesis of the
-       patched copy, made by its own build.
+       patched copy, made by its own build. The used spare flops keep their
+       names, so that the layout keeps every cell of the base, and the ECO
+       stage writes a map from them to the patched synthesis' register
+       names, which the own proof applies to its copy of the netlist. The
+       sign-off's comparison holds every scan input at 0, because a used
+       spare's scan input comes from an unused spare with no RTL register.
      - The sign-off's equiv and rtl checks and the own proof of the final
        netlist on each ECO layout (run record "Release 2.2").
 

@@ -225,6 +225,9 @@ BASE_FLOW    = $(BASE_BUILD)/flow
 BASE_RESULTS = $(BASE_FLOW)/results/asap7/cbf/base
 ECO_SCRIPT   = eco/report_events.tcl
 
+# The own scan check takes the chain lengths from the base's stitch
+CHECKS_STITCH_LOG = $(BASE_FLOW)/logs/asap7/cbf/base/3_1_place_gp_skip_io.log
+
 $(HASHES)/synth.sha: $(ECO_SOURCE)/applied
 
 $(BASE_FLOW)/def/6_final.def: flow_always
