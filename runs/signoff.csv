@@ -1,20 +1,20 @@
 name,figure,value
 cbf,bench_cycles_per_group,486
 cbf,bench_groups_in_flight,2
-cbf,cell_area_um2,8430.84
+cbf,cell_area_um2,8607.07
 cbf,core_area_um2,23505.4
 cbf,cycles_per_group_times_k,972
 cbf,die_area_um2,24876.4
 cbf,excepted_endpoints,210
-cbf,exceptions,16
-cbf,hold_slack_ns,0.010125
+cbf,exceptions,18
+cbf,hold_slack_ns,0.009862
 cbf,max_delays_ns,27.082
 cbf,period_ns,1.041
-cbf,power_mw,35.7496
-cbf,setup_slack_ns,0.025445
+cbf,power_mw,36.096
+cbf,setup_slack_ns,0.025425
 cbf,synth_cells,49765
-cbf,timed_endpoints,52837
-cbf,wire_length_um,378580
+cbf,timed_endpoints,53253
+cbf,wire_length_um,375980
 cbf_k3,bench_cycles_per_group,324
 cbf_k3,bench_groups_in_flight,3
 cbf_k3,cell_area_um2,9081.59
