@@ -17,17 +17,17 @@ cbf,timed_endpoints,53253
 cbf,wire_length_um,375980
 cbf_k3,bench_cycles_per_group,324
 cbf_k3,bench_groups_in_flight,3
-cbf_k3,cell_area_um2,9081.59
+cbf_k3,cell_area_um2,9200.39
 cbf_k3,core_area_um2,24585.5
 cbf_k3,cycles_per_group_times_k,972
 cbf_k3,die_area_um2,25986.4
 cbf_k3,excepted_endpoints,210
-cbf_k3,exceptions,16
-cbf_k3,hold_slack_ns,0.010255
+cbf_k3,exceptions,18
+cbf_k3,hold_slack_ns,0.009918
 cbf_k3,max_delays_ns,27.082
 cbf_k3,period_ns,1.041
-cbf_k3,power_mw,37.7267
-cbf_k3,setup_slack_ns,0.020367
+cbf_k3,power_mw,37.7215
+cbf_k3,setup_slack_ns,0.031768
 cbf_k3,synth_cells,53315
-cbf_k3,timed_endpoints,56723
-cbf_k3,wire_length_um,413383
+cbf_k3,timed_endpoints,57139
+cbf_k3,wire_length_um,424838
