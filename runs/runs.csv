@@ -47,7 +47,7 @@ release-2.1-cbf-record,a11c30e,signoff,2,25.4,0.0,10.1,0,0,8430.8,54298,whole si
 release-2.1-k3-record,a72bce0,signoff,3,20.4,0.0,10.3,0,0,9081.6,58380,whole sign-off of cbf_k3 with --record in a fresh clone beside the project with an empty build folder at 4 threads; SIGNOFF PASS with 29 checks including lock and rebuilt; power 37.73 mW at TT; own checks 6 of 6 with clk insertion 290.2 ps; make equivalence-final 1995 of 1995 proved; 89 min
 release-2.1-cbf,afa51f1,signoff,2,25.4,0.0,10.1,0,0,8430.8,54298,make signoff-release from a clean checkout beside the project at 4 threads beside release-2.1-k3; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1839 of 1839 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.8 ps); make lef-check passed; final DEF equal to release-2.1-cbf-record; 81 min
 release-2.1-k3,afa51f1,signoff,3,20.4,0.0,10.3,0,0,9081.6,58380,make CONFIG=cbf_k3 signoff-release from a clean checkout beside the project at 4 threads beside release-2.1-cbf; SIGNOFF PASS with 30 checks including lock and record; own checks 6 of 6; make equivalence-final 1995 of 1995 proved; make handoff passed (19 files); make handoff-compare passed at SS TT FF (within 0.7 ps); make lef-check passed; final DEF equal to release-2.1-k3-record; 87 min
-base22-first,5f316c3,signoff-partial,2,25.4,0.0,9.9,0,,8607.1,55692,cbf with 32 spare clusters; whole sign-off with --record; SIGNOFF FAIL on constrained: scan_out[7] untimed in func and shift behind the spare flops at the end of chain 7 (spare gates with a constant-0 enable stop the clock in the timer); 40 min
-base22-head,79aba24~1,signoff-partial,2,,,,,,,,spare flops moved to the scan-in end of chain 7: constrained failed on the first design flop's SI and equiv left a spare's next state undecided; reverted
+base22-first,71c8cc2,signoff-partial,2,25.4,0.0,9.9,0,,8607.1,55692,cbf with 32 spare clusters; whole sign-off with --record; SIGNOFF FAIL on constrained: scan_out[7] untimed in func and shift behind the spare flops at the end of chain 7 (spare gates with a constant-0 enable stop the clock in the timer); 40 min
+base22-head,uncommitted,signoff-partial,2,,,,,,,,spare flops moved to the scan-in end of chain 7: constrained failed on the first design flop's SI and equiv left a spare's next state undecided; reverted
 release-2.2-cbf-base-record,a06d8d2,signoff,2,25.4,0.0,9.9,0,0,8607.1,55692,base of release 2.2 (cbf with spares and the spare gate enables cased to 1); whole sign-off with --record in a fresh clone at 4 threads and 8 sign-off cores; SIGNOFF PASS with 29 checks; power 36.10 mW; own checks 7 of 7 with clk insertion 274.2 ps and skew 15.0 ps; make equivalence-final 1839 of 1839 proved; 37 min
 release-2.2-k3-base-record,f6fff3f,signoff,3,31.8,0.0,9.9,0,0,9200.4,58714,base of release 2.2 for cbf_k3; whole sign-off with --record in a fresh clone at 4 threads and 8 sign-off cores; SIGNOFF PASS with 29 checks; power 37.72 mW; own checks 7 of 7 with clk insertion 275.3 ps and skew 24.2 ps; make equivalence-final 1995 of 1995 proved; 47 min with an unplanned whole sign-off run of cbf_eco beside it for 30 min
