@@ -1038,7 +1038,11 @@ A compute reset alone has the following effect:
   reset starts a sounding normally.
 - The first beat on the MAC stream after the reset is the reset summary beat,
   with ``m_axis_tlast``. The MAC discards the packet that ends with it.
-  IRQ_STATUS bit 3 is set when that beat is accepted.
+  IRQ_STATUS bit 3 is set when that beat is accepted. From release 2.2 on, a
+  report cut by the reset raises no done, overflow or partial event, because
+  these are raised at a report's last beat (*Torrevieja-CBF Interface*,
+  section 4.2); in releases 1.0 to 2.1 they come at the summary beat, and a
+  report cut in its delta beats has already raised them.
 - The registers in hclk (CONFIG, IRQ_ENABLE, IRQ_STATUS) keep their values.
 
 7.3 Fabric reset

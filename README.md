@@ -10,15 +10,26 @@ SRAM macros, closing at 960 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of `cbf` at release 2.1 (run
-release-2.1-cbf-record; `make images` writes it, the routed one and the
-congestion map). The derivative `cbf_k3` has its own in
+The picture is the placed design of the `cbf` base of release 2.2, with
+its 32 spare clusters (run release-2.2-cbf-base-record; `make images`
+writes it, the routed one, the congestion map and
+[spares.png](doc/images/cbf_eco/spares.png), the final layout with the
+clusters outlined and the spares that the ECO used filled in red). The
+derivative `cbf_k3` has its own in
 [doc/images/cbf_k3/](doc/images/cbf_k3/placed.png).
 
 The block comes in two configurations of the same RTL. `cbf` holds K = 2
 tone groups in flight and is the default of every target; `cbf_k3` holds
 K = 3, one group every 324 cycles, on its own outline (`make
-CONFIG=cbf_k3 ...`, *Torrevieja-CBF Specification*, section 11).
+CONFIG=cbf_k3 ...`, *Torrevieja-CBF Specification*, section 11). Release
+2.2 makes each of them in two steps: a base, which is release 2.1 with
+spare cells, built from `rtl/` and judged under `signoff/cbf.toml` or
+`signoff/cbf_k3.toml`, and a metal-only ECO on that base's final layout,
+`cbf_eco` and `cbf_k3_eco`, which raises the report's events at its last
+beat (*Torrevieja-CBF Interface*, section 4.2). The ECO's RTL and
+testbench are the patch `eco/report_events.patch` applied by make to a
+copy in `build/eco/src`, and `make CONFIG=cbf_eco ...` builds and judges
+it in `build/cbf_eco/`.
 
 ## Results
 
@@ -77,15 +88,15 @@ its reason and figure in *Torrevieja-CBF Specification*, sections 10 and
 - `cbf` holds K = 2 groups, the count that comes nearest the planned cell
   count, so a 250-group sounding takes 126.5 us at 1.041 ns; `cbf_k3`
   holds the planned K = 3 and takes 84.3 us;
-- 54,298 cells are placed in `cbf` and 58,380 in `cbf_k3`, against about
-  48,000, because the plan's estimates were low for the rotation lanes
+- 55,692 cells are placed in `cbf` and 58,714 in `cbf_k3` at release 2.2,
+  768 spares each among them, against about 48,000, because the plan's estimates were low for the rotation lanes
   (about 8,300 cells each against 5,400) and the feedback unit (10,200
   against 6,000); the planned size is corrected, and the design is neither
   padded nor cut;
 - the static drop is computed by the sign-off command at the typical
-  corner, as a share of its 0.70 V supply (10.2 mV for `cbf` and 11.4 mV
-  for `cbf_k3` are 1.6% and 1.8% of the SS supply of 0.63 V); the drop
-  with SS currents was not computed;
+  corner, as a share of its 0.70 V supply (10.2 mV for `cbf` and 12.0 mV
+  for `cbf_k3` at release 2.2 are 1.6% and 1.9% of the SS supply of
+  0.63 V); the drop with SS currents was not computed;
 - the frozen outline of `cbf` holds the gated netlist at 54.9% starting
   utilization, below the 55 to 57% band of the floorplan check, because
   the gates replaced the hold multiplexers; release 2.1 must keep the
@@ -143,6 +154,19 @@ failing test gives, named in the commit.
 
 Closed, for both configurations unless named:
 
+- release 2.2 up to its release runs: spare clusters on both bases by a
+  grid rule (32 clusters, 107.8 um2, 1.27% and 1.19% of the other cells,
+  every cell within 20 um of one), the spare flops in the chains and
+  behind closed gates that shift in scan; `make check-spares` with its
+  self-test (`check-spares-test`, in CI); the change as a patch in `eco/`
+  with `make eco-bench-test` (the cut report fails the released RTL and
+  passes the patched RTL) and the unit bench of the patched report stream
+  (`make eco-unit`, `make eco-unit-test`, in CI); the ECO stage on both
+  bases with 17 spare gates and 2 spare flops, the frozen check at 0 cells
+  changed, the sign-off's `equiv` and the own proofs of the ECO layouts
+  (1,839 and 1,995 points), the ECO LEFs against release 2.0, and the
+  review findings R36 to R39 with their cases
+  ([run record](runs/spares_eco_2_2.rst));
 - specification, interface, hand-off notes and review table (R1 to R35;
   R28 and R31 closed in release 2.1);
 - power recovery of release 2.1: SRAM clock gates with their lead, the
@@ -220,13 +244,25 @@ Open:
   centre, because the plan's centre contents would take 68.3% of it; the
   two regions tried to hold it there cost 18 ps of slack and 20.6% of
   wire, or emptied the centre ([run record](runs/k3_derivative.rst));
-- the `clk` insertion of `cbf_k3` is 290.2 ps at SS (own check), 9.8 ps
-  inside its limit of 300 ps, since the SRAM gates lengthen the SRAM
-  branches and the registers follow them to keep the lead;
-- the setup slack of `cbf_k3` fell from +41.2 to +20.4 ps, with its pins
-  fixed and its Gram accumulators gated ([run record](runs/worst_paths.rst),
-  section 11); `cbf_k3` passes the control draw of the mutants at seed 11
-  with no margin (14 of 20);
+- release 2.2 has no release runs yet: the four `--release` runs from
+  one clean checkout, `make handoff`, `make handoff-compare` and the
+  hand-off package of the ECO layouts are to come, so release 2.2 is not
+  signed off and no views of it are handed off;
+- the scan chains are stitched in netlist order, because the flow skips
+  the first global placement and the stitch meets unplaced cells; the 128
+  spare flops therefore end chain 7 in x order, and the scan input of a
+  used spare comes from an unused one, which the ECO configurations'
+  comparison holds at 0 with its reason;
+- the spare gates' enables are cased to 1 in both modes, because the timer
+  stops a clock at a gate with a constant-0 enable; the spares' scan
+  paths are so timed as if their gates were open, and the functional
+  mode's clock power of the spares rests on the workload, in which they
+  never toggle;
+- an unplanned whole sign-off run of `cbf_eco` ran for 30 minutes beside
+  run release-2.2-k3-base-record and was stopped; it did not touch the
+  record's folder;
+- `cbf_k3` passes the control draw of the mutants at seed 11 with no
+  margin (14 of 20; run record "Power recovery");
 - the Gram unit's free-running pipeline registers, the rotation lanes, the
   angle unit and the sequencer keep free clocks; a gate over registers
   without a hold would add an enable whose stuck-at-1 mutant changes
@@ -274,14 +310,15 @@ self-test, and the pin plan against its release LEF, all for `cbf`.
 Beside them, in `build/cbf_k3/`, it runs for `cbf_k3` the sign-off
 command's lock, design, bench, mutant and coverage checks and, on its own
 placement, the floorplan check with its register-file test, the supply
-points, the LEF check and the pin plan. It took 1,542 s (26 minutes) on
-commit 5419e9e, in a fresh clone with an empty HOME, with 17 of 17 steps
-passed (1,453 s on commit 4250f08, while another clone's CI used four
-more cores). Run one step
-after another, without the mutants and coverage of `cbf_k3`, the same
-steps took 1,953 s on commit e7cad5e, and release 2.1's took 2,216 s on
-commit 098b489, where `check-floorplan` of `cbf` failed on its starting
-utilization (see Open).
+points, the LEF check and the pin plan. For release 2.2 it also runs the self-test of the spare check, the
+sign-off command's lock, design and bench checks on `cbf_eco` and
+`cbf_k3_eco` (the patched copy), the unit bench of the patched report
+stream with its failing run on the released module, and the patched
+testbench's cut report on the released and the patched RTL. It took
+2,148 s (36 minutes) on commit 6dd1e2d, in a fresh clone with an empty
+HOME, with 23 of 23 steps passed, while a record run and, for 30
+minutes, an unplanned sign-off run used eight more cores. Release 2.1's
+17 steps took 1,542 s on commit 5419e9e.
 
 Every target takes `CONFIG=cbf_k3` to build and judge the derivative in
 `build/cbf_k3/` (for example `make CONFIG=cbf_k3 signoff handoff
@@ -312,6 +349,11 @@ for `cbf`.
 | `make lef-check` | the new LEF against the configuration's release 2.0 LEF (`lef-check-placed` on the placed database) |
 | `make pin-plan-check` | the committed pin plan against the one generated from the release 2.0 LEF |
 | `make sram-reads` | SRAM accesses on the workload, beside those of an earlier commit |
+| `make CONFIG=cbf_eco signoff` | rebuilds the base `cbf`, runs the ECO on its final layout and judges it (`cbf_k3_eco` for the derivative) |
+| `make eco-source` | the patched copy of the RTL and testbench in `build/eco/src` |
+| `make eco-bench-test` | the patched testbench's cut report on the released and the patched RTL |
+| `make eco-unit` | the unit bench of the patched report stream (`eco-unit-test` runs it on the released module) |
+| `make check-spares` | the spare report: counts and area, reach, ties, chains and gates (`check-spares-test` shows it failing) |
 
 The design needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator,
@@ -329,7 +371,8 @@ equivalence tools, their versions and the steps each one runs are listed in
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and Tcl hooks: floorplan, macros, pins, grid, scan, clock tree |
 | `scripts/` | own checks: utilization, SLVT share, floorplan and scan, clock tree, register file |
-| `signoff/` | sign-off configurations of `cbf` and `cbf_k3`, their shared part, locked limits and the pending list |
+| `signoff/` | sign-off configurations of `cbf`, `cbf_k3` and their ECOs, their shared part, locked limits and the pending list |
+| `eco/` | the release 2.2 change: the patch of the RTL and testbench, the ECO stage, the unit bench of the patched report stream |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and the records of runs that decided something |
 | `views/` | the committed LEF abstract and timing models of `cbf`, and of `cbf_k3` in `views/cbf_k3/`, generated by `make handoff-views` |
