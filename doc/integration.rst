@@ -23,6 +23,14 @@ release-2.1-cbf and release-2.1-k3). Releases 2.0, 1.2 (commit 591ad1d), 1.1
 (commit 6390fcb) and 1.0 (commit d8c3f4a) have the same outline and pins
 for ``cbf``.
 
+Release 2.2 changes the point at which ``done``, ``overflow`` and
+``partial`` are raised (section 8) and is made as a metal-only ECO on bases
+with spare cells. Its LEFs equal those of release 2.1 and pass the check
+against release 2.0, and its timing models are in ``views/cbf_eco`` and
+``views/cbf_k3_eco``. Its release runs and hand-off package have not been
+made yet, so the views handed off and the figures of this document remain
+those of release 2.1 unless a figure names a run of release 2.2.
+
 1 Views
 =======
 
