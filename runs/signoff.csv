@@ -47,3 +47,19 @@ cbf_k3,setup_slack_ns,0.031768
 cbf_k3,synth_cells,53315
 cbf_k3,timed_endpoints,57139
 cbf_k3,wire_length_um,424838
+cbf_k3_eco,bench_cycles_per_group,324
+cbf_k3_eco,bench_groups_in_flight,3
+cbf_k3_eco,cell_area_um2,9200.39
+cbf_k3_eco,core_area_um2,24585.5
+cbf_k3_eco,cycles_per_group_times_k,972
+cbf_k3_eco,die_area_um2,25986.4
+cbf_k3_eco,excepted_endpoints,210
+cbf_k3_eco,exceptions,18
+cbf_k3_eco,hold_slack_ns,0.009918
+cbf_k3_eco,max_delays_ns,27.082
+cbf_k3_eco,period_ns,1.041
+cbf_k3_eco,power_mw,37.7245
+cbf_k3_eco,setup_slack_ns,0.031768
+cbf_k3_eco,synth_cells,53014
+cbf_k3_eco,timed_endpoints,57143
+cbf_k3_eco,wire_length_um,425199

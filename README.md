@@ -33,49 +33,60 @@ it in `build/cbf_eco/`.
 
 ## Results
 
-The table compares the targets with the measured figures of release 2.1,
-commit afa51f1, judged for each configuration by a whole `--record` run
-and rebuilt with equal final DEFs and figures by its release run from a
-clean checkout: runs release-2.1-cbf-record and release-2.1-k3-record
-(run records [runs/power_2_1.rst](runs/power_2_1.rst) and
-[runs/release_2_1.rst](runs/release_2_1.rst)). Figures of
-other runs name their run. Release 2.1 adds clock gates to the SRAMs and
-to the registers that hold between bursts, at the outlines, pins and
-timing bars of release 2.0 (commit 72dfb94,
-[run record](runs/release_2_0.rst)). Releases 1.2 (commit 591ad1d,
-[run record](runs/release_1_2.rst)), 1.1 (6390fcb) and 1.0 (d8c3f4a) are
-of `cbf` alone.
+The table compares the targets with the measured figures of the two
+ECO layouts of release 2.2, at commit d0202be (cbf_eco) and 2a9ab10 (cbf_k3_eco), each judged by a
+whole `--record` run in a clean checkout beside the project with an empty
+`build/`, which rebuilt its base from `rtl/` and the flow scripts and then
+ran the ECO: runs release-2.2-cbf-eco-record and release-2.2-k3-eco-record
+(run records [runs/spares_eco_2_2.rst](runs/spares_eco_2_2.rst) and
+[runs/release_2_2.rst](runs/release_2_2.rst)). The bases were judged
+before any change to the function by runs release-2.2-cbf-base-record
+and release-2.2-k3-base-record, both SIGNOFF PASS; their figures follow
+the table. Figures of other runs name their run. The release runs of
+2.2 from one clean checkout have not been run yet (see Status).
 
-| Target | `cbf`, release-2.1-cbf-record | `cbf_k3`, release-2.1-k3-record |
+| Target | `cbf_eco`, release-2.2-cbf-eco-record | `cbf_k3_eco`, release-2.2-k3-eco-record |
 |---|---|---|
-| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +25.4 ps, TNS 0 (release 2.0: +25.8) | +20.4 ps, TNS 0 (+41.2) |
-| Hold, 8 ps uncertainty, at every corner | worst +10.1 ps (FF) | +10.3 ps (FF) |
-| Scan shift at 100 MHz, `shift` | setup WNS +5,518 ps, hold as `func` | +5,525 ps |
+| Compute clock 960 MHz (1.041 ns) at SS, `func`, 5% OCV, 30 ps uncertainty | setup WNS +25.4 ps, TNS 0 (base +25.4) | +31.8 ps, TNS 0 (base +31.8) |
+| Hold, 8 ps uncertainty, at every corner | worst +9.9 ps (FF) | +9.9 ps (FF) |
+| Scan shift at 100 MHz, `shift` | setup WNS +5,522 ps, hold as `func` | +5,485 ps |
 | Cycles per group x K at most 972 | 486.00 x 2 = 972.0 | 324.00 x 3 = 972.0, groups in flight exactly 3 |
-| 250-group sounding (80 MHz, Ng = 4) | 126.5 us | 84.3 us (about 85 us planned) |
-| About 48,000 placed cells | 54,298 | 58,380 |
-| Starting utilization 56%, 3:2, outline fixed | **54.9%** of the frozen core 188.028 x 125.010 um (the floorplan check's band is 55 to 57%, a listed miss); 57.7% routed, centre 59.6% (limit 65%) | 55.0% of the frozen core 191.700 x 128.250 um; 57.8% routed, centre 59.7% |
-| Insertion at most 300 ps, skew at most 40 ps at SS | clk 273.6 / 16.0 ps; hclk 66.5 / 0.8 ps | clk 290.2 / 20.5 ps; hclk 64.7 / 1.0 ps |
-| Static IR drop at most 3% per rail | 1.45% (10.2 mV) on VSS, 1.20% on VDD | 1.63% (11.4 mV) on VSS, 1.28% on VDD |
-| SLVT on at most 25% of instances | 9.4% | 7.0% |
+| About 48,000 placed cells | 55,692 (768 of them spares) | 58,714 (768 spares) |
+| Starting utilization 56%, 3:2, outline fixed | **54.9%** of the frozen core 188.028 x 125.010 um, on the synthesized netlist without spares (the floorplan check's band is 55 to 57%, a listed miss); 58.8% routed with the spares | 55.0% of the frozen core 191.700 x 128.250 um; 58.6% routed |
+| Insertion at most 300 ps, skew at most 40 ps at SS | clk 274.2 / 16.4 ps; hclk 63.2 / 0.8 ps | clk 275.3 / 24.2 ps; hclk 64.6 / 1.5 ps |
+| Static IR drop at most 3% per rail | 1.46% (10.2 mV) | 1.71% (12.0 mV) |
+| SLVT on at most 25% of instances | 7.5% | 11.7% |
 | Signals on M1 to M7, supply on M8 and M9 | routing and grid checks pass; DRC (sampled windows) and LVS pass | pass |
-| Register file: worst read and write slack, share of cell area | read +479.7 ps, write +142.4 ps; 6.4% (12.2% with the logic that feeds only it) | +466.8, +134.3 ps; 8.6% (16.3%) |
-| Coverage at least 90% of lines and branches | 98.95% lines, 97.47% branches | 98.95% lines, 97.61% branches |
-| Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (seeds 11 and 12: 29/15, 29/17) | 30 of 30, 20 of 20 (29/14, 29/17) |
-| Power on the sustained workload at TT, goal 46.4 / 48.5 mW | **35.75 mW** (release 2.0: 54.57 mW, -34.5%) | **37.73 mW** (57.07 mW, -33.9%) |
-| LEF a drop-in for release 2.0's | equal byte for byte (`make lef-check` in release-2.1-cbf) | equal byte for byte (release-2.1-k3) |
-| Hand-off views from the signed-off run | `make handoff`; models within 0.8 ps of flat timing at SS, TT and FF | models within 0.7 ps |
+| Coverage at least 90% of lines and branches (patched RTL) | 98.96% lines, 97.49% branches | 98.96% lines, 97.63% branches |
+| Mutants: 26 of 30, 14 of 20 in control (patched RTL) | 30 of 30, 20 of 20 in control | 30 of 30, 20 of 20 in control |
+| Power on the sustained workload at TT, goal 46.4 / 48.5 mW | **36.10 mW** (base 36.10, release 2.1 35.75) | **37.72 mW** (base 37.72, release 2.1 37.73) |
+| Metal-only: frozen `base_layers`, `pins`, `pin_order`, `outline`, `ports` on the base's final DEF | 0 cells added, removed, resized or moved; 41 nets rerouted | 0, 0, 0, 0; 40 nets rerouted |
+| Spares: 1 to 2% of the standard-cell area, every cell within about 25 um of a cluster | 32 clusters, 107.8 um2, 1.27%; farthest cell 17.8 um (25.1 um Manhattan); 19 used | 32 clusters, 107.8 um2, 1.19%; 20.0 um (28.3 um); 19 used |
+| LEF a drop-in for release 2.0's | `make lef-check` passes, 277 pins, the LEF equal to its base's | passes |
+| Equivalence with the patched RTL | sign-off `equiv` and `rtl` pass; own proof 1,839 points | 1,995 points |
 
-The power by group, in mW (*Torrevieja-CBF Specification*, section 12):
+The bases of release 2.2, from their record runs, against release 2.1:
 
-| Group | `cbf` 2.0 | `cbf` 2.1 | `cbf_k3` 2.0 | `cbf_k3` 2.1 |
+| Figure | `cbf` base | `cbf` 2.1 | `cbf_k3` base | `cbf_k3` 2.1 |
 |---|---|---|---|---|
-| Clock (tree and gates) | 5.389 | 4.747 | 6.091 | 4.954 |
-| Sequential | 10.631 | 7.942 | 11.077 | 8.457 |
-| Combinational | 2.262 | 2.228 | 3.616 | 3.454 |
-| SRAM views' own power | 16.284 | 0.833 | 16.288 | 0.862 |
-| Fixed SRAM power of the limits | 20.000 | 20.000 | 20.000 | 20.000 |
-| Total | 54.566 | 35.750 | 57.071 | 37.727 |
+| Setup WNS at SS / hold WNS | +25.4 / +9.9 ps | +25.4 / +10.1 ps | +31.8 / +9.9 ps | +20.4 / +10.3 ps |
+| clk insertion / skew at SS | 274.2 / 15.0 ps | 273.6 / 16.0 ps | 275.3 / 24.2 ps | 290.2 / 20.5 ps |
+| Placed cells, cell area | 55,692, 8,607 um2 | 54,298, 8,431 um2 | 58,714, 9,200 um2 | 58,380, 9,082 um2 |
+| Power at TT | 36.10 mW | 35.75 mW | 37.72 mW | 37.73 mW |
+| Static drop | 1.46% (10.2 mV) | 1.45% | 1.71% (12.0 mV) | 1.63% |
+| Timed endpoints | 53,253 | 52,837 | 57,139 | 56,723 |
+
+Release 2.2 changed at the ports only when `done`, `overflow` and
+`partial` are raised: at the accepted last beat of a report instead of its
+summary beat, and never for a report that a compute reset cuts. The
+report stream's data, the reference model and the vectors are those of
+release 2.1. In the layout it added the spare clusters to each base (R37)
+and wired 17 spare gates and 2 spare flops by metal in each ECO.
+
+Releases: 2.1 is commit afa51f1 ([run record](runs/release_2_1.rst)),
+2.0 is 72dfb94 ([run record](runs/release_2_0.rst)), 1.2 is 591ad1d
+([run record](runs/release_1_2.rst)), 1.1 is 6390fcb and 1.0 is d8c3f4a;
+releases 1.x are of `cbf` alone.
 
 ## Deviations from the requirements
 
@@ -105,41 +116,46 @@ its reason and figure in *Torrevieja-CBF Specification*, sections 10 and
 
 ## Status
 
-**Release 2.0 is commit 72dfb94**, for both configurations (run record
-[runs/release_2_0.rst](runs/release_2_0.rst)). **Release 2.1**, the power
-recovery, has its candidate at commit afa51f1: each configuration was judged
-by a whole `--record` run in a clean checkout beside the project with an
-empty `build/` at 4 threads, one after the other. Run
-release-2.1-cbf-record (commit a11c30e, 83 minutes) ended
-**SIGNOFF PASS** with 29 checks, lock and rebuilt views among them, the
-own checks 6 of 6 and the final netlist proved (1,839 compare points).
-Run
-release-2.1-k3-record (commit a72bce0, 89 minutes) ended **SIGNOFF
-PASS** with 29 checks, the own checks 6 of 6 and the final netlist proved
-(1,995 compare points). Their figures stand in `runs/signoff.csv`. **Release 2.1 is commit afa51f1**, which
-holds both records. Runs release-2.1-cbf and release-2.1-k3 built it in
-two clean checkouts beside the project with empty `build/` folders, side
-by side at 4 threads each, in 81 and 87 minutes: both ended **SIGNOFF
-PASS** with 30 checks, lock, record and rebuilt views among them, the own
-checks 6 of 6 and the final netlists proved (1,839 and 1,995 compare
-points); `make handoff` wrote 19 files for each, `make handoff-compare`
-passed at SS, TT and FF (models within 0.8 and 0.7 ps of flat timing, no
-worst port path across an arc between two outputs of a cell), and `make
-lef-check` passed on both new LEFs against release 2.0's (run record
-[runs/release_2_1.rst](runs/release_2_1.rst), with excerpts and
-manifests). A clone carries no tags; the owner can name the releases with
-`git tag -a v2.1 afa51f1 -m "Release 2.1"`, `git tag -a v2.0 72dfb94`,
-`git tag -a v1.2 591ad1d`, `git tag -a v1.1 6390fcb` and `git tag -a v1.0
-d8c3f4a`.
+**Release 2.1 is commit afa51f1** and **release 2.0 is commit 72dfb94**,
+for both configurations (run records
+[runs/release_2_1.rst](runs/release_2_1.rst) and
+[runs/release_2_0.rst](runs/release_2_0.rst)). A clone carries no tags;
+the owner can name the releases with `git tag -a v2.1 afa51f1 -m
+"Release 2.1"`, `git tag -a v2.0 72dfb94`, `git tag -a v1.2 591ad1d`, `git
+tag -a v1.1 6390fcb` and `git tag -a v1.0 d8c3f4a`.
 
-Release 2.1 changed the RTL, the clock tree and the views, not the
-outlines or the pins: each SRAM is clocked through its own gate (R34), the
-Gram buffer's spare waits at a stopped pair (R28), and 96 unit clock
-gates replace the hold multiplexers of the registers that hold between
-bursts (R32, R33, R35). The LEF of each configuration is equal to that of
-release 2.0, and the pins of `cbf_k3` are now fixed by a plan generated
-from its release 2.0 LEF (R31). The work is in the run record
-[runs/power_2_1.rst](runs/power_2_1.rst).
+**Release 2.2 is not yet released.** Its four configurations have each
+been judged by a whole `--record` run in a clean checkout beside the
+project with an empty `build/`, at 4 threads and 8 sign-off cores, one
+after the other:
+
+| Run | Commit | Time | Result |
+|---|---|---|---|
+| release-2.2-cbf-base-record | a06d8d2 | 37 min | SIGNOFF PASS, 29 checks; own checks 7 of 7; 1,839 points proved |
+| release-2.2-k3-base-record | f6fff3f | 47 min | SIGNOFF PASS, 29 checks; own checks 7 of 7; 1,995 points proved |
+| release-2.2-cbf-eco-record | d0202be | 46 min | SIGNOFF PASS, 30 checks with frozen (0 cells added, removed, resized or moved, 41 nets rerouted); own checks 7 of 7; 1,839 points proved |
+| release-2.2-k3-eco-record | 2a9ab10 | 51 min | SIGNOFF PASS, 30 checks with frozen (0 cells changed, 40 nets rerouted); own checks 7 of 7; 1,995 points proved |
+
+Their figures stand in `runs/signoff.csv`, with excerpts of each report
+in `runs/release_2_2_*_excerpt.txt`. Not run yet: the release runs
+(`signoff run ... --release` of the four configurations from one clean
+checkout, with `make handoff`, `make handoff-compare` and `make lef-check`
+from the ECO runs), which the release needs. The figures above are
+therefore those of the record runs, and no hand-off package of release
+2.2 has been written.
+
+How release 2.2 is made: `flow/spare_cells.tcl` places the spare
+clusters on the bases (R37, *Torrevieja-CBF Specification*, section 8.6);
+`eco/report_events.patch` changes the report stream and the testbench in a
+copy (R36); `eco/report_events.tcl` wires the spares on each base's final
+database and routes the changed nets; `signoff/cbf_eco.toml` and
+`signoff/cbf_k3_eco.toml` judge the result with the base's limits, a
+frozen table on the base's final DEF (R38) and goals of zero cells added,
+removed, resized or moved. `make CONFIG=cbf_eco signoff` from a clean
+checkout rebuilds the base from its sources and then runs the ECO; no
+netlist, database or GDS is committed. The used spare flops keep their
+names in the layout, and the final-netlist proof pairs them with the
+patched RTL's registers by a map that the ECO stage writes (R39).
 
 The hand-off views are rebuilt by `make handoff` (and `make CONFIG=cbf_k3
 handoff`) from the database that the last whole sign-off run judged, and
