@@ -24,7 +24,7 @@ set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
 # Shift mode holds every scan flop on its SI input
 set_case_analysis 1 [get_ports scan_en]
 
-# Test mode enables every clock gate and the reset bypass
+# Test mode enables every clock gate
 set_case_analysis 1 [get_ports test_mode]
 
 # The spare clock gates open on test_mode as well, but the timer stops a

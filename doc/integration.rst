@@ -242,7 +242,10 @@ and released synchronously to ``hclk``. A source that asserts it asynchronously,
 as the AHB protocol allows, must pass it through the SoC's reset synchronizer
 first. Each reset must be held low for at least the minimum length of
 *Torrevieja-CBF Specification*, section 7.5, and the two may be released in
-either order.
+either order. The two count as a reset of both domains when they are low
+together at the pins for at least 4 clk cycles. With a shorter overlap the
+sounding-in-progress flag may be kept, and the block then drops the beats up
+to the next ``s_axis_tlast``.
 
 After power-on, or after a reset of both domains, the block behaves as follows:
 
@@ -301,8 +304,10 @@ Chain  Ports                    Clock  Length (flops)
 =====  =======================  =====  ==========================================
 
 The chains invert, because the kit's scan flop has only an inverted
-output. The reset synchronizer flops are not in the chains. ``test_mode``
-enables every clock gate and bypasses the reset synchronizers, and
+output. ``test_mode`` enables every clock gate. The reset synchronizer
+flops are not in the chains and are not bypassed, so ``rst`` follows
+``rst_n`` three or four clk edges later in every mode, and ``rst_n`` must
+be held at one value through the shift and capture of a pattern.
 ``scan_en`` holds every scan flop on its scan input. Both must be 0 in
 functional operation. The scan outputs are functional outputs timed on
 their chain's clock, and the scan mode has no timing model, so shift must
@@ -398,18 +403,25 @@ The following limits apply to the views and to the sign-off behind them:
 10 Deviations from the requirements
 ===================================
 
-
-The built block differs from the requirements in four places, each
-described with its reason in *Torrevieja-CBF Specification*, section 10.
+The built block differs from the requirements in five places, each
+described with its reason in *Torrevieja-CBF Specification*, section 10. The
+figures are those of runs release-2.2-cbf-eco-record and
+release-2.2-k3-eco-record.
 
 - Six of the eight register-file read ports are built. The port count is
   internal and changes no pin.
-- K = 2 groups are in flight, so a 250-group sounding takes 126.5 us at
-  1.041 ns, against about 85 us at K = 3. The MAC must allow for it.
-- The block has about 56,000 placed cells against about 48,000 planned,
-  in the outline given in section 2.1.
+- ``cbf`` holds K = 2 groups in flight, so a 250-group sounding takes
+  126.5 us at 1.041 ns, against 84.3 us in ``cbf_k3`` at K = 3. The MAC
+  must allow for it.
+- The block has 55,692 placed cells in ``cbf`` and 58,714 in ``cbf_k3``,
+  768 spares each among them, against about 48,000 planned, in the
+  outlines given in sections 2.1 and 11.2.
 - The static drop is computed at the typical corner as a share of its
-  0.70 V supply. In millivolts it is within 3% of the SS supply as well.
+  0.70 V supply: 10.2 mV (1.46%) in ``cbf`` and 12.0 mV (1.71%) in
+  ``cbf_k3``. In millivolts both are within 3% of the SS supply as well.
+- The synthesized netlist of ``cbf`` fills 54.9% of its frozen core at the
+  start, below the 56% asked for, because the outline of release 2.0 was
+  kept; ``cbf_k3`` starts at 55.0%.
 
 11 Derivative cbf_k3
 ====================

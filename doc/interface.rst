@@ -71,6 +71,8 @@ Bits                   Field
 
 ``s_axis_tready`` comes from a register. After an accepted beat it is low for at
 least three cycles, so the stream takes at most one beat every four clk cycles.
+When none of the conditions below holds, it rises again after exactly three low
+cycles.
 It is low while either reset is active and until the configuration re-sent
 after the reset has arrived. For a fabric reset it falls within 5 clk cycles of
 ``hresetn`` falling. It can also be low when the Gram ring is full or while the
@@ -187,6 +189,9 @@ groups with b angle beats per group is made of the beats below, with
 2. The summary beat.
 3. The delta beats, ceil(n / 3) of them, in group order.
 
+Angle records leave as their groups finish, before the sounding has ended. The
+summary beat follows the sounding's last beat.
+
 A sounding with no groups gives the summary beat alone, with ``m_axis_tlast``.
 A packet that ends with the reset summary beat holds the fragment of a report
 cut off by a compute reset, or nothing before the reset beat. The MAC must
@@ -263,6 +268,8 @@ reset sets none of bits 0 to 2. ``irq`` is a register that is high when any bit
 is set in both IRQ_STATUS and IRQ_ENABLE. It follows a change of either one
 hclk cycle later.
 
+Bits that no table names read 0, and writes to them are ignored.
+
 Releases 1.0 to 2.1 set bits 0 to 2 when the MAC accepts the summary beat,
 before the delta beats of the same report have left. There, a compute reset in
 the delta beats cuts a report for which done has already been raised.
@@ -328,10 +335,11 @@ is given below.
        reset and are not raised. A last beat accepted one or more cycles
        before that edge raises its events, which are then delivered only if
        they have crossed to hclk before the reset (section 6).
-   * - A write of 1 to an IRQ_STATUS bit in the cycle in which its event
-       arrives
+   * - A write of 1 to an IRQ_STATUS bit whose data phase is the cycle in
+       which its event arrives
      - The event wins and the bit stays set.
-   * - A read of IRQ_STATUS in the cycle in which an event arrives
+   * - A read of IRQ_STATUS whose data phase is the cycle in which an event
+       arrives
      - The read returns the value before the event. The next read shows it.
    * - Several events while an event transfer is busy
      - They are collected in the compute domain and sent together with the
@@ -396,5 +404,6 @@ transfer in progress at each interface is summarized below.
        accepted shortly before the reset, as well as those of a report that
        the reset cuts, which are never raised.
      - The transfer in flight is lost. Events raised during the reset are
-       delivered after it.
+       delivered after it. Events collected in clk and not yet sent when the
+       reset arrives are kept and sent after it as well.
      - Everything is cleared.

@@ -285,6 +285,11 @@ m     +0    +1    +2    +3    +4    +5    +6    +7
 24     622   642   661   680   699   717   735   753
 ====  ====  ====  ====  ====  ====  ====  ====  ====
 
+The codes are exact to this arithmetic only. The truncating pivot update
+``(t + c) >> 3`` and ``(t - c) >> 3`` of section 2.3 lowers every eigenvalue,
+the smallest most in decibels, and no accuracy against the exact eigenvalues
+is promised.
+
 **Averages and deltas.** At the end of a sounding of n groups the average of
 stream k is ``avg[k] = (sum of code[g][k] + n div 2) div n``, or 0 when n is 0.
 Each group's delta is ``clamp((code[g][k] - avg[k] + 2) >> 2, -8, 7)``, a 4-bit
@@ -292,8 +297,9 @@ two's complement value in 1 dB steps.
 
 **Givens decomposition.** V is taken with its columns in stream order and every
 component shifted left by 3, giving X. Every vectoring below uses the primitive
-of section 2.3. A zero element gives angle 0, magnitude 0 and no rotation of the
-others. Every rotated component, magnitude and radius is scaled by 1/Kc with
+of section 2.3. A vectoring whose two inputs are both zero, in a phi or a psi
+step, gives angle 0 and magnitude 0 and rotates no other element. Every
+rotated component, magnitude and radius is scaled by 1/Kc with
 ``scale(v, 9949)``.
 
 .. code-block:: text
@@ -1066,7 +1072,9 @@ A fabric reset alone has the following effect:
   keeps the configuration that it captured and continues when the stream
   opens again.
 - Events raised in clk during the fabric reset are kept and delivered after it.
-  The event transfer in flight when the reset arrives is lost.
+  The event transfer in flight when the reset arrives is lost. Events collected
+  in clk and not yet sent when the reset arrives are kept and sent after it as
+  well.
 
 7.4 Both resets
 ---------------
@@ -1075,9 +1083,10 @@ A fabric reset alone has the following effect:
 synchronized fabric reset are both high. It is the only condition that clears
 the sounding-in-progress flag. The first complete sounding after a reset of the
 whole block is therefore accepted and reported, while after a compute reset
-alone only the remainder of an interrupted sounding is dropped. When both
-resets are asserted, the PHY must be reset too, or must resume at a sounding
-boundary.
+alone only the remainder of an interrupted sounding is dropped. The two count
+as a reset of both domains when they are low together at the pins for at least
+4 clk cycles. With a shorter overlap the flag may be kept. When both resets are
+asserted, the PHY must be reset too, or must resume at a sounding boundary.
 
 7.5 Minimum reset lengths
 -------------------------
@@ -1115,6 +1124,30 @@ compute reset is active too,
 ``both_reset`` is set at that edge and the sounding-in-progress flag is cleared
 at the edge after it. The clk side is done at most 5 clk cycles after
 ``hresetn`` falls.
+
+A whole transfer across the crossings takes at most the times below, counted
+from the stages of section 7.1 and the table above. An event waits one clk
+cycle in the collected events and one more for the request, then 3 hclk
+cycles for the synchronized request, one for the capture and one for
+IRQ_STATUS. Behind a transfer in progress it waits for that transfer's whole
+handshake: up to 4 hclk cycles for the acknowledge to follow each edge of the
+request and 4 clk cycles for the request to follow each edge of the
+acknowledge. A CONFIG write starts a request at the next hclk edge and is
+captured 4 clk cycles later, and STATUS bit 0 falls once the acknowledge has
+returned to 0 in hclk. ``irq`` follows IRQ_STATUS one hclk cycle later.
+
+======================================  ========================================  ===============  ===========
+Transfer                                Counted from                              Worst case       Functional
+======================================  ========================================  ===============  ===========
+Event set in IRQ_STATUS, no event       The clk edge at which the MAC takes the   2 clk + 5 hclk   14.6 ns
+transfer in progress                    beat that raises it
+Event set in IRQ_STATUS, behind an      The same edge                             9 clk + 13 hclk  41.9 ns
+event transfer in progress
+CONFIG write in the compute domain      The hclk edge that ends the write's data  1 hclk + 4 clk   6.7 ns
+                                        phase
+STATUS bit 0 falls after a CONFIG       The same edge                             8 clk + 8 hclk   28.3 ns
+write, no transfer in progress
+======================================  ========================================  ===============  ===========
 
 The minimum lengths below cover these chains with margin.
 
@@ -1426,41 +1459,49 @@ a second stage for each vectoring of the angle unit.
 10 Deviations from the requirements
 ===================================
 
-The built design differs from the requirements in the four places listed
+The built design differs from the requirements in the five places listed
 below. Each was chosen for the reason given, and none relaxes a sign-off limit.
-The figures are those of the run named in the README's results table.
+The figures are those of the runs named in the README's results table,
+release-2.2-cbf-eco-record for ``cbf`` and release-2.2-k3-eco-record for
+``cbf_k3``.
 
-=====================  ==========================  ===========================  ==========================================
-Item                   Requirements                Built design                 Reason
-=====================  ==========================  ===========================  ==========================================
-Register-file read     Eight read ports of 24      Six read ports (0 to 5)      The schedule derived from the CORDIC
-ports                  bits                                                     latencies uses only ports 0 to 5
-                                                                                (section 5.1). Ports 6 and 7 would add
-                                                                                two 24-bit read multiplexers over every
-                                                                                word of every slot to the congested
-                                                                                centre and carry no word. The schedule
-                                                                                search is capped at the six built
-                                                                                ports.
-Groups in flight K     Planned at 3, with a        K = 2, one group every 486   The placed design comes nearest 48,000
-                       250-group sounding in       cycles at most. A 250-group  cells at K = 2 (section 1). The
-                       about 85 us                 sounding takes 126.5 us at   throughput goal follows K, so it is
-                                                   1.041 ns, against 84.3 us    972 / 2 cycles per group.
-                                                   at K = 3
-Placed cells           About 48,000                56,845 (55,945 in release    The plan's estimates were low for the
-                                                   1.1, 56,066 in 1.0)          rotation lanes (about 8,300 cells each
-                                                                                against 5,400) and the feedback unit
-                                                                                (10,200 against 6,000), and timing
-                                                                                repair added 3,300 buffers and hold
-                                                                                repair 1,000 in run final2. The size is
-                                                                                corrected to the measured one. Nothing
-                                                                                was added or removed to reach a size.
-Static IR drop basis   3% per rail                 16.6 mV, 2.38% of the TT     The sign-off command computes the drop
-                                                   supply (0.70 V), which is    at the typical corner with the workload's
-                                                   2.6% of the SS supply        power at TT. 16.6 mV is below the
-                                                   (0.63 V)                     18.9 mV of section 8.2 on either basis.
-                                                                                The drop at SS with the SS currents was
-                                                                                not computed.
-=====================  ==========================  ===========================  ==========================================
+=====================  ==========================  =============================  ==========================================
+Item                   Requirements                Built design                   Reason
+=====================  ==========================  =============================  ==========================================
+Register-file read     Eight read ports of 24      Six read ports (0 to 5)        The schedule derived from the CORDIC
+ports                  bits                                                       latencies uses only ports 0 to 5
+                                                                                  (section 5.1). Ports 6 and 7 would add
+                                                                                  two 24-bit read multiplexers over every
+                                                                                  word of every slot to the congested
+                                                                                  centre and carry no word. The schedule
+                                                                                  search is capped at the six built
+                                                                                  ports.
+Groups in flight K     Planned at 3, with a        ``cbf``: K = 2, one group      The placed design comes nearest 48,000
+                       250-group sounding in       every 486 cycles at most. A    cells at K = 2 (section 1). The
+                       about 85 us                 250-group sounding takes       throughput goal follows K, so it is
+                                                   126.5 us at 1.041 ns.          972 / 2 cycles per group.
+                                                   ``cbf_k3``: K = 3, 84.3 us
+                                                   (section 11)
+Placed cells           About 48,000                55,692 in ``cbf`` and 58,714   The plan's estimates were low for the
+                                                   in ``cbf_k3``, 768 spares      rotation lanes (about 8,300 cells each
+                                                   each among them                against 5,400) and the feedback unit
+                                                                                  (10,200 against 6,000). The size is
+                                                                                  corrected to the measured one. Nothing
+                                                                                  was added or removed to reach a size.
+Static IR drop basis   3% per rail                 ``cbf``: 10.2 mV, 1.46% of     The sign-off command computes the drop
+                                                   the TT supply (0.70 V), 1.6%   at the typical corner with the workload's
+                                                   of the SS supply (0.63 V).     power at TT. Both drops are below the
+                                                   ``cbf_k3``: 12.0 mV, 1.71%     18.9 mV of section 8.2 on either basis.
+                                                   of 0.70 V, 1.9% of 0.63 V      The drop at SS with the SS currents was
+                                                                                  not computed.
+Starting utilization   56%, outline fixed at RTL   ``cbf``: 54.9% of the frozen   The unit clock gates of release 2.1
+                       freeze                      core (188.028 x 125.010 um)    replaced the hold multiplexers and
+                                                   on the synthesized netlist     shrank the netlist, and release 2.1
+                                                   without spares, below the      keeps the outline of release 2.0, so
+                                                   55 to 57% band of the          the outline was not resized. The
+                                                   floorplan check. ``cbf_k3``:   floorplan check's failure on ``cbf``
+                                                   55.0%                          is a listed miss.
+=====================  ==========================  =============================  ==========================================
 
 11 Derivative at K = 3
 ======================

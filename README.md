@@ -90,29 +90,30 @@ releases 1.x are of `cbf` alone.
 
 ## Deviations from the requirements
 
-The built design differs from the requirements in these places, each with
-its reason and figure in *Torrevieja-CBF Specification*, sections 10 and
-11:
+The built design differs from the requirements in these five places, each
+with its reason in *Torrevieja-CBF Specification*, section 10, with the
+figures of the runs that the results table names (release-2.2-cbf-eco-record
+and release-2.2-k3-eco-record):
 
 - six of the eight register-file read ports are built, because the schedule
   derived from the CORDIC latencies never uses ports 6 and 7;
 - `cbf` holds K = 2 groups, the count that comes nearest the planned cell
   count, so a 250-group sounding takes 126.5 us at 1.041 ns; `cbf_k3`
-  holds the planned K = 3 and takes 84.3 us;
-- 55,692 cells are placed in `cbf` and 58,714 in `cbf_k3` at release 2.2,
-  768 spares each among them, against about 48,000, because the plan's estimates were low for the rotation lanes
-  (about 8,300 cells each against 5,400) and the feedback unit (10,200
-  against 6,000); the planned size is corrected, and the design is neither
-  padded nor cut;
+  holds the planned K = 3 and takes 84.3 us (section 11);
+- 55,692 cells are placed in `cbf` and 58,714 in `cbf_k3`, 768 spares
+  each among them, against about 48,000, because the plan's estimates were
+  low for the rotation lanes (about 8,300 cells each against 5,400) and the
+  feedback unit (10,200 against 6,000); the planned size is corrected, and
+  the design is neither padded nor cut;
 - the static drop is computed by the sign-off command at the typical
-  corner, as a share of its 0.70 V supply (10.2 mV for `cbf` and 12.0 mV
-  for `cbf_k3` at release 2.2 are 1.6% and 1.9% of the SS supply of
-  0.63 V); the drop with SS currents was not computed;
-- the frozen outline of `cbf` holds the gated netlist at 54.9% starting
-  utilization, below the 55 to 57% band of the floorplan check, because
-  the gates replaced the hold multiplexers; release 2.1 must keep the
-  outline of release 2.0, so the outline was not resized and the check's
-  failure is listed.
+  corner, as a share of its 0.70 V supply: 10.2 mV or 1.46% for `cbf` and
+  12.0 mV or 1.71% for `cbf_k3`, which are 1.6% and 1.9% of the SS supply
+  of 0.63 V; the drop with SS currents was not computed;
+- the frozen outline of `cbf` holds the synthesized netlist at 54.9%
+  starting utilization (`cbf_k3` 55.0%), below the 56% asked for and the 55
+  to 57% band of the floorplan check, because the unit clock gates replaced
+  the hold multiplexers and release 2.1 must keep the outline of release
+  2.0; the outline was not resized and the check's failure is listed.
 
 ## Status
 
