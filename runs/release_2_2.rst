@@ -57,8 +57,53 @@ The first whole run of the ``cbf`` base, on commit 71c8cc2, failed on the
 ``constrained`` check (scan_out[7] untimed behind the spare flops), which
 led to the case analysis on the spare gates' enables.
 
+Run release-2.2-cbf-rebuild rebuilt ``cbf`` and ``cbf_eco``, and run
+release-2.2-k3-rebuild ``cbf_k3`` and ``cbf_k3_eco``, at commit c9a2ea7,
+each in a fresh clone with an empty ``build/`` at 4 threads, beside each
+other, with no sign-off run: ``make CONFIG=cbf_eco handoff-views``, ``make
+handoff-views``, then ``make checks`` of the base and of the ECO
+configuration (``cbf_k3_eco`` and ``cbf_k3`` in the second). Nothing that
+the flow reads changed between the record commits and c9a2ea7. The LEF and
+the timing models at SS, TT and FF that each rebuild wrote are byte for byte
+the committed views of its configuration, which every record's ``rebuilt``
+check passed against, and ``signoff run ... --only rebuilt`` passed 4 of 4
+on each of the four. Every own-check line that the records' excerpts keep
+(clock trees, scan, utilization, SLVT share, spares) is the same in the
+rebuilds' ``make checks``. Base, ECO and the ECO's views took 14 and 15
+minutes, the views of the bases 10 and 12 minutes more. The records kept
+the own checks' lines in their excerpts but not the register file's, so
+its figures come from the rebuilds.
+
 3. Results
 ==========
+
+The register file's worst read and write slack at SS (on the flow's
+extraction of the final layout, propagated clocks) and its share of cell
+area, from ``make checks`` on the rebuilt layouts of the four records. The
+share is that of its flops and clock gates, and in parentheses with the
+logic that drives only them. The write slack is the worse of the data
+into the word flops and the enables into their clock gates.
+
+=====================================  ==================  ==================  ==================  ==================
+Figure                                 ``cbf`` base        ``cbf_eco``         ``cbf_k3`` base     ``cbf_k3_eco``
+=====================================  ==================  ==================  ==================  ==================
+Record run                             release-2.2-cbf-    release-2.2-cbf-    release-2.2-k3-     release-2.2-k3-
+                                       base-record         eco-record          base-record         eco-record
+Worst read slack                       +446.4 ps           +446.4 ps           +402.6 ps           +402.6 ps
+Worst write slack, data                +191.6 ps           +191.6 ps           +144.8 ps           +144.8 ps
+Worst write slack, gate enables        +280.6 ps           +280.6 ps           +231.8 ps           +231.8 ps
+Share of cell area                     6.2% (12.0%)        6.2% (12.0%)        8.5% (16.1%)        8.5% (16.1%)
+Flops and gates, cells and area        1,496, 537.1 um2    1,496, 537.1 um2    2,173, 779.0 um2    2,173, 779.0 um2
+=====================================  ==================  ==================  ==================  ==================
+
+The ECO changes no register-file path: its worst read and write paths and
+their slack are those of the base. Against release 2.1 (+479.7 and +142.4
+ps in ``cbf``, +466.8 and +134.3 ps in ``cbf_k3``) the read slack is lower
+and the write slack higher; both stay far above the block's worst path.
+Each excerpt ends with these lines of its layout. ``make run-excerpt`` now
+writes the excerpt of a routed run from its log and fails when the register
+file's read slack, write slack or area share is missing from it, as it
+fails on the four excerpts without these lines.
 
 Excerpts of each report are in ``release_2_2_cbf_base_excerpt.txt``,
 ``release_2_2_k3_base_excerpt.txt``, ``release_2_2_cbf_eco_excerpt.txt``

@@ -53,3 +53,5 @@ release-2.2-cbf-base-record,a06d8d2,signoff,2,25.4,0.0,9.9,0,0,8607.1,55692,base
 release-2.2-k3-base-record,f6fff3f,signoff,3,31.8,0.0,9.9,0,0,9200.4,58714,base of release 2.2 for cbf_k3; whole sign-off with --record in a fresh clone at 4 threads and 8 sign-off cores; SIGNOFF PASS with 29 checks; power 37.72 mW; own checks 7 of 7 with clk insertion 275.3 ps and skew 24.2 ps; make equivalence-final 1995 of 1995 proved; 47 min with an unplanned whole sign-off run of cbf_eco beside it for 30 min
 release-2.2-cbf-eco-record,d0202be,signoff,2,25.4,0.0,9.9,0,0,8607.1,55692,ECO of release 2.2 on the rebuilt cbf base in a fresh clone at 4 threads and 8 sign-off cores; 17 spare gates and 2 spare flops wired by metal; SIGNOFF PASS with 30 checks including frozen (0 cells added removed resized moved; 41 nets rerouted); power 36.10 mW; own checks 7 of 7; make equivalence-final 1839 of 1839 proved with the register map; 46 min
 release-2.2-k3-eco-record,2a9ab10,signoff,3,31.8,0.0,9.9,0,0,9200.4,58714,ECO of release 2.2 on the rebuilt cbf_k3 base in a fresh clone at 4 threads and 8 sign-off cores; SIGNOFF PASS with 30 checks including frozen (0 cells changed; 40 nets rerouted); power 37.72 mW; own checks 7 of 7; make equivalence-final 1995 of 1995 proved with the register map; 51 min
+release-2.2-cbf-rebuild,c9a2ea7,route,2,,,,,,8607.1,55692,cbf base and cbf_eco rebuilt in a fresh clone at 4 threads with no sign-off run; LEF and timing models of both equal the committed views (sign-off rebuilt 4 of 4 each); register file worst read +446.4 ps and write +191.6 ps at SS and 6.2% of cell area (12.0% with its port logic) in both; own checks 7 of 7 each; 14 min to the ECO's views
+release-2.2-k3-rebuild,c9a2ea7,route,3,,,,,,9200.4,58714,cbf_k3 base and cbf_k3_eco rebuilt in a fresh clone at 4 threads with no sign-off run; LEF and timing models of both equal the committed views (sign-off rebuilt 4 of 4 each); register file worst read +402.6 ps and write +144.8 ps at SS and 8.5% of cell area (16.1% with its port logic) in both; own checks 7 of 7 each; 15 min to the ECO's views
