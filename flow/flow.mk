@@ -504,7 +504,7 @@ signoff-early: $(DEFS)/3_place.def
 # of cbf, each with SIGNOFF_CORES and TOOL_THREADS of its own.
 CI_STEPS    = design-files-check model-test vectors signoff-function bench-stall-test place check-design-test equivalence \
               signoff-early check-floorplan-test listed-misses-test check-floorplan-listed lef-check-test lef-check-placed \
-              pin-plan-check check-spares-test eco-function eco-unit eco-unit-test eco-bench-test
+              pin-plan-check check-spares-test eco-function eco-unit eco-unit-test eco-bench-test run-excerpt-test
 CI_STEPS_K3 = k3-function k3-floorplan k3-eco-function
 CI_LOGS     = $(CONFIG_BUILD)/ci
 

@@ -178,3 +178,38 @@ power-report-test: scripts/power_report.py
 	@$(call power_refused,no_netlist,.*final.v missing)
 	rm $(POWER_TEST)/short_line/power/instances.tsv $(POWER_TEST)/unknown_instance/power/instances.tsv
 	@echo "power_report_test: PASS the run passes and each of 5 bad cases fails"
+
+# ==================================================================
+# Excerpt of a routed run
+# ==================================================================
+
+# The excerpt that runs/ keeps of a routed run's log, with the register
+# file's read and write slack and its area share, which the script
+# requires:
+#   make run-excerpt RUN_LOG=LOG RUN_TITLE="Excerpt of run NAME: ..." RUN_EXCERPT=runs/NAME_excerpt.txt
+# RUN_EXCERPT_FLAGS=--checks-only takes a log of make checks alone.
+RUN_EXCERPT_FLAGS ?=
+RUN_EXCERPT_TEST   = $(FLOW_BUILD)/run_excerpt_test
+RUN_EXCERPT_GOOD   = runs/release_2_2_cbf_eco_excerpt.txt
+
+.PHONY: run-excerpt run-excerpt-test
+
+run-excerpt:
+	@test -n "$(RUN_LOG)" -a -n "$(RUN_TITLE)" -a -n "$(RUN_EXCERPT)" \
+	    || { echo "run-excerpt: RUN_LOG, RUN_TITLE and RUN_EXCERPT are needed"; exit 1; }
+	$(PYTHON) scripts/run_excerpt.py $(RUN_LOG) --title "$(RUN_TITLE)" $(RUN_EXCERPT_FLAGS) --out $(RUN_EXCERPT)
+
+# A committed excerpt passes; without the register file's write slack,
+# without its area share or without the sign-off verdict it must fail.
+run-excerpt-test:
+	mkdir -p $(RUN_EXCERPT_TEST)
+	$(PYTHON) scripts/run_excerpt.py $(RUN_EXCERPT_GOOD) --title good > $(RUN_EXCERPT_TEST)/good.txt
+	grep -v '^register_file: worst write slack' $(RUN_EXCERPT_GOOD) > $(RUN_EXCERPT_TEST)/no_write.log
+	grep -v '% of .* um2 cell area$$' $(RUN_EXCERPT_GOOD) > $(RUN_EXCERPT_TEST)/no_share.log
+	grep -v '^SIGNOFF ' $(RUN_EXCERPT_GOOD) > $(RUN_EXCERPT_TEST)/no_verdict.log
+	! $(PYTHON) scripts/run_excerpt.py $(RUN_EXCERPT_TEST)/no_write.log --title bad > $(RUN_EXCERPT_TEST)/no_write.txt
+	grep -x 'run_excerpt: FAIL no register file worst write slack in $(RUN_EXCERPT_TEST)/no_write.log' $(RUN_EXCERPT_TEST)/no_write.txt
+	! $(PYTHON) scripts/run_excerpt.py $(RUN_EXCERPT_TEST)/no_share.log --title bad > $(RUN_EXCERPT_TEST)/no_share.txt
+	grep -x 'run_excerpt: FAIL no register file share of cell area in $(RUN_EXCERPT_TEST)/no_share.log' $(RUN_EXCERPT_TEST)/no_share.txt
+	! $(PYTHON) scripts/run_excerpt.py $(RUN_EXCERPT_TEST)/no_verdict.log --title bad > $(RUN_EXCERPT_TEST)/no_verdict.txt
+	grep -x 'run_excerpt: FAIL no sign-off verdict in $(RUN_EXCERPT_TEST)/no_verdict.log' $(RUN_EXCERPT_TEST)/no_verdict.txt
