@@ -64,6 +64,16 @@ the table. Figures of other runs name their run. The release runs of
 | Spares: 1 to 2% of the standard-cell area, every cell within about 25 um of a cluster | 32 clusters, 107.8 um2, 1.27%; farthest cell 17.8 um (25.1 um Manhattan); 19 used | 32 clusters, 107.8 um2, 1.19%; 20.0 um (28.3 um); 19 used |
 | LEF a drop-in for release 2.0's | `make lef-check` passes, 277 pins, the LEF equal to its base's | passes |
 | Equivalence with the patched RTL | sign-off `equiv` and `rtl` pass; own proof 1,839 points | 1,995 points |
+| Register file: worst read and write slack at SS, share of cell area (flops and gates; with their port logic) | read +446.4 ps, write +191.6 ps; 6.2% (12.0%) | read +402.6 ps, write +144.8 ps; 8.5% (16.1%) |
+
+The register file's figures of the four layouts of release 2.2 come from
+`make checks` on the same layouts rebuilt at commit c9a2ea7 in runs
+release-2.2-cbf-rebuild and release-2.2-k3-rebuild, whose LEFs and timing
+models equal the committed views that the records' `rebuilt` checks
+passed against ([run record](runs/release_2_2.rst), sections 2 and 3).
+The ECO changes no register-file path. Every routed run's excerpt in
+`runs/` is written by `make run-excerpt`, which fails on a log without
+the register file's read slack, write slack and area share.
 
 The bases of release 2.2, from their record runs, against release 2.1:
 
@@ -75,6 +85,7 @@ The bases of release 2.2, from their record runs, against release 2.1:
 | Power at TT | 36.10 mW | 35.75 mW | 37.72 mW | 37.73 mW |
 | Static drop | 1.46% (10.2 mV) | 1.45% | 1.71% (12.0 mV) | 1.63% |
 | Timed endpoints | 53,253 | 52,837 | 57,139 | 56,723 |
+| Register file read / write slack, share of cell area | +446.4 / +191.6 ps, 6.2% (12.0%) | +479.7 / +142.4 ps, share not recorded | +402.6 / +144.8 ps, 8.5% (16.1%) | +466.8 / +134.3 ps, share not recorded |
 
 Release 2.2 changed at the ports only when `done`, `overflow` and
 `partial` are raised: at the accepted last beat of a report instead of its
@@ -184,6 +195,11 @@ Closed, for both configurations unless named:
   (1,839 and 1,995 points), the ECO LEFs against release 2.0, and the
   review findings R36 to R39 with their cases
   ([run record](runs/spares_eco_2_2.rst));
+- the register file's worst read and write slack and share of cell area
+  of the four routed layouts of release 2.2, from `make checks` on their
+  rebuilds (views equal to the committed ones), in the run record, each
+  excerpt and the results tables; `make run-excerpt` writes a routed
+  run's excerpt and fails without them (`run-excerpt-test`, in CI);
 - specification, interface, hand-off notes and review table (R1 to R35;
   R28 and R31 closed in release 2.1);
 - power recovery of release 2.1: SRAM clock gates with their lead, the
@@ -331,7 +347,8 @@ points, the LEF check and the pin plan. For release 2.2 it also runs the self-te
 sign-off command's lock, design and bench checks on `cbf_eco` and
 `cbf_k3_eco` (the patched copy), the unit bench of the patched report
 stream with its failing run on the released module, and the patched
-testbench's cut report on the released and the patched RTL. It took
+testbench's cut report on the released and the patched RTL, and the
+self-test of the run excerpt (`run-excerpt-test`). It took
 2,148 s (36 minutes) on commit 6dd1e2d, in a fresh clone with an empty
 HOME, with 23 of 23 steps passed, while a record run and, for 30
 minutes, an unplanned sign-off run used eight more cores. Release 2.1's
@@ -371,6 +388,7 @@ for `cbf`.
 | `make eco-bench-test` | the patched testbench's cut report on the released and the patched RTL |
 | `make eco-unit` | the unit bench of the patched report stream (`eco-unit-test` runs it on the released module) |
 | `make check-spares` | the spare report: counts and area, reach, ties, chains and gates (`check-spares-test` shows it failing) |
+| `make run-excerpt` | the excerpt of a routed run's log for `runs/` (`RUN_LOG=`, `RUN_TITLE=`, `RUN_EXCERPT=`), failing without the register file's figures (`run-excerpt-test`) |
 
 The design needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator,
@@ -387,7 +405,7 @@ equivalence tools, their versions and the steps each one runs are listed in
 | `tests/` | top-level testbench (`tb/`), generated vectors (`cases/`), macro and cell models (`models/`), unit benches (`unit/`), scan and four-state benches |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and Tcl hooks: floorplan, macros, pins, grid, scan, clock tree |
-| `scripts/` | own checks: utilization, SLVT share, floorplan and scan, clock tree, register file |
+| `scripts/` | own checks: utilization, SLVT share, floorplan and scan, clock tree, register file, run excerpts |
 | `signoff/` | sign-off configurations of `cbf`, `cbf_k3` and their ECOs, their shared part, locked limits and the pending list |
 | `eco/` | the release 2.2 change: the patch of the RTL and testbench, the ECO stage, the unit bench of the patched report stream |
 | `doc/` | specification, interface, integration notes, design review |
