@@ -245,7 +245,7 @@ first. Each reset must be held low for at least the minimum length of
 either order. The two count as a reset of both domains when they are low
 together at the pins for at least 4 clk cycles. With a shorter overlap the
 sounding-in-progress flag may be kept, and the block then drops the beats up
-to the next ``s_axis_tlast``.
+to and including the next ``s_axis_tlast``.
 
 After power-on, or after a reset of both domains, the block behaves as follows:
 
