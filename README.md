@@ -110,7 +110,8 @@ and release-2.2-k3-eco-record):
   derived from the CORDIC latencies never uses ports 6 and 7;
 - `cbf` holds K = 2 groups, the count that comes nearest the planned cell
   count, so a 250-group sounding takes 126.5 us at 1.041 ns; `cbf_k3`
-  holds the planned K = 3 and takes 84.3 us (section 11);
+  holds the planned K = 3 and takes 84.3 us (*Torrevieja-CBF Specification*,
+  section 11);
 - 55,692 cells are placed in `cbf` and 58,714 in `cbf_k3`, 768 spares
   each among them, against about 48,000, because the plan's estimates were
   low for the rotation lanes (about 8,300 cells each against 5,400) and the
