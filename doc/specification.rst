@@ -1125,8 +1125,23 @@ compute reset is active too,
 at the edge after it. The clk side is done at most 5 clk cycles after
 ``hresetn`` falls.
 
+The minimum lengths below cover these chains with margin.
+
+========  =======================  ======================  ======================
+Reset     Minimum low time         Needed                  Margin
+========  =======================  ======================  ======================
+rst_n     16 clk and 4 hclk        4 clk + 4 hclk          2.4 clk (functional)
+hresetn   4 hclk and 8 clk         1 hclk and 5 clk        3 cycles of each clock
+========  =======================  ======================  ======================
+
+The rule for ``rst_n`` holds while the hclk period is at most three times the
+clk period, which is true in both modes. For other clock ratios ``rst_n`` must
+be low for at least 4 clk + 4 hclk cycles. The rule for ``hresetn`` holds for
+any ratio.
+
 A whole transfer across the crossings takes at most the times below, counted
-from the stages of section 7.1 and the table above. An event waits one clk
+from the stages of section 7.1 and the synchronizer delays at the start of
+this section. An event waits one clk
 cycle in the collected events and one more for the request, then 3 hclk
 cycles for the synchronized request, one for the capture and one for
 IRQ_STATUS. Behind a transfer in progress it waits for that transfer's whole
@@ -1148,20 +1163,6 @@ CONFIG write in the compute domain      The hclk edge that ends the write's data
 STATUS bit 0 falls after a CONFIG       The same edge                             8 clk + 8 hclk   28.3 ns
 write, no transfer in progress
 ======================================  ========================================  ===============  ===========
-
-The minimum lengths below cover these chains with margin.
-
-========  =======================  ======================  ======================
-Reset     Minimum low time         Needed                  Margin
-========  =======================  ======================  ======================
-rst_n     16 clk and 4 hclk        4 clk + 4 hclk          2.4 clk (functional)
-hresetn   4 hclk and 8 clk         1 hclk and 5 clk        3 cycles of each clock
-========  =======================  ======================  ======================
-
-The rule for ``rst_n`` holds while the hclk period is at most three times the
-clk period, which is true in both modes. For other clock ratios ``rst_n`` must
-be low for at least 4 clk + 4 hclk cycles. The rule for ``hresetn`` holds for
-any ratio.
 
 8 Physical plan
 ===============
