@@ -309,6 +309,11 @@ Open:
 - runs of more than K + 1 empty soundings in a row lose step periods; the
   specification allows it, and `make bench-empty-report` prints them
   without a limit;
+- CI took 73 minutes on commit 25971f6 on this session's machine, against
+  about 20 asked: the sign-off command's bench check, run in the function
+  steps of `cbf`, `cbf_k3` and both ECO configurations, builds the
+  testbench in the simulator each time and took 46 and 47 minutes of it
+  in the two streams;
 - gate-level simulation of both configurations runs in their sign-off
   runs, not in CI;
 - the proof of the final netlist is not part of CI, which proves the placed
@@ -350,9 +355,13 @@ sign-off command's lock, design and bench checks on `cbf_eco` and
 stream with its failing run on the released module, and the patched
 testbench's cut report on the released and the patched RTL, and the
 self-test of the run excerpt (`run-excerpt-test`). It took
-2,148 s (36 minutes) on commit 6dd1e2d, in a fresh clone with an empty
-HOME, with 23 of 23 steps passed, while a record run and, for 30
-minutes, an unplanned sign-off run used eight more cores. Release 2.1's
+4,369 s (73 minutes) on commit 25971f6, in a fresh clone with an empty
+HOME, with 24 of 24 steps passed and nothing else running; on this
+machine (15 cores at 2.0 GHz) the sign-off command's bench check, which
+builds the testbench in the simulator, took 2,763 s of it in the `cbf`
+stream and 2,836 s in the `cbf_k3` stream. The 23 steps before the
+run-excerpt self-test took 2,148 s on commit 6dd1e2d on another machine.
+Release 2.1's
 17 steps took 1,542 s on commit 5419e9e.
 
 Every target takes `CONFIG=cbf_k3` to build and judge the derivative in
