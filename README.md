@@ -312,8 +312,8 @@ Open:
 - CI took 73 minutes on commit 25971f6 on this session's machine, against
   about 20 asked: the sign-off command's bench check, run in the function
   steps of `cbf`, `cbf_k3` and both ECO configurations, builds the
-  testbench in the simulator each time and took 46 and 47 minutes of it
-  in the two streams;
+  testbench in the simulator each time, and took 62 and 64 minutes of
+  it in the two streams;
 - gate-level simulation of both configurations runs in their sign-off
   runs, not in CI;
 - the proof of the final netlist is not part of CI, which proves the placed
@@ -358,8 +358,10 @@ self-test of the run excerpt (`run-excerpt-test`). It took
 4,369 s (73 minutes) on commit 25971f6, in a fresh clone with an empty
 HOME, with 24 of 24 steps passed and nothing else running; on this
 machine (15 cores at 2.0 GHz) the sign-off command's bench check, which
-builds the testbench in the simulator, took 2,763 s of it in the `cbf`
-stream and 2,836 s in the `cbf_k3` stream. The 23 steps before the
+builds the testbench in the simulator, took 2,763 s of it in the
+`signoff-function` step and 956 s in the `eco-function` step of the `cbf`
+stream, and 2,836 s and 1,022 s in the matching steps of the `cbf_k3`
+stream. The 23 steps before the
 run-excerpt self-test took 2,148 s on commit 6dd1e2d on another machine.
 Release 2.1's
 17 steps took 1,542 s on commit 5419e9e.
