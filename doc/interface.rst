@@ -189,8 +189,8 @@ groups with b angle beats per group is made of the beats below, with
 2. The summary beat.
 3. The delta beats, ceil(n / 3) of them, in group order.
 
-Angle records leave as their groups finish, before the sounding has ended. The
-summary beat follows the sounding's last beat.
+Angle records leave as their groups finish, which can be before the sounding
+has ended. The summary beat follows the sounding's last beat.
 
 A sounding with no groups gives the summary beat alone, with ``m_axis_tlast``.
 A packet that ends with the reset summary beat holds the fragment of a report
@@ -403,7 +403,9 @@ transfer in progress at each interface is summarized below.
        the done, overflow and partial events of a report whose last beat was
        accepted shortly before the reset, as well as those of a report that
        the reset cuts, which are never raised.
-     - The transfer in flight is lost. Events raised during the reset are
-       delivered after it. Events collected in clk and not yet sent when the
-       reset arrives are kept and sent after it as well.
+     - The reset takes effect at the clk edge that clears the clk ends, at
+       most 4 clk cycles after ``hresetn`` falls. The transfer in flight at
+       that edge is lost. Events collected in clk and not yet sent at that
+       edge, and events raised after it, are kept and delivered after the
+       reset.
      - Everything is cleared.

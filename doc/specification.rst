@@ -1071,10 +1071,10 @@ A fabric reset alone has the following effect:
 - The compute domain keeps running and drops nothing. A sounding in progress
   keeps the configuration that it captured and continues when the stream
   opens again.
-- Events raised in clk during the fabric reset are kept and delivered after it.
-  The event transfer in flight when the reset arrives is lost. Events collected
-  in clk and not yet sent when the reset arrives are kept and sent after it as
-  well.
+- The fabric reset reaches the clk ends of the crossings at most 4 clk cycles
+  after ``hresetn`` falls (section 7.5). The event transfer in flight at that
+  edge is lost. Events collected in clk and not yet sent at that edge, and
+  events raised after it, are kept and delivered after the reset.
 
 7.4 Both resets
 ---------------
